@@ -1,82 +1,173 @@
-# SLICE BACK END
-# From the placed slice to the routed database, its GDS and the views that
-# the top reads.
+# BACK END
+# From the placed block to the routed database, its GDS and its views, with
+# the same stages at both levels. The slice is built first, and the top
+# reads its views and GDS.
 BACKEND_THREADS := 8
 BACKEND_OPENROAD := openroad -exit -no_init -no_splash -threads $(BACKEND_THREADS)
 KIT_CELL_GDS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/*.gds)
+SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
-SLICE_KEY_scan := $(SLICE_KEY_place) $(call hash,flow/stages/scan.tcl flow/dse_slice/clock.tcl)
-SLICE_KEY_cts := $(SLICE_KEY_scan) $(call hash,flow/stages/cts.tcl flow/lib/clock.tcl)
-SLICE_KEY_repair := $(SLICE_KEY_cts) $(call hash,flow/stages/repair.tcl)
-SLICE_KEY_route := $(SLICE_KEY_repair) $(call hash,flow/stages/route.tcl flow/lib/route.tcl)
-SLICE_KEY_finish := $(SLICE_KEY_route) $(call hash,flow/stages/finish.tcl)
-SLICE_KEY_gds := $(SLICE_KEY_finish) $(call hash,flow/stages/gds.py $(KIT_CELL_GDS)) $(shell klayout -v 2>/dev/null)
-SLICE_KEY_trunk := $(SLICE_KEY_finish) $(call hash,scripts/clock_trunk_share.tcl)
+# Each level's macros, merged into its GDS.
+SLICE_MACRO_GDS :=
+TOP_MACRO_GDS := $(SRAM_GDS) $(SLICE)/final.gds
+
+# The clocks whose trunk share is measured at each level.
+SLICE_CLOCKS := clk_core
+TOP_CLOCKS := clk_core clk_pix hclk
 
 # OpenROAD prints Tcl errors on stdout alone, so stdout is the stage's log.
-run_stage = $(SLICE_ENV) $(call measure,$(SLICE)) $(BACKEND_OPENROAD) flow/stages/$(1).tcl > $(SLICE)/logs/$(1).log \
-  || { tail -3 $(SLICE)/logs/$(1).log; exit 1; }
+# $(1) is the stage, $(2) the level's variable prefix.
+run_stage = $($(2)_ENV) $(call measure,$($(2))) $(BACKEND_OPENROAD) flow/stages/$(1).tcl > $($(2))/logs/$(1).log \
+  || { tail -3 $($(2))/logs/$(1).log; exit 1; }
 
-SLICE_FINAL := $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v \
-  $(SLICE)/final_slow.spef $(SLICE)/final_typ.spef $(SLICE)/final_fast.spef
+# $(1) is the level (dse_slice, dse_top), $(2) its variable prefix.
+define backend_rules
+$(2)_KEY_scan := $$($(2)_KEY_place) $$(call hash,flow/stages/scan.tcl flow/$(1)/clock.tcl)
+$(2)_KEY_cts := $$($(2)_KEY_scan) $$(call hash,flow/stages/cts.tcl flow/lib/clock.tcl)
+$(2)_KEY_repair := $$($(2)_KEY_cts) $$(call hash,flow/stages/repair.tcl)
+$(2)_KEY_route := $$($(2)_KEY_repair) $$(call hash,flow/stages/route.tcl flow/lib/route.tcl)
+$(2)_KEY_finish := $$($(2)_KEY_route) $$(call hash,flow/stages/finish.tcl)
+$(2)_KEY_gds := $$($(2)_KEY_finish) $$(call hash,flow/stages/gds.py $$(KIT_CELL_GDS)) $$(shell klayout -v 2>/dev/null) $$($(2)_MACRO_GDS)
+$(2)_KEY_trunk := $$($(2)_KEY_finish) $$(call hash,scripts/clock_trunk_share.tcl)
+$(2)_KEY_views := $$($(2)_KEY_finish) $$(call hash,flow/stages/abstract.tcl flow/stages/views.tcl constraints/$(1)/view.sdc)
 
-.PHONY: scan-dse_slice cts-dse_slice route-dse_slice final-dse_slice gds-dse_slice trunk-dse_slice backend-dse_slice signoff-dse_slice
+$(2)_FINAL := $$($(2))/final.odb $$($(2))/final.def $$($(2))/final.v \
+  $$($(2))/final_slow.spef $$($(2))/final_typ.spef $$($(2))/final_fast.spef
+$(2)_ROUTED := $$($(2))/6_route.odb $$($(2))/routed_slow.spef $$($(2))/routed_typ.spef $$($(2))/routed_fast.spef
+$(2)_TRUNK := $$(foreach clock,$$($(2)_CLOCKS),$$($(2))/reports/clock_trunk_share_$$(clock).txt)
+$(2)_LIBERTY := $$($(2))/$(1)_slow.lib $$($(2))/$(1)_typ.lib $$($(2))/$(1)_fast.lib
 
-scan-dse_slice: $(SLICE)/3_scan.odb
-cts-dse_slice: $(SLICE)/5_repair.odb
-route-dse_slice: $(SLICE)/6_route.odb
-final-dse_slice: $(SLICE_FINAL)
-gds-dse_slice: $(SLICE)/final.gds
-trunk-dse_slice: $(SLICE)/reports/clock_trunk_share.txt
-backend-dse_slice: $(SLICE)/final.gds $(SLICE_VIEWS) $(SLICE)/reports/clock_trunk_share.txt
+.PHONY: scan-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) trunk-$(1) backend-$(1) signoff-$(1)
 
-$(SLICE)/3_scan.odb: $(SLICE)/scan.key $(SLICE)/2_place.odb
-	$(call run_stage,scan)
-	@grep -E 'FLW-002[23]' $(SLICE)/logs/scan.log
+scan-$(1): $$($(2))/3_scan.odb
+cts-$(1): $$($(2))/5_repair.odb
+route-$(1): $$($(2))/6_route.odb
+final-$(1): $$($(2)_FINAL)
+gds-$(1): $$($(2))/final.gds
+trunk-$(1): $$($(2)_TRUNK)
+backend-$(1): $$($(2))/final.gds $$($(2))/$(1).lef $$($(2)_LIBERTY) $$($(2)_TRUNK)
 
-$(SLICE)/4_cts.odb: $(SLICE)/cts.key $(SLICE)/3_scan.odb
-	$(call run_stage,cts)
-	@grep -hE 'Total number of (Buffers|Sinks)|FLW-0032' $(SLICE)/reports/cts_tree.txt $(SLICE)/logs/cts.log
+$$($(2))/3_scan.odb: $$($(2))/scan.key $$($(2))/2_place.odb
+	$$(call run_stage,scan,$(2))
+	@grep -E 'FLW-002[2367]' $$($(2))/logs/scan.log
 
-$(SLICE)/5_repair.odb: $(SLICE)/repair.key $(SLICE)/4_cts.odb
-	$(call run_stage,repair)
-	@grep -E 'FLW-0030' $(SLICE)/logs/repair.log
+$$($(2))/4_cts.odb: $$($(2))/cts.key $$($(2))/3_scan.odb
+	$$(call run_stage,cts,$(2))
+	@grep -hE 'Total number of (Buffers|Sinks)|FLW-00(32|60|63)' $$($(2))/reports/cts_tree.txt $$($(2))/logs/cts.log
 
-SLICE_ROUTED := $(SLICE)/6_route.odb $(SLICE)/routed_slow.spef $(SLICE)/routed_typ.spef $(SLICE)/routed_fast.spef
+$$($(2))/5_repair.odb: $$($(2))/repair.key $$($(2))/4_cts.odb
+	$$(call run_stage,repair,$(2))
+	@grep -E 'FLW-0030' $$($(2))/logs/repair.log
 
-$(SLICE_ROUTED) &: $(SLICE)/route.key $(SLICE)/5_repair.odb
-	$(call run_stage,route)
-	@grep -E 'GRT-0018|FLW-00(30|41)' $(SLICE)/logs/route.log
+$$($(2)_ROUTED) &: $$($(2))/route.key $$($(2))/5_repair.odb
+	$$(call run_stage,route,$(2))
+	@grep -E 'GRT-0018|FLW-00(30|41|64)' $$($(2))/logs/route.log
 
-$(SLICE_FINAL) &: $(SLICE)/finish.key $(SLICE_ROUTED)
-	$(call run_stage,finish)
-	@grep -E 'FLW-00(30|41|52)' $(SLICE)/logs/finish.log
+$$($(2)_FINAL) &: $$($(2))/finish.key $$($(2)_ROUTED)
+	$$(call run_stage,finish,$(2))
+	@grep -E 'FLW-00(30|41|52)' $$($(2))/logs/finish.log
 
-$(SLICE)/final.gds $(SLICE)/final.png &: $(SLICE)/gds.key $(SLICE)/final.def
-	DESIGN=dse_slice DEF=$(SLICE)/final.def GDS=$(SLICE)/final.gds IMAGE=$(SLICE)/final.png \
-	$(call measure,$(SLICE)) klayout -zz -r flow/stages/gds.py > $(SLICE)/logs/gds.log \
-	  || { tail -3 $(SLICE)/logs/gds.log; exit 1; }
-	@grep -E '^gds:' $(SLICE)/logs/gds.log
+$$($(2))/final.gds $$($(2))/final.png &: $$($(2))/gds.key $$($(2))/final.def $$($(2)_MACRO_GDS)
+	DESIGN=$(1) DEF=$$($(2))/final.def GDS=$$($(2))/final.gds IMAGE=$$($(2))/final.png MACRO_GDS="$$($(2)_MACRO_GDS)" \
+	$$(call measure,$$($(2))) klayout -zz -r flow/stages/gds.py > $$($(2))/logs/gds.log \
+	  || { tail -3 $$($(2))/logs/gds.log; exit 1; }
+	@grep -E '^gds:' $$($(2))/logs/gds.log
 
-$(SLICE)/reports/clock_trunk_share.txt: $(SLICE)/trunk.key $(SLICE)/final.odb
-	BLOCK=dse_slice DB=$(SLICE)/final.odb $(OPENROAD) scripts/clock_trunk_share.tcl > $(SLICE)/logs/clock_trunk_share.log \
-	  || { grep -E '^(FAIL|total)' $(SLICE)/logs/clock_trunk_share.log; exit 1; }
-	@cp $(SLICE)/logs/clock_trunk_share.log $@
-	@grep -E '^total' $@
+$$($(2))/reports/clock_trunk_share_%.txt: $$($(2))/trunk.key $$($(2))/final.odb
+	BLOCK=$(1) CLOCK=$$* DB=$$($(2))/final.odb $$(OPENROAD) scripts/clock_trunk_share.tcl > $$($(2))/logs/clock_trunk_share_$$*.log \
+	  || { grep -E '^(FAIL|total)' $$($(2))/logs/clock_trunk_share_$$*.log; exit 1; }
+	@cp $$($(2))/logs/clock_trunk_share_$$*.log $$@
+	@grep -E '^total' $$@
 
-# VIEWS
-# The views that the top reads come from the routed slice. The abstract
-# keeps the placed flow's rule, which reads SLICE_VIEW_DB when it runs, and
-# each corner's Liberty is timed on that corner's extracted parasitics.
+# Each corner's Liberty is timed on that corner's extracted parasitics, in
+# a session that loads only that corner.
+$$($(2)_LIBERTY): $$($(2))/$(1)_%.lib: $$($(2))/views.key $$($(2))/final.odb $$($(2))/final_%.spef
+	$$($(2)_ENV) DB=$$($(2))/final.odb SPEF=$$($(2))/final_$$*.spef CORNER=$$(if $$(filter typ,$$*),typical,$$*) LIBERTY=$$@ \
+	$$(call measure,$$($(2))) $$(BACKEND_OPENROAD) flow/stages/views.tcl > $$($(2))/logs/views_$$*.log \
+	  || { tail -3 $$($(2))/logs/views_$$*.log; exit 1; }
+
+signoff-$(1): $$($(2))/final.gds $$($(2))/final.odb $$($(2))/synth.v
+	signoff run signoff/$(1).toml -j $$(BACKEND_THREADS)
+
+# The layout figures that signoff does not measure.
+.PHONY: figures-$(1)
+figures-$(1): $$($(2)_FINAL)
+	bash scripts/figures.sh $(1)
+endef
+
+# The slice's abstract keeps the placed flow's rule, which reads
+# SLICE_VIEW_DB when it runs. The top's is written here.
 SLICE_VIEW_DB := $(SLICE)/final.odb
-SLICE_KEY_views := $(SLICE_KEY_finish) $(call hash,flow/stages/abstract.tcl flow/stages/views.tcl constraints/dse_slice/view.sdc)
-
 $(SLICE)/dse_slice.lef: $(SLICE)/final.odb
 
-$(SLICE)/dse_slice_slow.lib $(SLICE)/dse_slice_typ.lib $(SLICE)/dse_slice_fast.lib: $(SLICE)/dse_slice_%.lib: $(SLICE)/views.key $(SLICE)/final.odb $(SLICE)/final_%.spef
-	$(SLICE_ENV) DB=$(SLICE)/final.odb SPEF=$(SLICE)/final_$*.spef CORNER=$(if $(filter typ,$*),typical,$*) LIBERTY=$@ \
-	$(call measure,$(SLICE)) $(BACKEND_OPENROAD) flow/stages/views.tcl > $(SLICE)/logs/views_$*.log \
-	  || { tail -3 $(SLICE)/logs/views_$*.log; exit 1; }
+$(eval $(call backend_rules,dse_slice,SLICE))
+$(eval $(call backend_rules,dse_top,TOP))
+figures-dse_top: $(SLICE_LIBERTY)
 
-signoff-dse_slice: $(SLICE)/final.gds $(SLICE)/final.odb $(SLICE)/synth.v
+$(TOP)/dse_top.lef: $(TOP)/views.key $(TOP)/final.odb
+	DB=$(TOP)/final.odb LEF=$@ $(call measure,$(TOP)) $(OPENROAD) -log $(TOP)/logs/abstract.log flow/stages/abstract.tcl > /dev/null
+
+# HAND-OFF VIEWS
+# GDS, abstract, Liberty at three corners, netlist, parasitics at three
+# corners and each mode's constraints, for both levels.
+HANDOFF := build/handoff
+
+define handoff_rules
+$(2)_HANDOFF := $$(addprefix $$(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1)_slow.lib $(1)_typ.lib $(1)_fast.lib \
+  $(1).v $(1)_slow.spef $(1)_typ.spef $(1)_fast.spef $(1)_func.sdc $(1)_shift.sdc)
+
+$$(HANDOFF)/$(1)/$(1).gds: $$($(2))/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$(HANDOFF)/$(1)/$(1).v: $$($(2))/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$(HANDOFF)/$(1)/$(1).lef $$(HANDOFF)/$(1)/$(1)_slow.lib $$(HANDOFF)/$(1)/$(1)_typ.lib $$(HANDOFF)/$(1)/$(1)_fast.lib: $$(HANDOFF)/$(1)/%: $$($(2))/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$(HANDOFF)/$(1)/$(1)_slow.spef $$(HANDOFF)/$(1)/$(1)_typ.spef $$(HANDOFF)/$(1)/$(1)_fast.spef: $$(HANDOFF)/$(1)/$(1)_%.spef: $$($(2))/final_%.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$(HANDOFF)/$(1)/$(1)_func.sdc $$(HANDOFF)/$(1)/$(1)_shift.sdc: $$(HANDOFF)/$(1)/$(1)_%.sdc: $$($(2))/final.odb $$(wildcard constraints/$(1)/*.sdc)
+	@mkdir -p $$(@D)
+	BLOCK=$(1) DB=$$($(2))/final.odb MODE=$$* SDC=$$@ $$(OPENROAD) -log $$($(2))/logs/handoff_$$*.log flow/stages/handoff_sdc.tcl > /dev/null
+endef
+
+$(eval $(call handoff_rules,dse_slice,SLICE))
+$(eval $(call handoff_rules,dse_top,TOP))
+
+.PHONY: handoff
+handoff: $(SLICE_HANDOFF) $(TOP_HANDOFF)
+	@ls -l $^
+
+# SUPPLY FEED POINTS
+# Regenerates the sign-off feed points of both levels from the top's
+# floorplan. The files are committed, so a change shows in the diff.
+.PHONY: power-sources
+power-sources: $(TOP)/1_floorplan.odb
+	DB=$< $(OPENROAD) scripts/power_sources.tcl
+	git diff --exit-code signoff/dse_slice.power.toml signoff/dse_top.power.toml
+
+# FLAT TIMING
+# The top with the slices' netlists and parasitics, at the slow and the
+# fast corner, in both modes.
+.PHONY: flat-timing
+flat-timing: $(TOP)/final.v $(SLICE)/final.v $(TOP)/final_slow.spef $(TOP)/final_fast.spef $(SLICE)/final_slow.spef $(SLICE)/final_fast.spef
+	bash scripts/flat_timing/run.sh $^
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS and views, the whole sign-off
+# run of each, and the project's own scripts: the four-state reset check,
+# the scan shift simulations, flat timing across the hierarchy and the
+# layout figures.
+.PHONY: signoff
+signoff:
+	$(MAKE) backend-dse_slice
 	signoff run signoff/dse_slice.toml -j $(BACKEND_THREADS)
+	$(MAKE) backend-dse_top
+	signoff run signoff/dse_top.toml -j $(BACKEND_THREADS)
+	$(MAKE) xcheck xcheck-synth scanshift-dse_slice scanshift-dse_top flat-timing figures-dse_slice figures-dse_top

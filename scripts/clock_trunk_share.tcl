@@ -16,6 +16,10 @@ proc percent {part whole} {
 
 # ROUTED LENGTHS
 # Length of each net of the clock network, and the part on the trunk layers.
+# The clock to measure: CLOCK, or the block's main clock port.
+if {[info exists ::env(CLOCK)]} {
+  set clock_port $::env(CLOCK)
+}
 set network [clock_network $clock_port]
 set parents {}
 foreach entry $network {

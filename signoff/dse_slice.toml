@@ -1,4 +1,4 @@
-include = "signoff/dse_slice.limits.toml"
+include = ["signoff/dse_slice.limits.toml", "signoff/dse_slice.power.toml"]
 design = "designs/dse_slice.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/dse_top.limits.toml"
+include = ["signoff/dse_top.limits.toml", "signoff/dse_top.power.toml"]
 design = "designs/dse_top.json"
 
 [files]

@@ -44,11 +44,17 @@ set_input_delay {*}$host_outside -min 0.0 [get_ports hresetn]
 
 # SCAN DATA
 # Scan data carries no functional value while scan_en is low. The ports
-# keep the budget of the core clock's other ports, so that they stay timed
-# without an exception.
-set_input_delay {*}$core_outside -max 3.8 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 3.8 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+# keep the budget of the disparity port, so that they stay timed without an
+# exception, each against the clock of its chain. Chain 14 holds the pixel
+# registers and chain 15 the AHB-Lite registers.
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13}
+foreach {clock_edge chains} [list $core_outside $core_chains $pixel_outside 14 $host_outside 15] {
+  set scan_inputs [get_ports [lmap chain $chains {format "scan_in\[%d\]" $chain}]]
+  set scan_outputs [get_ports [lmap chain $chains {format "scan_out\[%d\]" $chain}]]
+  set_input_delay {*}$clock_edge -max 3.8 $scan_inputs
+  set_input_delay {*}$clock_edge -min 0.0 $scan_inputs
+  set_output_delay {*}$clock_edge -max 3.8 $scan_outputs
+  set_output_delay {*}$clock_edge -min 0.0 $scan_outputs
+}
 
 source constraints/dse_top/crossings.sdc

@@ -18,13 +18,22 @@ set_case_analysis 1 [get_ports {rst_core_n rst_pix_n hresetn}]
 source constraints/dse_top/interface.sdc
 
 # PORTS
-# Every port has 10 ns on either side of its domain's tester edge.
-set core_inputs [get_ports {disp_ready scan_en scan_in*}]
+# Every port has 10 ns on either side of its domain's tester edge. Each
+# scan port counts from the clock of its chain: chain 14 holds the pixel
+# registers and chain 15 the AHB-Lite registers, the rest the core's.
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13}
+set core_inputs [get_ports [concat disp_ready scan_en [lmap chain $core_chains {format "scan_in\[%d\]" $chain}]]]
 set_input_delay {*}$core_outside -max 10.0 $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
-set core_outputs [get_ports {disp_valid disp_data* disp_sof disp_eol scan_out*}]
+set core_outputs [get_ports [concat disp_valid disp_data* disp_sof disp_eol [lmap chain $core_chains {format "scan_out\[%d\]" $chain}]]]
 set_output_delay {*}$core_outside -max 10.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
+foreach {clock_edge chain} [list $pixel_outside 14 $host_outside 15] {
+  set_input_delay {*}$clock_edge -max 10.0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$clock_edge -min 0.0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$clock_edge -max 10.0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$clock_edge -min 0.0 [get_ports "scan_out\[$chain\]"]
+}
 
 set_input_delay {*}$pixel_outside -max 10.0 [get_ports pix_*]
 set_input_delay {*}$pixel_outside -min 0.0 [get_ports pix_*]

@@ -1,6 +1,13 @@
 set clock_port clk_core
+set clock_ports {clk_core}
 
 # SCAN CHAINS
+# One group of three chains in the one clock domain: clock port, chain
+# count and the index of the first chain's scan_in and scan_out.
+set scan_groups {{clk_core 3 0}}
+set scan_partitions {}
+set partition_chains 0
+set sync_first_stage {_sync\.stage\\?\[0\\?\]}
 set scan_max_length 1500
 set scan_strip_width 25             ;# um
 

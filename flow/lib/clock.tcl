@@ -143,8 +143,8 @@ proc buffer_inner_sinks {port buffer} {
     foreach pin $pins {
       incr count
       insert_buffer -buffer_cell $buffer -load_pins $pin \
-        -buffer_name inner_sink_buffer_$count -net_name inner_sink_clock_$count
+        -buffer_name inner_sink_buffer_${port}_$count -net_name inner_sink_clock_${port}_$count
     }
   }
-  utl::info FLW 32 "Buffered $count flops on inner nodes of the clock tree."
+  utl::info FLW 32 "Buffered $count flops on inner nodes of the $port tree."
 }

@@ -22,12 +22,22 @@ set_routing_layers -clock $clock_trunk_layers
 set_wire_rc -clock -layers [split $clock_trunk_layers -]
 
 # CLOCK TREE
+# A block's clock file may prepare the tree and finish it, with
+# before_clock_tree and after_clock_tree.
+if {[info procs before_clock_tree] ne ""} {
+  before_clock_tree
+}
 set_cell_padding
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -repair_clock_nets
-buffer_inner_sinks $clock_port [lindex $clock_buffers 0]
+foreach port $clock_ports {
+  buffer_inner_sinks $port [lindex $clock_buffers 0]
+}
+if {[info procs after_clock_tree] ne ""} {
+  after_clock_tree
+}
 report_cts -out_file $build/reports/cts_tree.txt
 
 set_cell_padding

@@ -49,6 +49,16 @@ for cell in layout.each_cell():
         cell.clear()
 layout.read(os.path.join(cells, "gds", "sg13g2_stdcell.gds"))
 
+# A macro's GDS holds its own copies of the standard cells and vias that it
+# shares with this level, made from the same kit files, so its cells
+# overwrite those of the same name rather than adding to them.
+macro_options = pya.LoadLayoutOptions()
+macro_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for path in os.environ.get("MACRO_GDS", "").split():
+    if not os.path.exists(path):
+        fail(f"{path} is missing")
+    layout.read(path, macro_options)
+
 result = pya.Layout()
 result.dbu = layout.dbu
 result_top = result.create_cell(design)
@@ -102,5 +112,6 @@ if image_path:
     view.max_hier()
     view.set_config("text-visible", "false")
     view.zoom_fit()
-    view.save_image(image_path, 1200, 1200)
+    box = result_top.bbox()
+    view.save_image(image_path, 1200, max(200, round(1200 * box.height() / box.width())))
     print(f"gds: picture {image_path}")

@@ -15,7 +15,11 @@ set_dont_use $dont_use_cells
 read_constraints_after_tree constraints/$::env(BLOCK)/func.sdc scan_en
 
 # PORT DIODES
+# A block's clock file may add diodes of its own with before_global_route.
 add_port_diodes sg13g2_antennanp
+if {[info procs before_global_route] ne ""} {
+  before_global_route
+}
 set_cell_padding
 detailed_placement
 global_connect

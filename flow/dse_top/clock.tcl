@@ -1,0 +1,289 @@
+set clock_port clk_core
+set clock_ports {clk_core clk_pix hclk}
+
+# SCAN CHAINS
+# The top's own chains, one clock domain each: clock port, chain count and
+# the index of the first chain's scan_in and scan_out. The core takes two
+# chains, the pixel side and the AHB-Lite registers one each.
+set scan_groups {{clk_core 2 12} {clk_pix 1 14} {hclk 1 15}}
+# Each slice's three chains pass through the top on the ports that the RTL
+# gives them: instance and the index of its first chain.
+set scan_partitions {u_slice0 0 u_slice1 3 u_slice2 6 u_slice3 9}
+set partition_chains 3
+set sync_first_stage {_sync\.stage\\?\[0\\?\]}
+set scan_max_length 1500
+set scan_strip_width 25             ;# um
+
+# TREE
+# As in the slice. The library has no clock buffers, and its fanout limit
+# of 8 binds clock nets too, hence the cluster size. The tree builder
+# reads the slices' clock latency from their views (clock tree path arcs)
+# and balances their clock pins against the top's registers.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+# The top's registers spread over about 3.2 x 1.3 mm. With buffers every
+# 100 um, as in the slice, the H-tree put 17 buffers between the root and a
+# leaf and 2.5 to 3.8 ns of estimated latency; every 250 um, with clusters
+# up to 100 um across, it took 10 to 11 and 2.3 to 3.3 ns.
+set clock_cluster_diameter 100       ;# um
+set clock_buffer_distance 250        ;# um
+
+# TRUNK
+set clock_trunk_layers Metal4-Metal5
+set clock_trunk_share 0.90
+
+# TIMING REPAIR
+set hold_margin 0.05                 ;# ns, as in the slice
+set route_hold_margin 0.11
+set setup_margin 0.0
+
+# SRAM CLOCKS
+# The tree builder would put the SRAMs and the slices on one macro tree
+# and clock the SRAMs apart from the registers that capture their read
+# data. Their clock pins are therefore taken off before the tree is built.
+# After it, each SRAM gets a buffer of its own beside its clock pins, fed
+# from the register tree one level above the leaf of its nearest capture
+# register. A sharp edge at the pin matters, because the macro's clock to
+# output grows with the pin's slew. The tap moves up the tree until the
+# pin's estimated arrival is at least sram_clock_lead ahead of every
+# register capturing its read data.
+set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set sram_clock_pins {A_CLK B_CLK}
+set sram_read_pins {A_DOUT* B_DOUT*}
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_lead 0.10             ;# ns, the estimate's error against routed wires
+
+proc before_clock_tree {} {
+  global sram_masters sram_clock_pins detached_sram_clocks
+  set detached_sram_clocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+      continue
+    }
+    foreach pin $sram_clock_pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      dict lappend detached_sram_clocks $inst [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+  if {![dict size $detached_sram_clocks]} {
+    utl::error FLW 60 "No SRAM clock pin was found to take off the tree."
+  }
+  utl::info FLW 60 "Took the clock pins of [dict size $detached_sram_clocks] SRAMs off the tree."
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The flops whose D input an SRAM's read data pins drive, straight or
+# through the enable's multiplexer.
+proc sram_capture_flops {inst} {
+  global sram_read_pins
+  set flops {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![matches_any [[$iterm getMTerm] getName] $sram_read_pins]} {
+      continue
+    }
+    foreach level {1 2} {
+      set next {}
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        if {[$cell findITerm CLK] ne "NULL"} {
+          if {[[$load getMTerm] getName] eq "D" && $cell ni $flops} {
+            lappend flops $cell
+          }
+          continue
+        }
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+      if {![llength $next]} {
+        break
+      }
+      set net [lindex $next 0]
+    }
+  }
+  return $flops
+}
+
+proc driver_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The nets from a leaf up to the clock's root net, through tree cells only.
+# The list is empty if a clock gate stands between them.
+proc tree_ancestors {net root} {
+  set nets [list $net]
+  while {$net ne $root} {
+    set driver [driver_of_net $net]
+    if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+      return {}
+    }
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+proc after_clock_tree {} {
+  global detached_sram_clocks sram_clock_buffer sram_clock_lead
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $sram_clock_buffer]
+  set taps {}
+  set count 0
+  dict for {inst pins} $detached_sram_clocks {
+    set flops [sram_capture_flops $inst]
+    if {![llength $flops]} {
+      utl::error FLW 61 "No register captures the read data of [$inst getName]."
+    }
+    lassign [lindex $pins 0] iterm root
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest [lindex [lsort -integer -index 0 [lmap flop $flops {
+      lassign [$flop getLocation] flop_x flop_y
+      list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] $flop
+    }]] 0 1]
+    set ancestors [tree_ancestors [[$nearest findITerm CLK] getNet] $root]
+    if {[llength $ancestors] < 2} {
+      utl::error FLW 61 "[$nearest getName] is not clocked through buffers from [$root getName], the clock of [$inst getName]."
+    }
+    set buffer [odb::dbInst_create $block $master sram_clock_buffer_[incr count]]
+    set clock [odb::dbNet_create $block sram_clock_$count]
+    $clock setSigType CLOCK
+    [$buffer findITerm X] connect $clock
+    foreach entry $pins {
+      [lindex $entry 0] connect $clock
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [lindex $ancestors 1]
+    dict set taps $inst [list $buffer $ancestors 1 $flops [lmap entry $pins {[[lindex $entry 0] getMTerm] getName}]]
+  }
+
+  # Each round moves the late taps one level up.
+  set_propagated_clock [all_clocks]
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    dict for {inst tap} $taps {
+      lassign $tap buffer ancestors level flops pin_names
+      set arrival [tcl::mathfunc::max {*}[lmap pin $pin_names {pin_arrival $inst $pin}]]
+      set capture [tcl::mathfunc::min {*}[lmap flop $flops {pin_arrival $flop CLK}]]
+      if {$arrival <= $capture - $sram_clock_lead} {
+        continue
+      }
+      if {$level + 1 >= [llength $ancestors]} {
+        utl::error FLW 65 [format "%s is clocked %.3f ns after its capture registers at the root of its tree." [$inst getName] [expr {$arrival - $capture}]]
+      }
+      incr level
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [lindex $ancestors $level]
+      dict set taps $inst [list $buffer $ancestors $level $flops $pin_names]
+      incr moved
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  dict for {inst tap} $taps {
+    lassign $tap buffer ancestors level flops pin_names
+    set arrival [tcl::mathfunc::max {*}[lmap pin $pin_names {pin_arrival $inst $pin}]]
+    set capture [tcl::mathfunc::min {*}[lmap flop $flops {pin_arrival $flop CLK}]]
+    utl::info FLW 62 [format "%s: clock %.3f ns, first capture %.3f ns, tap %d levels above the leaf on %s." \
+      [$inst getName] $arrival $capture $level [[lindex $ancestors $level] getName]]
+    if {$arrival > $capture - $sram_clock_lead} {
+      utl::error FLW 65 "[$inst getName] is still clocked less than $sram_clock_lead ns ahead of its capture registers."
+    }
+  }
+  utl::info FLW 63 "Gave [dict size $taps] SRAMs a clock buffer on the register tree."
+}
+
+# ANTENNA DIODES AT THE SLICES
+# The slice's abstract carries no gate area for its pins, so the router's
+# antenna check cannot see the gates behind them. Each slice input gets a
+# diode beside its pin, and each gate that a slice output drives one beside
+# the gate. The slice's own diodes stand beside its first cells inside. A
+# net between two slices only (a chain hop) is a straight wire across the
+# 20 um channel, whose area is far below the antenna ratio of the smallest
+# gate, and gets none, since a diode would have to sit outside the channel.
+set partition_masters {dse_slice}
+
+proc before_global_route {} {
+  global partition_masters
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $partition_masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set gates {}
+      set partition_only 1
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {[[$other_inst getMaster] getName] ni $partition_masters} {
+          set partition_only 0
+          if {[$iterm isOutputSignal] && [$other isInputSignal]} {
+            lappend gates $other_inst
+          }
+        }
+      }
+      if {[llength [$net getBTerms]]} {
+        set partition_only 0
+      }
+      if {$partition_only} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        set locations [list [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      } else {
+        set locations [lmap gate $gates {$gate getLocation}]
+      }
+      foreach location $locations {
+        set cell [odb::dbInst_create $block $diode slice_diode_[incr count]]
+        [$cell findITerm A] connect $net
+        $cell setLocation {*}$location
+        $cell setPlacementStatus PLACED
+      }
+    }
+  }
+  utl::info FLW 64 "Placed $count diodes at the slices' pins and the gates that they drive."
+}
