@@ -53,6 +53,10 @@ proc fail {check message} {
   puts "FAIL $check: $message"
 }
 
+proc figure {name value unit} {
+  puts "figure $name $value $unit"
+}
+
 set placed_path $::env(DB)
 set floorplan_path [file join [file dirname $placed_path] 1_floorplan.odb]
 foreach path [list $placed_path $floorplan_path] {
@@ -110,17 +114,22 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "starting utilization %.2f%% (%.0f um2 of cells, %.0f um2 of macros, %.0f um2 of core)" \
   $utilization $cell_area $macro_area $core_area]
+figure starting_utilization [format %.2f $utilization] %
 if {abs($utilization - $target_utilization) > $utilization_tolerance} {
   fail utilization [format "%.2f%% is outside %.1f +/- %.1f points" $utilization $target_utilization $utilization_tolerance]
 }
 
 # DIE
+figure die_width [format %.3f [um [$die dx]]] um
+figure die_height [format %.3f [um [$die dy]]] um
+figure die_aspect [format %.4f [expr {double([$die dx]) / [$die dy]}]] ratio
 if {[$die dx] != round($aspect * [$die dy])} {
   fail die [format "%.3f x %.3f um is not %g:1" [um [$die dx]] [um [$die dy]] $aspect]
 }
 
 # PIN SIDES
 set pin_y {}
+set side_counts {west 0 east 0 north 0 south 0 inside 0}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
@@ -143,12 +152,16 @@ foreach bterm [$block getBTerms] {
   if {[$boxes xMax] == [$die xMax]} { lappend sides east }
   if {[$boxes yMax] == [$die yMax]} { lappend sides north }
   if {[$boxes yMin] == [$die yMin]} { lappend sides south }
+  dict incr side_counts [expr {[llength $sides] ? [lindex $sides 0] : "inside"}]
   if {$expected eq ""} {
     fail pins "$name has no side in the plan"
   } elseif {$expected ni $sides} {
     fail pins "$name is on the [expr {[llength $sides] ? [join $sides /] : {inside}}] edge, not $expected"
   }
   dict set pin_y $name [expr {([$boxes yMin] + [$boxes yMax]) / 2}]
+}
+dict for {side count} $side_counts {
+  figure pins_$side $count count
 }
 dict for {name y} $pin_y {
   if {![string match chain_in_* $name]} {
@@ -179,7 +192,10 @@ foreach obstruction [$block getObstructions] {
 set pitch [expr {round($reserved_pitch * $dbu)}]
 set missing_obstruction 0
 set missing_track 0
+set reserved 0
+set interior_reserved 0
 for {set y [$die yMin]} {$y <= [$die yMax]} {incr y $pitch} {
+  incr reserved
   set covered 0
   foreach span $obstructions {
     lassign $span bottom top
@@ -192,10 +208,14 @@ for {set y [$die yMin]} {$y <= [$die yMax]} {incr y $pitch} {
     fail metal5 [format "no narrow obstruction across the die at reserved y %.2f um" [um $y]]
   }
   set interior [expr {$y > [$die yMin] && $y < [$die yMax]}]
+  incr interior_reserved $interior
   if {$interior && $y ni $track_y && [incr missing_track] <= 10} {
     fail metal5 [format "reserved y %.2f um is not a Metal5 track" [um $y]]
   }
 }
+figure reserved_tracks $reserved count
+figure reserved_tracks_obstructed [expr {$reserved - $missing_obstruction}] count
+figure reserved_tracks_on_grid [expr {$interior_reserved - $missing_track}] count
 if {$missing_obstruction > 10 || $missing_track > 10} {
   fail metal5 "$missing_obstruction reserved tracks without obstruction, $missing_track off the track grid in all"
 }
@@ -246,13 +266,18 @@ foreach net_name {VDD VSS} {
 }
 
 # ROUTING LAYERS
+# From the clock tree on, clock nets keep to the trunk layers, whose top is
+# Metal5 at both levels.
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
-foreach {kind level} [list signal [$block getMaxRoutingLayer] clock [$block getMaxLayerForClock]] {
-  if {$level <= 0} {
-    fail layers "the database holds no $kind routing layer range"
-  } elseif {$level != $top_level} {
-    fail layers "$kind routing stops at routing level $level, not at $top_layer"
-  }
+set trunk_level [[$tech findLayer Metal5] getRoutingLevel]
+set signal_level [$block getMaxRoutingLayer]
+set clock_level [$block getMaxLayerForClock]
+if {$signal_level <= 0 || $clock_level <= 0} {
+  fail layers "the database holds no signal or clock routing layer range"
+} elseif {$signal_level != $top_level} {
+  fail layers "signal routing stops at routing level $signal_level, not at $top_layer"
+} elseif {$clock_level != $top_level && $clock_level != $trunk_level} {
+  fail layers "clock routing stops at routing level $clock_level, not at [lsort -unique [list $top_layer Metal5]]"
 }
 
 # Nothing of the block lies on a layer above its top layer: no wire, pin,
@@ -385,6 +410,7 @@ if {$::env(BLOCK) eq "dse_top"} {
       if {$previous ne ""} {
         set west [$previous getBBox]
         set channel [expr {[$box xMin] - [$west xMax]}]
+        figure channel_[$previous getName]_$name [format %.3f [um $channel]] um
         if {[$box yMin] != [$west yMin]} {
           fail slices "$name is not in the row of [$previous getName]"
         }
@@ -406,6 +432,14 @@ if {$::env(BLOCK) eq "dse_top"} {
       }
       set previous $inst
     }
+  }
+
+  set orientations {}
+  foreach inst $macros {
+    dict incr orientations "[[$inst getMaster] getName]_[$inst getOrient]"
+  }
+  dict for {key count} $orientations {
+    figure macros_$key $count count
   }
 
   # SRAM pins face the logic that they serve.
@@ -472,18 +506,24 @@ if {$::env(BLOCK) eq "dse_top"} {
 
 # SCAN FLOPS AND PADDING
 # A padded cell keeps one free site on each side from its neighbours in the
-# row; a row's ends count as free.
+# row; a row's ends count as free. Fill cells are placed in every free site
+# after routing, padding sites included, so on a routed database they count
+# as free sites and not as neighbours.
 set rows {}
 set flops 0
 set plain_flops 0
+set scan_flops 0
+set padded_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isCore]} {
+  if {![$master isCore] || [$master getType] eq "CORE_SPACER"} {
     continue
   }
   lassign [master_kind $master] flop scan inputs
+  incr padded_cells [expr {$scan || $inputs >= 4}]
   if {$flop} {
     incr flops
+    incr scan_flops $scan
     if {!$scan && [incr plain_flops] <= 10} {
       fail scan "[$inst getName] is a [$master getName], not a scan flop"
     }
@@ -500,11 +540,15 @@ if {!$flops} {
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set crowded 0
+set least_gap ""
 dict for {y cells} $rows {
   set cells [lsort -integer -index 0 $cells]
   for {set i 1} {$i < [llength $cells]} {incr i} {
     lassign [lindex $cells [expr {$i - 1}]] left_start left_end left_padded left_name
     lassign [lindex $cells $i] right_start right_end right_padded right_name
+    if {($left_padded || $right_padded) && ($least_gap eq "" || $right_start - $left_end < $least_gap)} {
+      set least_gap [expr {$right_start - $left_end}]
+    }
     if {($left_padded || $right_padded) && $right_start - $left_end < $site_width} {
       if {[incr crowded] <= 10} {
         fail padding [format "%s and %s are %.2f um apart" $left_name $right_name [um [expr {$right_start - $left_end}]]]
@@ -514,6 +558,13 @@ dict for {y cells} $rows {
 }
 if {$crowded > 10} {
   fail padding "$crowded padded neighbours in all lack a free site"
+}
+figure flops $flops count
+figure scan_flops $scan_flops count
+figure padded_cells $padded_cells count
+figure padding_short_gaps $crowded count
+if {$least_gap ne ""} {
+  figure padding_least_gap [format %.2f [expr {double($least_gap) / $site_width}]] sites
 }
 
 puts "$flops flops checked"
