@@ -47,7 +47,7 @@ gds-$(1): $$($(2))/final.gds
 trunk-$(1): $$($(2)_TRUNK)
 backend-$(1): $$($(2))/final.gds $$($(2))/$(1).lef $$($(2)_LIBERTY) $$($(2)_TRUNK)
 
-$$($(2))/3_scan.odb: $$($(2))/scan.key $$($(2))/2_place.odb
+$$($(2))/3_scan.odb $$($(2))/scan_chains.txt &: $$($(2))/scan.key $$($(2))/2_place.odb
 	$$(call run_stage,scan,$(2))
 	@grep -E 'FLW-002[2367]' $$($(2))/logs/scan.log
 
@@ -151,6 +151,12 @@ handoff: $(SLICE_HANDOFF) $(TOP_HANDOFF)
 power-sources: $(TOP)/1_floorplan.odb
 	DB=$< $(OPENROAD) scripts/power_sources.tcl
 	git diff --exit-code signoff/dse_slice.power.toml signoff/dse_top.power.toml
+
+# SCAN SHIFT
+# Through every chain of the routed top, the slices' chains included.
+.PHONY: scanshift-dse_top
+scanshift-dse_top: $(TOP)/final.v $(TOP)/scan_chains.txt $(SLICE)/final.v $(SLICE)/scan_chains.txt
+	bash scripts/scanshift/run.sh dse_top $^
 
 # FLAT TIMING
 # The top with the slices' netlists and parasitics, at the slow and the

@@ -4,7 +4,7 @@ set -u -o pipefail
 caller=$PWD
 cd "$(dirname "$0")/../.."
 
-usage="usage: $0 NAME NETLIST CHAINS [NETLIST...]"
+usage="usage: $0 NAME NETLIST CHAINS [PARTITION_NETLIST PARTITION_CHAINS]..."
 seed=${SEED:-1}
 
 fail() {
@@ -23,13 +23,20 @@ absolute() {
 }
 
 # ARGUMENTS
-[ $# -ge 3 ] || fail "$usage"
+# A hardened partition comes as a pair of its netlist and its own chain
+# listing, which the design's listing names by instance and chain number.
+[ $# -ge 3 ] && [ $(( ($# - 3) % 2 )) -eq 0 ] || fail "$usage"
 name=$1
 netlist=$(absolute "$2")
 chains=$(absolute "$3")
-others=()
-for file in "${@:4}"; do
-    others+=("$(absolute "$file")")
+partitions=()
+partition_netlists=()
+for ((argument = 4; argument < $#; argument += 2)); do
+    partition_netlist=$(absolute "${!argument}")
+    next=$((argument + 1))
+    partition_chains=$(absolute "${!next}")
+    partitions+=("$partition_netlist" "$partition_chains")
+    partition_netlists+=("$partition_netlist")
 done
 
 # TOOLS AND KIT MODELS
@@ -49,7 +56,7 @@ models=(
 )
 
 missing=()
-for file in "$netlist" "$chains" "${others[@]}" "${models[@]}" scripts/scanshift/scanshift_tb.sv; do
+for file in "$netlist" "$chains" "${partitions[@]}" "${models[@]}" scripts/scanshift/scanshift_tb.sv; do
     [ -f "$file" ] || missing+=("missing file $file")
 done
 [ ${#missing[@]} -eq 0 ] || fail "${missing[@]}"
@@ -59,12 +66,13 @@ mkdir -p "$work"
 
 # CHAINS AND PORTS
 # The bench is generic. Its chain table, the design's ports and a probe on
-# every listed flop are written here from the netlist and the chain file.
-python3 - "$name" "$netlist" "$chains" "$work" > "$work/generate.log" 2>&1 <<'EOF'
+# every listed flop are written here from the netlists and the chain files.
+python3 - "$name" "$netlist" "$chains" "$work" "${partitions[@]}" > "$work/generate.log" 2>&1 <<'EOF'
 import re
 import sys
 
 name, netlist, chain_file, work = sys.argv[1:5]
+partition_files = sys.argv[5:]
 
 
 def stop(message):
@@ -72,11 +80,14 @@ def stop(message):
     sys.exit(1)
 
 
-text = open(netlist).read()
-module = re.search(r"^\s*module\s+" + re.escape(name) + r"\s*\(.*?\);(.*?)^\s*endmodule", text, re.S | re.M)
-if not module:
-    stop(f"no module {name} in {netlist}")
-body = module.group(1)
+def module_body(text, module_name, file):
+    module = re.search(r"^\s*module\s+" + re.escape(module_name) + r"\s*\(.*?\);(.*?)^\s*endmodule", text, re.S | re.M)
+    if not module:
+        stop(f"no module {module_name} in {file}")
+    return module.group(1)
+
+
+body = module_body(open(netlist).read(), name, netlist)
 
 # PORTS
 ports = []
@@ -91,23 +102,55 @@ for required in ("scan_en", "scan_in", "scan_out"):
     if required not in widths:
         stop(f"{name} has no port {required}")
 
-# CHAIN FILE
+# CHAIN FILES
 # Instance names are written with escaped brackets. The first flop of each
-# chain is the one next to scan_in.
-instances = set()
-for cell, instance in re.findall(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", body, re.M):
-    instances.add(instance.lstrip("\\"))
-members = {}
-for number, line in enumerate(open(chain_file), 1):
-    fields = line.split()
-    if not fields:
-        continue
-    if len(fields) != 2 or not fields[0].isdigit():
-        stop(f"{chain_file}:{number}: expected a chain number and an instance name")
-    flop = fields[1].replace("\\", "")
-    if flop not in instances:
-        stop(f"{chain_file}:{number}: no instance {flop} in {name}")
-    members.setdefault(int(fields[0]), []).append(flop)
+# chain is the one next to scan_in. A line with a third field stands for a
+# whole chain of a partition, whose own listing gives its flops, so a flop
+# is known by its path of instance names from the design down.
+sources = [(open(file).read(), file, listing) for file, listing in zip(partition_files[0::2], partition_files[1::2])]
+partition_members = {}
+
+
+def cells(body):
+    return {instance.lstrip("\\"): cell
+            for cell, instance in re.findall(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", body, re.M)}
+
+
+def read_partition(module_name):
+    if module_name not in partition_members:
+        for partition_text, file, listing in sources:
+            if re.search(r"^\s*module\s+" + re.escape(module_name) + r"\b", partition_text, re.M):
+                partition_members[module_name] = read_chains(module_body(partition_text, module_name, file), module_name, listing)
+                break
+        else:
+            stop(f"no partition netlist holds module {module_name}")
+    return partition_members[module_name]
+
+
+def read_chains(body, module_name, listing):
+    instances = cells(body)
+    members = {}
+    for number, line in enumerate(open(listing), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) not in (2, 3) or not all(field.isdigit() for field in fields[0::2]):
+            stop(f"{listing}:{number}: expected a chain number and an instance name")
+        instance = fields[1].replace("\\", "")
+        if instance not in instances:
+            stop(f"{listing}:{number}: no instance {instance} in {module_name}")
+        chain = members.setdefault(int(fields[0]), [])
+        if len(fields) == 2:
+            chain.append((instance,))
+            continue
+        inner = read_partition(instances[instance])
+        if int(fields[2]) not in inner:
+            stop(f"{listing}:{number}: {instances[instance]} has no chain {fields[2]}")
+        chain.extend((instance,) + path for path in inner[int(fields[2])])
+    return members
+
+
+members = read_chains(body, name, chain_file)
 count = len(members)
 if count == 0:
     stop(f"{chain_file} lists no flops")
@@ -118,7 +161,12 @@ if widths["scan_in"] != count or widths["scan_out"] != count:
 
 lengths = [len(members[chain]) for chain in range(count)]
 starts = [sum(lengths[:chain]) for chain in range(count)]
-flops = [flop for chain in range(count) for flop in members[chain]]
+flops = [path for chain in range(count) for path in members[chain]]
+seen = set()
+for path in flops:
+    if path in seen:
+        stop(f"{'/'.join(path)} is listed twice")
+    seen.add(path)
 
 with open(f"{work}/scanshift_chains.svh", "w") as out:
     out.write(f"localparam int CHAINS = {count};\n")
@@ -130,7 +178,8 @@ with open(f"{work}/scanshift_chains.svh", "w") as out:
             out.write(f"    {chain}: return {value};\n")
         out.write("    default: return 0;\n  endcase\nendfunction\n")
     out.write("\nfunction automatic string flop_name(input int index);\n  case (index)\n")
-    for index, flop in enumerate(flops):
+    for index, path in enumerate(flops):
+        flop = "/".join(path)
         out.write(f'    {index}: return "{flop}";\n')
     out.write('    default: return "";\n  endcase\nendfunction\n')
 
@@ -165,8 +214,9 @@ with open(f"{work}/scanshift_dut.svh", "w") as out:
     out.write(f"{name} dut (\n{connections}\n);\n\n")
 
     out.write("wire [FLOPS-1:0] contents;\n")
-    for index, flop in enumerate(flops):
-        out.write(f"assign contents[{index}] = dut.\\{flop} .Q;\n")
+    for index, path in enumerate(flops):
+        hierarchy = "".join(f"\\{instance} ." for instance in path)
+        out.write(f"assign contents[{index}] = dut.{hierarchy}Q;\n")
 
 print(f"{count} chains, lengths {lengths}, {len(functional)} functional inputs")
 EOF
@@ -176,7 +226,7 @@ EOF
 # Icarus prints a sorry for each conditional specify path of the kit's cells,
 # which changes nothing without timing, so only other sorries fail.
 iverilog -g2012 -DFUNCTIONAL -I "$work" -s scanshift_tb -o "$work/scanshift.vvp" \
-    scripts/scanshift/scanshift_tb.sv "$netlist" "${others[@]}" "${models[@]}" > "$work/compile.log" 2>&1
+    scripts/scanshift/scanshift_tb.sv "$netlist" "${partition_netlists[@]}" "${models[@]}" > "$work/compile.log" 2>&1
 status=$?
 
 harmless='sorry: ifnone with an edge-sensitive path'

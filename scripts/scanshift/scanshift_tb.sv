@@ -18,6 +18,7 @@ module scanshift_tb;
   initial forever #(PERIOD / 2.0) clock = ~clock;
 
   integer seed = 1;
+  integer first_seed;
 
   `include "scanshift_chains.svh"
 
@@ -109,6 +110,7 @@ module scanshift_tb;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
+    first_seed = seed;
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int cycle = 0; cycle < CYCLES; cycle++) begin
         pattern[chain][cycle] = $random(seed);
@@ -129,7 +131,7 @@ module scanshift_tb;
     #(DRIVE);
     final_contents = contents;
 
-    $display("seed %0d, %0d chains, %0d shift cycles at %0.1f ns", seed, CHAINS, CYCLES, PERIOD);
+    $display("seed %0d, %0d chains, %0d shift cycles at %0.1f ns", first_seed, CHAINS, CYCLES, PERIOD);
     for (int chain = 0; chain < CHAINS; chain++) errors += check_chain(chain);
     if (errors == 0) $display("SCANSHIFT PASS");
     else $display("SCANSHIFT FAIL");
