@@ -79,10 +79,8 @@ SLICE_ENV := BLOCK=dse_slice BUILD=$(SLICE)
 # The slice's sources are those its sign-off design file lists.
 SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dse_slice.json"))["files"]))' 2>/dev/null)
 
-# The top reads these views. They come from the placed slice, timed
-# against an ideal clock, until the routed slice gives its own.
-SLICE_VIEW_DB := $(SLICE)/2_place.odb
-SLICE_VIEW_CLOCK := ideal
+# The top reads these views of the routed slice, which the back end
+# writes (flow/backend.mk).
 SLICE_VIEWS := $(SLICE)/dse_slice.lef $(SLICE)/dse_slice_slow.lib $(SLICE)/dse_slice_typ.lib $(SLICE)/dse_slice_fast.lib
 
 SLICE_SYNTH_ENV := DESIGN=dse_slice PERIOD_PS=8474 ABC_DRIVER=sg13g2_buf_4 ABC_LOAD_FF=10 \
@@ -94,7 +92,6 @@ SLICE_KEY_place := $(SLICE_KEY_floorplan) $(call hash,flow/stages/place.tcl $(wi
 SLICE_KEY_timing := $(SLICE_KEY_place) $(call hash,flow/stages/timing.tcl flow/lib/reports.tcl)
 SLICE_KEY_image := $(SLICE_KEY_place) $(call hash,flow/stages/image.tcl)
 SLICE_KEY_ir := $(SLICE_KEY_place) $(call hash,flow/stages/ir.tcl)
-SLICE_KEY_views := $(SLICE_KEY_place) $(call hash,flow/stages/abstract.tcl flow/stages/timing_model.tcl constraints/dse_slice/view.sdc) $(SLICE_VIEW_DB) $(SLICE_VIEW_CLOCK)
 
 .PHONY: synth-dse_slice floorplan-dse_slice place-dse_slice ir-dse_slice image-dse_slice views-dse_slice check-floorplan-dse_slice early-dse_slice
 
@@ -138,15 +135,6 @@ $(SLICE)/reports/place_ir.txt: $(SLICE)/ir.key $(SLICE)/2_place.odb
 $(SLICE)/place.png: $(SLICE)/image.key $(SLICE)/2_place.odb
 	DB=$(SLICE)/2_place.odb IMAGE=$@ $(call measure,$(SLICE)) $(OPENROAD) -gui -log $(SLICE)/logs/image.log flow/stages/image.tcl > /dev/null
 
-$(SLICE)/dse_slice.lef: $(SLICE)/views.key $(SLICE_VIEW_DB)
-	DB=$(SLICE_VIEW_DB) LEF=$@ \
-	$(call measure,$(SLICE)) $(OPENROAD) -log $(SLICE)/logs/abstract.log flow/stages/abstract.tcl > /dev/null
-
-# Each corner's view is written in a session that loads only that corner,
-# because a second corner would give the fast view the slow clock to output.
-$(SLICE)/dse_slice_%.lib: $(SLICE)/views.key $(SLICE_VIEW_DB)
-	$(SLICE_ENV) DB=$(SLICE_VIEW_DB) VIEW_CLOCK=$(SLICE_VIEW_CLOCK) CORNER=$(if $(filter typ,$*),typical,$*) LIBERTY=$@ \
-	$(call measure,$(SLICE)) $(OPENROAD) -log $(SLICE)/logs/timing_model_$*.log flow/stages/timing_model.tcl > /dev/null
 
 check-floorplan-dse_slice: $(SLICE)/2_place.odb
 	BLOCK=dse_slice DB=$(SLICE)/2_place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -192,7 +180,8 @@ $(TOP)/synth.v: $(TOP)/synth.key
 	$(call measure,$(TOP)) $(YOSYS) -q -l $(TOP)/logs/synth.log -c flow/synth/synth.tcl
 	@cat $(TOP)/reports/synth_cells.txt
 
-# The slice views are build products, so their dates order the stages.
+# The slice views are build products, so their dates order the stages. A
+# view is replaced only when its content changes.
 $(TOP)/1_floorplan.odb: $(TOP)/floorplan.key $(TOP)/synth.v $(SLICE_VIEWS)
 	$(TOP_ENV) $(call measure,$(TOP)) $(OPENROAD) -log $(TOP)/logs/floorplan.log flow/stages/floorplan.tcl > /dev/null
 	@grep -E 'FLW-0003|IFP-010[0-2]' $(TOP)/logs/floorplan.log

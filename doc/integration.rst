@@ -41,7 +41,11 @@ Power
 The supply pins are vertical TopMetal1 straps in VDD and VSS pairs, one pair in the
 middle of every channel between slices and the others on the same pitch (97.92 um).
 The chip's TopMetal2 straps should cross them and drop vias where they cross, which
-are the feed points the block's IR figures assume. The static drop budget is 3% of
+are the feed points the block's IR figures assume: horizontal TopMetal2 straps every
+100.8 um, VDD a quarter and VSS three quarters of a pitch above the core's bottom
+edge. A slice is fed where the top's TopMetal1 pairs cross its Metal5 supply pins.
+``make power-sources`` writes both sets of points from the top's floorplan into the
+sign-off configuration. The static drop budget is 3% of
 the supply for the block, shared out as 1.5% inside each slice and 1.5% in the top,
 so the chip's own grid must keep its drop at the block's TopMetal1 pins within its
 own budget on top of these.

@@ -231,9 +231,14 @@ cost at the last disparity searched so far, and the minimum of the searched rang
 without that disparity. The first pass of a row starts from the identity state rather
 than a read.
 
-Every macro's read data is registered at its pins with no logic in between. The slow
-corner gives 6.3 to 6.9 ns of clock to output, which leaves about 0.9 ns (two-port) to
-1.1 ns (single-port) of the period after OCV, setup and uncertainty. The macro inputs
+Every macro's read data is registered next to its pins. The only logic in between is
+the capture register's enable multiplexer, because ``A_DOUT`` keeps the last word read
+and the wrapper may capture it in any later cycle before the next read. The slow
+corner gives 6.3 to 6.9 ns of clock to output at a sharp clock edge, which leaves
+about 0.9 ns (two-port) to 1.1 ns (single-port) of the period after OCV, setup and
+uncertainty. The clock to output grows with the slew at the clock pin (7.5 ns in a
+trial where the pin hung at the end of a long tree wire), so each macro's clock pins
+have a buffer of their own beside them. The macro inputs
 need 0.85 to 1.0 ns of hold at the slow corner, so their inputs get delay cells in the
 flow. The macros' clock pins must not be clocked later than their capture registers.
 ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST inputs are tied off inside the
@@ -266,6 +271,34 @@ carries the slices' chains to its ports, 16 in all and none over 1,500 flops. No
 ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind
 ``dse_clock_gate``, enabled in shift by ``scan_en``. ``scan_mode`` holds the reset
 synchronizers' outputs released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 22 30
+
+   * - chains
+     - registers
+     - clock
+     - length
+   * - 0 to 11
+     - slice ``k`` chain ``j`` on chain ``3k + j``
+     - ``clk_core``
+     - 828 or 829 flops
+   * - 12 and 13
+     - the top's core registers
+     - ``clk_core``
+     - 1,427 flops each
+   * - 14
+     - the pixel-side registers
+     - ``clk_pix``
+     - 162 flops
+   * - 15
+     - AHB-Lite registers
+     - ``hclk``
+     - 109 flops
+
+The flow stitches the chains by location after placement. A chain's scan ports count
+from the clock of its own domain in both modes.
 
 Cell counts and the slice size
 ------------------------------
@@ -370,6 +403,42 @@ arrival at the slice's registers.
      - the top's reset synchronizer, 0.8 ns of buffered wire and skew, timed as
        recovery and removal
 
+Top floorplan
+-------------
+
+The top is twice as wide as it is high. Its synthesized, scan-inserted standard cells
+come to 325,567 um2 and the outlines of its 16 SRAMs and four slices to 3,329,629
+um2, so the 56% starting utilization asks for a core of 6,527,136 um2. With margins of
+3.84 um (eight sites) at the sides and 3.78 um (one row) at the bottom and top, a 2:1
+die of that core is 1,813.9 um high. Its height is rounded to the nearest step of the
+15.12 um grid on which the slices and SRAMs stand, so the die is 120 x 15.12 =
+1,814.40 um high and 3,628.80 um wide. The core is 3,621.12 x 1,806.84 um (6,542,784
+um2), so the starting utilization is 55.87%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - region
+     - contents
+   * - west, 420 um wide
+     - room for the pixel FIFO, census and the pass sequencer, next to the pixel port
+   * - slice row, y = 423.36 um
+     - ``u_slice0`` to ``u_slice3`` west to east in chain order, 20.16 um channels
+   * - south of the slices
+     - the four two-port pass state macros (MX, pins north), the merge channel
+       (188.47 um) between their pin edge and the slices' ``res_`` pins
+   * - north of the slices
+     - the broadcast channel (211.68 um) and two rows of single-port macros
+       (pins south), each holding two line buffers and four row stores
+   * - east, 479.52 um
+     - room for post-processing and the output FIFO, next to the disparity port
+
+Standard cells are not fenced, and the placer puts them anywhere outside the macros'
+halos. The channels between slices are hard placement blockages that carry the chain
+wires and one TopMetal1 supply pair each. The pass state macros repeat at the slice
+pitch (685.44 um), each centred under one slice.
+
 Manufacturability rules
 -----------------------
 
@@ -426,3 +495,28 @@ The slice is taken from placement to GDS by ``make backend-dse_slice``:
 The last repair before detailed routing uses a hold margin of 0.11 ns, because
 fast-corner hold on ``chain_in_*`` came out 0.06 ns worse after extraction than at
 global routing. The slice passes its whole sign-off run (run ``slice-s1`` in the run records).
+
+RTL freeze
+----------
+
+The RTL is frozen with the outlines that the starting utilizations give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - level
+     - die
+     - area
+     - starting utilization
+   * - ``dse_slice``
+     - 665.28 x 665.28 um, square
+     - 442,597 um2
+     - 62.6% (target 62%)
+   * - ``dse_top``
+     - 3,628.80 x 1,814.40 um, 2:1
+     - 6,584,095 um2
+     - 55.87% (target 56%)
+
+Both are derived above (Slice floorplan, Top floorplan). A later RTL change needs a
+reason from a report, a review or a failing test, and is recorded with it.

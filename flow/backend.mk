@@ -7,13 +7,27 @@ BACKEND_OPENROAD := openroad -exit -no_init -no_splash -threads $(BACKEND_THREAD
 KIT_CELL_GDS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/*.gds)
 SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
-# Each level's macros, merged into its GDS.
+# Each level's macros, merged into its GDS, and their outlines.
 SLICE_MACRO_GDS :=
 TOP_MACRO_GDS := $(SRAM_GDS) $(SLICE)/final.gds
+SLICE_MACRO_LEF :=
+TOP_MACRO_LEF := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(SLICE)/dse_slice.lef
 
 # The clocks whose trunk share is measured at each level.
 SLICE_CLOCKS := clk_core
 TOP_CLOCKS := clk_core clk_pix hclk
+
+# A view replaces the old one only when its content differs, so that the
+# next level, which orders its stages by the views' dates, is not rebuilt
+# for an unchanged view.
+keep_if_same = cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
+
+# One corner's Liberty of a level: $(1) level, $(2) prefix, $(3) file
+# suffix, $(4) corner.
+write_view = $($(2)_ENV) DB=$($(2))/final.odb SPEF=$($(2))/final_$(3).spef CORNER=$(4) LIBERTY=$($(2))/$(1)_$(3).lib.new \
+  $(call measure,$($(2))) $(BACKEND_OPENROAD) flow/stages/views.tcl > $($(2))/logs/views_$(3).log \
+  || { tail -3 $($(2))/logs/views_$(3).log; exit 1; }; \
+  $(call keep_if_same,$($(2))/$(1)_$(3).lib)
 
 # OpenROAD prints Tcl errors on stdout alone, so stdout is the stage's log.
 # $(1) is the stage, $(2) the level's variable prefix.
@@ -67,8 +81,8 @@ $$($(2)_FINAL) &: $$($(2))/finish.key $$($(2)_ROUTED)
 	$$(call run_stage,finish,$(2))
 	@grep -E 'FLW-00(30|41|52)' $$($(2))/logs/finish.log
 
-$$($(2))/final.gds $$($(2))/final.png &: $$($(2))/gds.key $$($(2))/final.def $$($(2)_MACRO_GDS)
-	DESIGN=$(1) DEF=$$($(2))/final.def GDS=$$($(2))/final.gds IMAGE=$$($(2))/final.png MACRO_GDS="$$($(2)_MACRO_GDS)" \
+$$($(2))/final.gds $$($(2))/final.png &: $$($(2))/gds.key $$($(2))/final.def $$($(2)_MACRO_GDS) $$($(2)_MACRO_LEF)
+	DESIGN=$(1) DEF=$$($(2))/final.def GDS=$$($(2))/final.gds IMAGE=$$($(2))/final.png MACRO_GDS="$$($(2)_MACRO_GDS)" MACRO_LEF="$$($(2)_MACRO_LEF)" \
 	$$(call measure,$$($(2))) klayout -zz -r flow/stages/gds.py > $$($(2))/logs/gds.log \
 	  || { tail -3 $$($(2))/logs/gds.log; exit 1; }
 	@grep -E '^gds:' $$($(2))/logs/gds.log
@@ -79,12 +93,18 @@ $$($(2))/reports/clock_trunk_share_%.txt: $$($(2))/trunk.key $$($(2))/final.odb
 	@cp $$($(2))/logs/clock_trunk_share_$$*.log $$@
 	@grep -E '^total' $$@
 
-# Each corner's Liberty is timed on that corner's extracted parasitics, in
-# a session that loads only that corner.
-$$($(2)_LIBERTY): $$($(2))/$(1)_%.lib: $$($(2))/views.key $$($(2))/final.odb $$($(2))/final_%.spef
-	$$($(2)_ENV) DB=$$($(2))/final.odb SPEF=$$($(2))/final_$$*.spef CORNER=$$(if $$(filter typ,$$*),typical,$$*) LIBERTY=$$@ \
-	$$(call measure,$$($(2))) $$(BACKEND_OPENROAD) flow/stages/views.tcl > $$($(2))/logs/views_$$*.log \
-	  || { tail -3 $$($(2))/logs/views_$$*.log; exit 1; }
+# The abstract, and each corner's Liberty timed on that corner's extracted
+# parasitics in a session that loads only that corner. A stamp records the
+# run, so that views kept for an unchanged content are not made again.
+$$($(2))/views.stamp: $$($(2))/views.key $$($(2))/final.odb $$($(2))/final_slow.spef $$($(2))/final_typ.spef $$($(2))/final_fast.spef
+	DB=$$($(2))/final.odb LEF=$$($(2))/$(1).lef.new $$(call measure,$$($(2))) $$(OPENROAD) -log $$($(2))/logs/abstract.log flow/stages/abstract.tcl > /dev/null
+	$$(call keep_if_same,$$($(2))/$(1).lef)
+	$$(call write_view,$(1),$(2),slow,slow)
+	$$(call write_view,$(1),$(2),typ,typical)
+	$$(call write_view,$(1),$(2),fast,fast)
+	touch $$@
+
+$$($(2))/$(1).lef $$($(2)_LIBERTY): $$($(2))/views.stamp ;
 
 signoff-$(1): $$($(2))/final.gds $$($(2))/final.odb $$($(2))/synth.v
 	signoff run signoff/$(1).toml -j $$(BACKEND_THREADS)
@@ -95,17 +115,9 @@ figures-$(1): $$($(2)_FINAL)
 	bash scripts/figures.sh $(1)
 endef
 
-# The slice's abstract keeps the placed flow's rule, which reads
-# SLICE_VIEW_DB when it runs. The top's is written here.
-SLICE_VIEW_DB := $(SLICE)/final.odb
-$(SLICE)/dse_slice.lef: $(SLICE)/final.odb
-
 $(eval $(call backend_rules,dse_slice,SLICE))
 $(eval $(call backend_rules,dse_top,TOP))
 figures-dse_top: $(SLICE_LIBERTY)
-
-$(TOP)/dse_top.lef: $(TOP)/views.key $(TOP)/final.odb
-	DB=$(TOP)/final.odb LEF=$@ $(call measure,$(TOP)) $(OPENROAD) -log $(TOP)/logs/abstract.log flow/stages/abstract.tcl > /dev/null
 
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty at three corners, netlist, parasitics at three

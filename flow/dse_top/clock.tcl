@@ -37,6 +37,12 @@ set clock_trunk_share 0.90
 set hold_margin 0.05                 ;# ns, as in the slice
 set route_hold_margin 0.11
 set setup_margin 0.0
+# Scan hops between sparse flops run up to 700 um at the top. Estimated at
+# global routing they met the limits, and extracted at the slow corner,
+# whose capacitance is 12% above nominal, 43 pins broke the 300 fF limit
+# and 47 the slew limit. The last repair before detailed routing therefore
+# keeps margins and splits long wires.
+set route_repair_options {-slew_margin 20 -cap_margin 20 -max_wire_length 400}
 
 # SRAM CLOCKS
 # The tree builder would put the SRAMs and the slices on one macro tree
@@ -155,8 +161,66 @@ proc pin_arrival {inst pin} {
   return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
 }
 
+# CLOCK FANOUT
+# With buffers 250 um apart, the tree builder drove up to 32 leaf buffers
+# from the root of a small tree (clk_pix, hclk, the broadcast copies),
+# against the library's fanout limit of 8. Each such net gets one more
+# level: its loads, taken in order along x and then y, are split into
+# groups of at most the limit, each behind a buffer of its own. Every load
+# of the net gains the same stage, so the net stays balanced.
+set clock_fanout_limit 8
+
+proc split_wide_clock_nets {} {
+  global clock_ports clock_fanout_limit clock_buffers
+  set count 0
+  foreach port $clock_ports {
+    foreach entry [clock_network $port] {
+      set net [lindex $entry 0]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lassign [[$iterm getInst] getLocation] x y
+          lappend loads [list $x $y [$iterm getInst]/[[$iterm getMTerm] getName]]
+        }
+      }
+      if {[llength $loads] <= $clock_fanout_limit} {
+        continue
+      }
+      set groups [expr {int(ceil([llength $loads] / double($clock_fanout_limit)))}]
+      if {$groups > $clock_fanout_limit} {
+        utl::error FLW 66 "[$net getName] has [llength $loads] loads, too many for one more level."
+      }
+      set loads [lsort -integer -index 0 $loads]
+      set columns [expr {int(ceil(sqrt($groups)))}]
+      set per_column [expr {int(ceil([llength $loads] / double($columns)))}]
+      set group_loads {}
+      for {set column 0} {$column < $columns} {incr column} {
+        set slice [lsort -integer -index 1 [lrange $loads [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
+        while {[llength $slice]} {
+          lappend group_loads [lrange $slice 0 [expr {$clock_fanout_limit - 1}]]
+          set slice [lrange $slice $clock_fanout_limit end]
+        }
+      }
+      if {[llength $group_loads] > $clock_fanout_limit} {
+        utl::error FLW 66 "[$net getName] splits into [llength $group_loads] groups, more than $clock_fanout_limit."
+      }
+      foreach group $group_loads {
+        incr count
+        set pins [lmap load $group {
+          lassign [split [lindex $load 2] /] inst pin
+          sta::find_pin "[$inst getName]/$pin"
+        }]
+        insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins $pins \
+          -buffer_name clock_split_buffer_$count -net_name clock_split_$count
+      }
+      utl::info FLW 67 "Split [$net getName] ([llength $loads] loads) into [llength $group_loads] groups."
+    }
+  }
+}
+
 proc after_clock_tree {} {
   global detached_sram_clocks sram_clock_buffer sram_clock_lead
+  split_wide_clock_nets
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $sram_clock_buffer]
   set taps {}

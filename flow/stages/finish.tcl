@@ -52,6 +52,15 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# The legalizer may put a new cell inside the padding of a locked
+# neighbour. It then runs again with every cell free, and the cells that it
+# moves are rerouted below.
+if {[catch {check_placement} message]} {
+  utl::warn FLW 54 "Padding broken after the repair, legalizing all cells: $message"
+  detailed_placement
+  check_placement -verbose
+}
+
 # Nets of new, moved and resized cells lose their wires, so that the
 # router connects them again.
 set changed 0

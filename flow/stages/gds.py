@@ -25,10 +25,12 @@ technology = pya.Technology()
 technology.load(os.path.join(klayout_tech, "sg13g2.lyt"))
 options = technology.load_layout_options
 options.lefdef_config.map_file = os.path.join(klayout_tech, "sg13g2.map")
+# The macros' LEFs give their outlines, without which a mirrored macro
+# is placed one outline height off.
 options.lefdef_config.lef_files = [
     os.path.join(cells, "lef", "sg13g2_tech.lef"),
     os.path.join(cells, "lef", "sg13g2_stdcell.lef"),
-]
+] + os.environ.get("MACRO_LEF", "").split()
 options.lefdef_config.read_lef_with_def = False
 for path in options.lefdef_config.lef_files:
     if not os.path.exists(path):
@@ -65,9 +67,11 @@ result_top = result.create_cell(design)
 result_top.copy_tree(layout.cell(design))
 
 # CHECKS
-empty = [cell.name for cell in result.each_cell() if cell.is_empty()]
+# Only the cells that the DEF places are checked, since a macro's own GDS
+# may hold empty cells of its own.
+empty = sorted({instance.cell.name for instance in result_top.each_inst() if instance.cell.is_empty()})
 if empty:
-    fail(f"{len(empty)} cells have no layout, first {empty[0]}")
+    fail(f"{len(empty)} placed cells have no layout, first {empty[0]}")
 orphans = [cell.name for cell in result.each_cell() if cell.name != design and cell.parent_cells() == 0]
 if orphans:
     fail(f"{len(orphans)} cells are not placed, first {orphans[0]}")

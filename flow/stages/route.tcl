@@ -32,9 +32,15 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_timing global_route $build/reports/global_route.txt
 
-# Repairs at this point are legalized and their nets rerouted at once.
+# Repairs at this point are legalized and their nets rerouted at once. A
+# block may ask for margins on slew and capacitance here, in
+# route_repair_options.
 global_route -start_incremental
-repair_design
+if {[info exists route_repair_options]} {
+  repair_design {*}$route_repair_options
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 set_cell_padding

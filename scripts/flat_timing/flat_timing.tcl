@@ -54,6 +54,22 @@ if {[llength $counts] != 4} {
   error "report_parasitic_annotation gave no driver counts"
 }
 
+# A driver whose net reaches no load but antenna diodes, such as an unused
+# SRAM output or an input port that the design ignores, has nothing to
+# time.
+proc has_loads {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    return 0
+  }
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Drivers stand one to a line, and under a partly annotated driver its
 # loads follow, indented further. The balance loads that the tree builder
 # adds drive no net, so they are listed although there is nothing to
@@ -64,7 +80,12 @@ foreach line [split $annotation \n] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {![llength $pin] || [$pin net] ne "NULL"} {
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {![llength $pin]} {
+    incr unannotated
+  } elseif {[has_loads $pin]} {
     incr unannotated
   }
 }

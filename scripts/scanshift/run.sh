@@ -64,6 +64,20 @@ done
 work=${SCANSHIFT_DIR:-build/scanshift/$name}
 mkdir -p "$work"
 
+# FLOP DELAY
+# The cell models have no delays, so a flop behind more clock buffers than
+# its neighbour in the chain, as at the top, samples the neighbour's new
+# value in the same edge and the chain loses a bit. A run-time copy of the
+# models gives every flop's outputs 0.1 ns, more than any chain of
+# zero-delay buffers.
+cells=$work/sg13g2_stdcell_delayed.v
+sed -E 's/^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);/\1buf #0.1 (\2, \3);/' "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$cells"
+delayed=$(grep -cE 'buf #0\.1 \((Q|Q_N),' "$cells")
+[ "$delayed" -gt 0 ] || fail "no flop output found to delay in the cell models"
+for index in "${!models[@]}"; do
+    [ "${models[$index]}" != "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" ] || models[$index]=$cells
+done
+
 # CHAINS AND PORTS
 # The bench is generic. Its chain table, the design's ports and a probe on
 # every listed flop are written here from the netlists and the chain files.
