@@ -159,8 +159,11 @@ TOP_SYNTH_ENV := DESIGN=dse_top PERIOD_PS=8474 ABC_DRIVER=sg13g2_buf_4 ABC_LOAD_
 
 TOP_KEY_synth := $(TOOL_VERSIONS) $(call hash,$(TOP_RTL) flow/synth/synth.tcl flow/lib/kit.tcl $(KIT_VIEWS) $(SRAM_VIEWS)) $(TOP_SYNTH_ENV)
 TOP_KEY_floorplan := $(TOP_KEY_synth) $(call hash,flow/stages/floorplan.tcl flow/lib/kit.tcl flow/lib/tracks.tcl flow/lib/pins.tcl flow/lib/grid.tcl flow/lib/placement.tcl flow/lib/macros.tcl flow/dse_top/setup.tcl flow/dse_top/floorplan.tcl)
-TOP_KEY_place := $(TOP_KEY_floorplan) $(call hash,flow/stages/place.tcl $(wildcard constraints/dse_top/*.sdc))
-TOP_KEY_timing := $(TOP_KEY_place) $(call hash,flow/stages/timing.tcl flow/lib/reports.tcl)
+# The flow reads the functional constraints alone. The shift mode's enter
+# the timing reports only.
+TOP_FLOW_SDC := constraints/dse_top/func.sdc constraints/dse_top/interface.sdc constraints/dse_top/crossings.sdc
+TOP_KEY_place := $(TOP_KEY_floorplan) $(call hash,flow/stages/place.tcl $(TOP_FLOW_SDC))
+TOP_KEY_timing := $(TOP_KEY_place) $(call hash,flow/stages/timing.tcl flow/lib/reports.tcl constraints/dse_top/shift.sdc)
 TOP_KEY_image := $(TOP_KEY_place) $(call hash,flow/stages/image.tcl)
 
 .PHONY: synth-dse_top floorplan-dse_top place-dse_top image-dse_top check-floorplan-dse_top early-dse_top

@@ -28,19 +28,12 @@ set_input_delay {*}$core_outside -min 0.0 $core_inputs
 set core_outputs [get_ports [concat disp_valid disp_data* disp_sof disp_eol [lmap chain $core_chains {format "scan_out\[%d\]" $chain}]]]
 set_output_delay {*}$core_outside -max 10.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
-# scan_en reaches the registers of every domain, and the tester switches
-# it against each domain's own edge. Its paths into the pixel and AHB-Lite
-# registers therefore count from those clocks, and the core clock's edge,
-# whose crossing bounds are written for functional data, does not reach
-# them.
-set_input_delay {*}$pixel_outside -max 10.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$pixel_outside -min 0.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$host_outside -max 10.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$host_outside -min 0.0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks {clk_pix hclk}]
-set_false_path -from [get_clocks {clk_pix hclk}] -through [get_ports scan_en] -to [get_clocks clk_core]
-set_false_path -from [get_clocks clk_pix] -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk_pix]
+# scan_en reaches the registers of every domain. The tester switches it
+# between the last shift and the capture with at least one shift period to
+# spare, and its paths into the pixel and AHB-Lite registers, which cross
+# from the core clock's edge, are bounded like the other crossings.
+set_max_delay -ignore_clock_latency 30.0 -from [get_ports scan_en] -to [get_clocks {clk_pix hclk}]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks {clk_pix hclk}]
 
 foreach {clock_edge chain} [list $pixel_outside 14 $host_outside 15] {
   set_input_delay {*}$clock_edge -max 10.0 [get_ports "scan_in\[$chain\]"]
