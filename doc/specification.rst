@@ -149,7 +149,10 @@ slices' clock gates. The same registered enable holds the census and pass-state 
 issue, the read data registers, the reference broadcast, the merge and the post
 pipeline, so the pass-state read and write stay aligned through a stall. The FIFO asks
 for a stall while it has fewer free entries than the stall loop's latency, so no word
-is lost.
+is lost. The enable is high during reset, which keeps the clock gates open, so that
+every register behind them also sees clock edges while its reset is low (a gate-level
+simulation that starts with reset already low gives an asynchronous reset no falling
+edge).
 
 The census units run in the core domain. A pixel arrives every 3.18 core cycles on
 average and needs one read and one write of its column (32 bits holding the four older
@@ -495,6 +498,34 @@ The slice is taken from placement to GDS by ``make backend-dse_slice``:
 The last repair before detailed routing uses a hold margin of 0.11 ns, because
 fast-corner hold on ``chain_in_*`` came out 0.06 ns worse after extraction than at
 global routing. The slice passes its whole sign-off run (run ``slice-s1`` in the run records).
+
+Top back end
+------------
+
+The top goes through the same stages with ``make backend-dse_top``, reading the
+slice's abstract, its Liberty at each corner and its GDS. What differs:
+
+- Scan. Chains 12 to 15 are stitched by location in their own domains, and each
+  slice's three chains are carried from ``scan_in[3k + j]`` to ``scan_out[3k + j]``.
+  A chain that would end on a synchronizer's first stage ends on another flop.
+- Clock tree. The registers spread over about 3.2 x 1.3 mm, so buffers stand 250 um
+  apart and leaf clusters may be 100 um across. The tree builder reads the slices'
+  clock latency from the clock tree path arcs of their views and balances their clock
+  pins against the top's registers. A clock net left with more than eight loads is
+  split into groups behind buffers of their own.
+- SRAM clocks. The SRAMs' clock pins are taken off before the tree is built. After
+  it, each SRAM gets a buffer beside its clock pins, fed one or more levels above the
+  leaf of its nearest capture register, so that its clock arrives at least 0.1 ns
+  (estimated) ahead of every register capturing its read data.
+- Antennas. An antenna diode stands beside each slice input and beside each gate that
+  a slice output drives, because the slice's abstract carries no gate area. The chain
+  wires between slices cross the 20.16 um channel straight and get none.
+- Routing. Signals route from Metal2 to TopMetal1, clock trunks on Metal4 and Metal5.
+  The last repair before detailed routing keeps 20% slew and capacitance margins and
+  splits wires over 400 um, because scan hops between sparse flops run up to 700 um
+  and the slow corner's extracted capacitance is 12% above the estimate.
+- GDS. The SRAMs' and the slice's layouts are merged in, with the macros' LEFs read
+  for their outlines.
 
 RTL freeze
 ----------

@@ -81,9 +81,13 @@ module dse_pass_sequencer
   localparam logic [5:0] STALL_FREE = 6'd2;
 
   // ADVANCE
+  // Reset holds the clock gates open, so that the registers behind them also
+  // see clock edges while reset is low. A simulation that starts with reset
+  // already low gives their asynchronous reset no falling edge, and would
+  // otherwise keep their power-on values through reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      advance <= 1'b0;
+      advance <= 1'b1;
     end else begin
       advance <= fifo_free >= STALL_FREE;
     end

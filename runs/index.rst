@@ -116,7 +116,7 @@ commit named. An empty cell means the run does not give the figure.
 Records
 -------
 
-- ``slice-p1``: slice-place-1.rst
-- ``top-p1``, ``size-24`` and ``top-p2``: top-place.rst
-- ``bench-m1`` to ``bench-m3`` and ``ci-1``: bench-mutants.rst
-- ``slice-s1``: slice-signoff-1.rst
+- ``slice-p1``: Slice placement, first run
+- ``top-p1``, ``size-24`` and ``top-p2``: Top placement
+- ``bench-m1`` to ``bench-m3`` and ``ci-1``: Bench, coverage and mutants
+- ``slice-s1``: Slice to GDS and its whole sign-off run
