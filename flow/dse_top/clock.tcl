@@ -60,8 +60,84 @@ set sram_read_pins {A_DOUT* B_DOUT*}
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_lead 0.10             ;# ns, the estimate's error against routed wires
 
+# SCAN ENABLES OF THE OTHER DOMAINS
+# The scan stage builds one scan_en tree over the whole die, about 9 ns deep.
+# Its paths into the pixel and AHB-Lite registers cross from the core clock
+# in shift mode and must fit one core period, so the flops of chains 14 and
+# 15 are taken off that tree and fed by a buffer of their own from the
+# port, which the repair at global routing buffers along its length. Tree
+# buffers left without a load go.
+set separate_scan_enables {14 15}
+
+proc separate_scan_enables {} {
+  global separate_scan_enables build
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set port_net [[$block findBTerm scan_en] getNet]
+  set handle [open $build/scan_chains.txt]
+  set members {}
+  # Instance names keep their backslashes, so lines are split as text.
+  foreach line [split [read $handle] \n] {
+    set fields [split [string trim $line] " "]
+    if {[llength $fields] == 2 && [lindex $fields 0] in $separate_scan_enables} {
+      dict lappend members [lindex $fields 0] [lindex $fields 1]
+    }
+  }
+  close $handle
+  set moved 0
+  foreach chain $separate_scan_enables {
+    if {![dict exists $members $chain]} {
+      utl::error FLW 68 "Chain $chain has no flops in the chain listing."
+    }
+    set net [odb::dbNet_create $block scan_en_chain_$chain]
+    set sum_x 0
+    set sum_y 0
+    set flops [dict get $members $chain]
+    foreach name $flops {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 68 "No flop $name of chain $chain."
+      }
+      set iterm [$inst findITerm SCE]
+      $iterm disconnect
+      $iterm connect $net
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr moved
+    }
+    set buffer [odb::dbInst_create $block $master scan_en_chain_${chain}_buffer]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+    $buffer setPlacementStatus PLACED
+  }
+
+  # Buffers of the old tree that now drive nothing.
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set found 1
+    }
+  }
+  utl::info FLW 69 "Gave the scan enables of $moved flops in chains $separate_scan_enables buffers of their own, and removed $removed idle buffers."
+}
+
 proc before_clock_tree {} {
   global sram_masters sram_clock_pins detached_sram_clocks
+  separate_scan_enables
   set detached_sram_clocks {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $sram_masters} {
