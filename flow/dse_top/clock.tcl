@@ -233,6 +233,21 @@ proc tree_ancestors {net root} {
   return $nets
 }
 
+# The nets from a leaf up through tree cells, to the first net that a
+# port or a clock gate drives.
+proc tree_branch {net} {
+  set nets [list $net]
+  while {[set driver [driver_of_net $net]] ne "NULL" && [is_tree_cell [$driver getInst]]} {
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
 proc pin_arrival {inst pin} {
   return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
 }
@@ -368,6 +383,69 @@ proc after_clock_tree {} {
     }
   }
   utl::info FLW 63 "Gave [dict size $taps] SRAMs a clock buffer on the register tree."
+  align_chain_ends
+}
+
+# CHAIN ENDS
+# The first and the last flop of each of the top's own chains sit on port
+# paths (scan_in to SCD, Q to scan_out), and sign-off holds registers on
+# port paths within 0.5 ns of their clock's mean arrival. The first run
+# put chain ends in the merge region 0.70 ns late after extraction, where
+# the placement estimate read 0.22 ns. A chain end later than its chain's
+# mean by more than chain_end_spread gets a buffer of its own, fed one level
+# above its leaf and moved up until it is within.
+set chain_end_spread 0.10            ;# ns, estimated, against the 0.5 ns rule
+
+proc align_chain_ends {} {
+  global build chain_end_spread
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set handle [open $build/scan_chains.txt]
+  set chains {}
+  foreach line [split [read $handle] \n] {
+    set fields [split [string trim $line] " "]
+    if {[llength $fields] == 2 && [lindex $fields 0] >= 12} {
+      dict lappend chains [lindex $fields 0] [$block findInst [lindex $fields 1]]
+    }
+  }
+  close $handle
+  estimate_parasitics -placement
+  set count 0
+  dict for {chain flops} $chains {
+    set arrivals [lmap flop $flops {pin_arrival $flop CLK}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    foreach flop [list [lindex $flops 0] [lindex $flops end]] {
+      if {[pin_arrival $flop CLK] <= $mean + $chain_end_spread} {
+        continue
+      }
+      set clock_pin [$flop findITerm CLK]
+      set ancestors [tree_branch [$clock_pin getNet]]
+      if {[llength $ancestors] < 2} {
+        utl::warn FLW 70 "[$flop getName] ends chain $chain late but hangs on no buffered branch."
+        continue
+      }
+      set buffer [odb::dbInst_create $block $master chain_end_clock_buffer_[incr count]]
+      set net [odb::dbNet_create $block chain_end_clock_$count]
+      $net setSigType CLOCK
+      $clock_pin disconnect
+      $clock_pin connect $net
+      [$buffer findITerm X] connect $net
+      $buffer setLocation {*}[$flop getLocation]
+      $buffer setPlacementStatus PLACED
+      set level 1
+      [$buffer findITerm A] connect [lindex $ancestors $level]
+      estimate_parasitics -placement
+      while {[pin_arrival $flop CLK] > $mean + $chain_end_spread && $level + 1 < [llength $ancestors]} {
+        incr level
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [lindex $ancestors $level]
+        estimate_parasitics -placement
+      }
+      utl::info FLW 71 [format "%s, an end of chain %s: clock %.3f ns against a mean of %.3f ns, tap %d levels up." \
+        [$flop getName] $chain [pin_arrival $flop CLK] $mean $level]
+    }
+  }
 }
 
 # ANTENNA DIODES AT THE SLICES

@@ -32,6 +32,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+# Slew and capacitance are repaired first, on the extracted parasitics,
+# which read higher than the global-route estimate on long nets.
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
