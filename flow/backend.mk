@@ -59,7 +59,7 @@ route-$(1): $$($(2))/6_route.odb
 final-$(1): $$($(2)_FINAL)
 gds-$(1): $$($(2))/final.gds
 trunk-$(1): $$($(2)_TRUNK)
-backend-$(1): $$($(2))/final.gds $$($(2))/$(1).lef $$($(2)_LIBERTY) $$($(2)_TRUNK)
+backend-$(1): $$($(2))/final.gds $$($(2))/$(1).lef $$($(2)_LIBERTY)
 
 $$($(2))/3_scan.odb $$($(2))/scan_chains.txt &: $$($(2))/scan.key $$($(2))/2_place.odb
 	$$(call run_stage,scan,$(2))
@@ -180,12 +180,15 @@ flat-timing: $(TOP)/final.v $(SLICE)/final.v $(TOP)/final_slow.spef $(TOP)/final
 # SIGN-OFF
 # Both levels from a clean checkout to GDS and views, the whole sign-off
 # run of each, and the project's own scripts: the four-state reset check,
-# the scan shift simulations, flat timing across the hierarchy and the
-# layout figures.
+# the scan shift simulations, flat timing across the hierarchy, the layout
+# figures and the clock trunk share. Every part runs, and the target fails
+# at the end if any part failed.
 .PHONY: signoff
 signoff:
-	$(MAKE) backend-dse_slice
-	signoff run signoff/dse_slice.toml -j $(BACKEND_THREADS)
-	$(MAKE) backend-dse_top
-	signoff run signoff/dse_top.toml -j $(BACKEND_THREADS)
-	$(MAKE) xcheck xcheck-synth scanshift-dse_slice scanshift-dse_top flat-timing figures-dse_slice figures-dse_top
+	$(MAKE) backend-dse_slice backend-dse_top
+	status=0; \
+	signoff run signoff/dse_slice.toml -j $(BACKEND_THREADS) || status=1; \
+	signoff run signoff/dse_top.toml -j $(BACKEND_THREADS) || status=1; \
+	$(MAKE) -k xcheck xcheck-synth scanshift-dse_slice scanshift-dse_top flat-timing \
+	  figures-dse_slice figures-dse_top trunk-dse_slice trunk-dse_top || status=1; \
+	exit $$status

@@ -17,6 +17,8 @@ name = "dse_slice"
 lef = "build/dse_slice/dse_slice.lef"
 gds = "build/dse_slice/final.gds"
 lib = { slow = "build/dse_slice/dse_slice_slow.lib", typical = "build/dse_slice/dse_slice_typ.lib", fast = "build/dse_slice/dse_slice_fast.lib" }
+# The slice's own whole sign-off run, which shows that its layout is clean.
+report = "build/signoff/dse_slice/report.json"
 
 [[mode]]
 name = "func"
