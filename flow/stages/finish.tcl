@@ -85,9 +85,13 @@ global_route -end_incremental
 utl::info FLW 52 "Post-route repair changed $changed cells."
 if {$changed} {
   detailed_route -verbose 1
-  if {[check_antennas]} {
+  # Each antenna repair needs another detailed route, as in the route stage.
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
     repair_antennas sg13g2_antennanp
+    global_connect
     detailed_route -verbose 1
+    incr rounds
   }
   utl::info FLW 41 "Detailed routing left [detailed_route_num_drvs] violations."
   if {![design_is_routed]} {

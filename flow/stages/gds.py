@@ -105,7 +105,10 @@ unlabelled = sorted(ports - labels)
 if unlabelled:
     fail(f"{len(unlabelled)} ports have no label, first {unlabelled[0]}")
 
-result.write(gds_path)
+# Without timestamps, the same layout gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(gds_path, save_options)
 print(f"gds: {gds_path}, {len(ports)} labelled ports, cuts " + ", ".join(f"{name} {count}" for name, count in cuts.items()))
 
 # PICTURE
