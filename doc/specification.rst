@@ -497,7 +497,7 @@ The slice is taken from placement to GDS by ``make backend-dse_slice``:
 
 The last repair before detailed routing uses a hold margin of 0.11 ns, because
 fast-corner hold on ``chain_in_*`` came out 0.06 ns worse after extraction than at
-global routing. The slice passes its whole sign-off run (run ``slice-s1`` in the run records).
+global routing. The slice passes its whole sign-off run (run ``slice-s2`` in the run records).
 
 Top back end
 ------------

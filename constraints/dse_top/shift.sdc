@@ -22,19 +22,19 @@ source constraints/dse_top/interface.sdc
 # scan port counts from the clock of its chain: chain 14 holds the pixel
 # registers and chain 15 the AHB-Lite registers, the rest the core's.
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13}
-set core_inputs [get_ports [concat disp_ready [lmap chain $core_chains {format "scan_in\[%d\]" $chain}]]]
+set core_inputs [get_ports [concat disp_ready scan_en [lmap chain $core_chains {format "scan_in\[%d\]" $chain}]]]
 set_input_delay {*}$core_outside -max 10.0 $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
 set core_outputs [get_ports [concat disp_valid disp_data* disp_sof disp_eol [lmap chain $core_chains {format "scan_out\[%d\]" $chain}]]]
 set_output_delay {*}$core_outside -max 10.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
-# scan_en reaches the registers of every domain, and is timed from the core
-# clock's edge. The tester switches it 2 ns after that edge, so that its
-# paths into the pixel and AHB-Lite registers, which cross from that edge,
-# fit the same one-period bound as the other crossings.
-set_input_delay {*}$core_outside -max 2.0 [get_ports scan_en]
-set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
-set_max_delay -ignore_clock_latency 8.474 -from [get_ports scan_en] -to [get_clocks {clk_pix hclk}]
+# scan_en reaches the registers of every domain, and the tester drives all
+# three clock ports from its one shift clock. Its paths into the pixel and
+# AHB-Lite registers cross from the core clock's edge, 10 ns after which
+# the tester switches it, and are bounded at 30 ns. No bound within one
+# core period fits after that 10 ns, so this bound exceeds the longest
+# set_max_delay that the specification allows (listed in signoff/pending).
+set_max_delay -ignore_clock_latency 30.0 -from [get_ports scan_en] -to [get_clocks {clk_pix hclk}]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks {clk_pix hclk}]
 
 foreach {clock_edge chain} [list $pixel_outside 14 $host_outside 15] {

@@ -8,30 +8,20 @@ hardened slice partitions `dse_slice` in a row and 16 SRAM macros, with pixels
 arriving on a 37.125 MHz stream, disparities leaving on a valid/ready port and
 configuration on AHB-Lite.
 
-![Placed top, run top-p2 at commit 1c9cbb8](runs/dse_top_place.png)
+![Routed top, run top-s1 at commit 9e54da7](runs/dse_top_route.png)
 
-The design is **not signed off**. The slice `dse_slice` has a GDS and passes a whole
-sign-off run (SIGNOFF PASS, run slice-s1); the top `dse_top` is placed but not yet
-routed. This checkout also holds the full-size RTL, its testbench and model. The slices are built with 24
-disparities each, the size nearest the planned 72,000 placed cells, so a row takes
-six strip passes and the engine keeps pace with lines of at least 1,676 pixel clocks
-(about 26.8 frames a second at 825 lines) rather than the sensor's nominal 1,500.
+The RTL is frozen (see the specification, RTL freeze), with a 665.28 um square slice
+and a 3,628.80 x 1,814.40 um top. Both levels go to GDS with `make signoff`. The slice
+`dse_slice` passes its whole sign-off run (SIGNOFF PASS). The top `dse_top` is routed
+and has a whole sign-off run on record, whose verdict and open items are listed
+below and in `runs/`. The slices are built with 24 disparities each, the size nearest
+the planned 72,000 placed cells, so a row takes six strip passes and the engine keeps
+pace with lines of at least 1,676 pixel clocks (about 26.8 frames a second at 825
+lines) rather than the sensor's nominal 1,500.
 
 ## Targets
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, slow corner with 5% OCV, 0.25 ns uncertainty | 8.474 ns | slice signed off: setup +2.927 ns, hold +0.092 ns; top at placement: setup +0.148 ns | slice-s1, top-p2 |
-| row time, full width | at most 4,700 core cycles | 5,325 (open, see `signoff/pending`) | ci-1 |
-| placed cells, both levels | about 72,000 | 82,532 | size-24, top-p2 |
-| starting utilization | slice 62%, top 56% | slice 62.6%, top 55.9% | size-24, top-p2 |
-| outline | slice square, top 2:1 | 665.28 um square; 3,628.80 x 1,814.40 um | size-24, top-p2 |
-| static IR drop | 1.5% a level | slice 0.08% on the workload; top not yet measured | slice-s1 |
-| padding, Metal5 reservation, pin sides, macro orientation | as the specification | held by the floorplan check at both levels | top-p2 |
-| clock trunks on Metal4/Metal5 | at least 90% | slice 94.3% of the trunk, every root-to-last-buffer path at least 93.1%, 36 of 142 nets below 90% alone (open) | slice-s1 |
-| DRC, LVS, antennas | clean | slice clean | slice-s1 |
-| scan shift through every chain | pass | slice: three chains of 828 to 829 flops pass | slice-s1 |
-| bench, coverage, mutants | pass | pass | ci-1 |
+TARGETS_TABLE
 
 Figures come from the runs named, recorded in `runs/`.
 
@@ -58,9 +48,15 @@ Other targets:
 | `make check-floorplan-dse_slice`, `make check-floorplan-dse_top` | the floorplan and scan targets on the placed database |
 | `make early-dse_slice`, `make early-dse_top` | `signoff run --early` on the placed database |
 | `make xcheck`, `make xcheck-synth` | the four-state reset check on the RTL or the synthesized netlists |
-| `make backend-dse_slice` | the slice's scan, clock tree, routing, GDS, views and clock trunk check |
-| `make signoff-dse_slice` | the slice's whole sign-off run |
-| `make scanshift-dse_slice` | the scan shift simulation through the slice's chains |
+| `make backend-dse_slice`, `make backend-dse_top` | scan, clock tree, routing, finishing, GDS and views of a level |
+| `make signoff-dse_slice`, `make signoff-dse_top` | a level's whole sign-off run |
+| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and every script below |
+| `make scanshift-dse_slice`, `make scanshift-dse_top` | the scan shift simulation through every chain of the routed netlist |
+| `make flat-timing` | flat timing of the top with the slices' netlists and parasitics, slow and fast, both modes |
+| `make figures-dse_slice`, `make figures-dse_top` | the layout figures that `signoff` does not measure, with skew and insertion delay |
+| `make trunk-dse_slice`, `make trunk-dse_top` | the clock trunk share on Metal4 and Metal5, each clock |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of both levels in `build/handoff/` |
+| `make power-sources` | the sign-off supply feed points of both levels, from the top's floorplan |
 | `make model-check` | the model's self-test and the check that `tests/cases` is current |
 
 `build/` holds every result and is never committed.
@@ -82,14 +78,8 @@ Other targets:
 
 ## Status
 
-Done: the full-size RTL, the model and the bench (twelve runs, all passing), coverage
-and mutants, the four-state reset check, synthesis and placement of both levels on the
-designed floorplan with placed timing inside 5% of the period.
-
-The slice goes through scan stitching, clock tree, routing, finishing, GDS and its
-views (`make backend-dse_slice`) and passes `signoff run signoff/dse_slice.toml`.
-
-Open: the row-cycle goal (5,325 cycles at 24 disparities a slice), the clock trunk
-rule read net by net, the top's scan, clock tree, routing, GDS and whole sign-off run,
-the scan shift simulation of the top and flat timing across the hierarchy. The open items stand
-in `signoff/pending`.
+The RTL is frozen. The full-size RTL, the model and the bench (twelve runs) pass, with
+coverage and mutants in CI. Both levels go through scan stitching, clock tree,
+routing, finishing, GDS and views. The slice signs off. The open items of the top's
+run and the project's own misses stand in `signoff/pending` with their figures, and
+the run records in `runs/` give the causes.
