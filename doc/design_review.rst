@@ -71,8 +71,11 @@ First review
      - high
      - Metal5 straps at most 1.0 um wide between reserved tracks at both levels, joined
        to Metal4 and TopMetal1.
-     - floorplan check; ``signoff`` grid and ir pass on the slice (run ``slice-s1``),
-       the top is not yet routed
+     - floorplan check; ``signoff`` grid and ir pass at both levels with the feed
+       points of the next level (runs ``slice-s2`` and ``top-s1``): 0.0965% static drop
+       in the slice, fed where the top's TopMetal1 pairs cross its Metal5 pins, and
+       0.18% (2.1 mV) in the top, fed where the chip's TopMetal2 straps would cross
+       (the slices' share of it taken from their own runs, so an estimate)
    * - DR-8
      - At 650 um a slice at 62% could not hold its 2,430 scan flops and the rest, and
        two chains would exceed 1,500 flops.
@@ -85,14 +88,18 @@ First review
      - medium
      - The slice constraints give ``chain_in_*`` a hold budget of 0.25 ns and allow
        delay cells ahead of tap 0.
-     - flat timing of the top at the fast corner (not yet run)
+     - flat timing of the top with the slices' netlists and parasitics
+       (``make flat-timing``, run ``top-s1``): hold on the chain hops at the fast
+       corner is at least +0.459 ns in both modes, on all 75 endpoints
    * - DR-10
      - The platform's Metal5 tracks are 0.48 um apart, so the 1.68 um reservation falls
        between tracks and slice tracks end up 0.24 um off the top's.
      - medium
      - Both levels create Metal5 tracks at 0.42 um from the die origin, and slice
        origins sit on a 15.12 um grid.
-     - floorplan check of reserved tracks at both levels
+     - floorplan check of reserved tracks at both levels, on the routed databases
+       too (run ``top-s1``): 1,081 reserved tracks at the top, every one obstructed,
+       and the slices on the 15.12 um grid
 
 Second review
 -------------

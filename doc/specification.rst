@@ -517,6 +517,12 @@ slice's abstract, its Liberty at each corner and its GDS. What differs:
   it, each SRAM gets a buffer beside its clock pins, fed one or more levels above the
   leaf of its nearest capture register, so that its clock arrives at least 0.1 ns
   (estimated) ahead of every register capturing its read data.
+- Scan enables. The flops of chains 14 and 15 get scan enable buffers of their own
+  from the port, apart from the core's tree, because their paths cross from the core
+  clock in shift mode.
+- Chain ends. A first or last flop of chains 12 to 15 that the tree clocks more than
+  0.1 ns (estimated) after its chain's mean gets a clock buffer of its own further up
+  the tree, because sign-off holds registers on port paths within 0.5 ns of the mean.
 - Antennas. An antenna diode stands beside each slice input and beside each gate that
   a slice output drives, because the slice's abstract carries no gate area. The chain
   wires between slices cross the 20.16 um channel straight and get none.
@@ -524,8 +530,13 @@ slice's abstract, its Liberty at each corner and its GDS. What differs:
   The last repair before detailed routing keeps 20% slew and capacitance margins and
   splits wires over 400 um, because scan hops between sparse flops run up to 700 um
   and the slow corner's extracted capacitance is 12% above the estimate.
+- Post-route repair. Slew and capacitance are repaired again on the extracted
+  parasitics, and antennas in up to three rounds after it.
 - GDS. The SRAMs' and the slice's layouts are merged in, with the macros' LEFs read
   for their outlines.
+
+The top's first whole sign-off run is run ``top-s1`` in the run records, and
+``signoff/pending`` lists what it left open.
 
 RTL freeze
 ----------

@@ -58,7 +58,11 @@ if {[llength $counts] != 4} {
 # SRAM output or an input port that the design ignores, has nothing to
 # time.
 proc has_loads {pin} {
-  set net [get_nets -quiet -of_objects $pin]
+  if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+    set net [get_nets -quiet [get_full_name $pin]]
+  } else {
+    set net [get_nets -quiet -of_objects $pin]
+  }
   if {![llength $net]} {
     return 0
   }
