@@ -63,10 +63,10 @@ set sram_clock_lead 0.10             ;# ns, the estimate's error against routed 
 # SCAN ENABLES OF THE OTHER DOMAINS
 # The scan stage builds one scan_en tree over the whole die, about 9 ns deep.
 # Its paths into the pixel and AHB-Lite registers cross from the core clock
-# in shift mode and must fit one core period, so the flops of chains 14 and
-# 15 are taken off that tree and fed by a buffer of their own from the
-# port, which the repair at global routing buffers along its length. Tree
-# buffers left without a load go.
+# in shift mode, where they are bounded, so the flops of chains 14 and 15
+# are taken off that tree and fed by a buffer of their own from the port,
+# which the repair at global routing buffers along its length. Tree buffers
+# left without a load go.
 set separate_scan_enables {14 15}
 
 proc separate_scan_enables {} {
