@@ -112,6 +112,46 @@ commit named. An empty cell means the run does not give the figure.
      - 0
      - 0
      - 292,042
+   * - slice-s2
+     - 3790e3a
+     - ``dse_slice`` at 24
+     - GDS, whole sign-off (PASS)
+     - +2.928
+     - 0
+     - +0.091 (fast)
+     - 0
+     - 0
+     - 292,057
+   * - top-r1
+     - eee3049
+     - ``dse_top``
+     - GDS, whole sign-off (FAIL, DRC stopped)
+     - +0.262 (flow)
+     - 0
+     - +0.040 (fast, flow)
+     - 0
+     - not finished
+     - n/a
+   * - top-r2
+     - 84f1455
+     - ``dse_top``
+     - GDS, sign-off without DRC (FAIL)
+     - +0.269
+     - 0
+     - +0.072 (fast)
+     - 0
+     - not run
+     - 417,860
+   * - top-s1
+     - 3790e3a
+     - ``dse_top``
+     - GDS, whole sign-off (FAIL: slack and sdc in shift mode, electrical)
+     - +0.254 func, -0.945 shift
+     - 0
+     - +0.072 (fast)
+     - 0
+     - 0
+     - 416,118
 
 Records
 -------
@@ -120,3 +160,5 @@ Records
 - ``top-p1``, ``size-24`` and ``top-p2``: Top placement
 - ``bench-m1`` to ``bench-m3`` and ``ci-1``: Bench, coverage and mutants
 - ``slice-s1``: Slice to GDS and its whole sign-off run
+- ``slice-s2``: Slice on the shared back end
+- ``top-r1``, ``top-r2`` and ``top-s1``: Top to GDS and its sign-off runs

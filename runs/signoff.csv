@@ -12,3 +12,17 @@ dse_slice,setup_slack_ns,2.92771
 dse_slice,synth_cells,13449
 dse_slice,timed_endpoints,12932
 dse_slice,wire_length_um,498056
+dse_top,bench_row_cycles,5325
+dse_top,cell_area_um2,416118
+dse_top,core_area_um2,6.54278e+06
+dse_top,die_area_um2,6.58409e+06
+dse_top,excepted_endpoints,846
+dse_top,exceptions,28
+dse_top,hold_slack_ns,0.072395
+dse_top,max_delays_ns,8.474
+dse_top,period_ns,8.474
+dse_top,power_mw,138.441
+dse_top,setup_slack_ns,-0.944946
+dse_top,synth_cells,14527
+dse_top,timed_endpoints,18168
+dse_top,wire_length_um,1.99523e+06

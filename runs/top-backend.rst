@@ -82,4 +82,69 @@ chain ends read 0.22 ns late on placement estimates and 0.70 ns late when extrac
 top-s1
 ------
 
-See the table of runs for its figures.
+At commit 3790e3a, with the RTL change, the split scan enables, slew repair on the
+extracted parasitics and antenna repair in rounds after it. The placement changed with
+the RTL, and the new chain ends lay within 0.1 ns of their chains' estimated mean, so
+the rule for late chain ends moved none; port skew passed. The flow's final report::
+
+    final slow: setup WNS 0.231 ns, TNS 0.000 ns; hold WNS 0.167 ns, TNS 0.000 ns
+    final fast: setup WNS 2.873 ns, TNS 0.000 ns; hold WNS 0.053 ns, TNS 0.000 ns
+
+Routing took 32 minutes and finishing 16 on 8 threads, while other runs shared the
+machine. The post-route repair changed 18 cells, broke padding once (legalized again
+with every cell free) and needed three rounds of antenna repair. The whole sign-off run
+(``signoff run signoff/dse_top.toml --record``) gave:
+
+    SIGNOFF FAIL dse_top (not signed off): 26 passed; failed: slack, electrical, sdc; open: goals; not applicable: frozen, rebuilt, faults, record
+
+The run took 74 minutes on 12 jobs, 70 of them in DRC, where the latch-up deck alone
+ran for an hour. DRC passed with the slices and the SRAMs as black boxes (the slices
+pass in their own run) and no density check. LVS passed on all 12 items, and the
+``levels`` check found the slice's own run passing on the same GDS and RTL. The
+figures went into ``runs/signoff.csv``, including this run's shift-mode setup slack of
+-0.945 ns, which the constraints committed since then no longer give.
+
+What passed includes equivalence, crossings in both modes, the bench on RTL and on
+both netlists from random starts (24 of 24 gate-level runs), coverage, mutants, port
+skew, grid, routing, power and IR drop (0.18%). What failed:
+
+- electrical: four read data pins of the row-store SRAMs at up to 93 fF against their
+  64 fF limit. The repair does not buffer nets that a macro drives, and the capture
+  registers of ``u_row_store.g_image[0].g_bank[0].g_half[0]`` sit far from its pins.
+  A buffer beside each read data pin, or the capture registers held next to the
+  macro, would mend it, at the cost of another route.
+- slack and sdc in shift mode: this run's constraints let the tester switch
+  ``scan_en`` 2 ns after the core clock's edge, which the shift budget (at least
+  10 ns) does not allow, and even so the paths into the pixel and AHB-Lite registers
+  missed the one-period bound by 0.945 ns. The constraints now keep the 10 ns and a
+  30 ns bound (commit f8c61e5), which breaks only the longest ``set_max_delay`` of the
+  specification (8.474 ns). A rerun of sdc, slack, constrained, exceptions, crossings
+  and clocks on this database with those constraints passed every item but that
+  limit.
+
+The project's own scripts on this build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - script
+     - result
+   * - ``make scanshift-dse_top``
+     - SCANSHIFT PASS, all 16 chains, each flop checked in place
+   * - ``make flat-timing``
+     - functional mode passes at both corners (setup +0.231 ns slow, hold +0.015 ns
+       fast); chain hops hold at least +0.459 ns fast; shift mode met with the committed constraints (setup +6.494 ns slow), after
+       missing by 1.039 ns with this run's
+   * - ``make figures-dse_top``
+     - FIGURES FAIL at the fast corner only: ``u_merge.g_state_pair[0].g_word[1]`` is
+       clocked 0.038 ns after one of its 21 capture registers; at the slow corner every
+       SRAM leads its capture registers by 0.027 to 0.382 ns
+   * - ``make trunk-dse_top``
+     - ``clk_core`` 97.9%, ``hclk`` 97.9%, ``clk_pix`` 82.4% (below 90%)
+   * - ``make handoff``
+     - the GDS, LEF, three Liberty corners, netlist, three SPEF corners and both modes'
+       SDC of each level in ``build/handoff/``
+
+.. image:: dse_top_route.png
+   :width: 800

@@ -8,20 +8,34 @@ hardened slice partitions `dse_slice` in a row and 16 SRAM macros, with pixels
 arriving on a 37.125 MHz stream, disparities leaving on a valid/ready port and
 configuration on AHB-Lite.
 
-![Routed top, run top-s1 at commit 9e54da7](runs/dse_top_route.png)
+![Routed top, run top-s1 at commit 3790e3a](runs/dse_top_route.png)
 
 The RTL is frozen (see the specification, RTL freeze), with a 665.28 um square slice
 and a 3,628.80 x 1,814.40 um top. Both levels go to GDS with `make signoff`. The slice
 `dse_slice` passes its whole sign-off run (SIGNOFF PASS). The top `dse_top` is routed
-and has a whole sign-off run on record, whose verdict and open items are listed
-below and in `runs/`. The slices are built with 24 disparities each, the size nearest
+and its whole sign-off run is on record (SIGNOFF FAIL: the SRAM read data
+capacitance and the shift mode's bound on `scan_en`, both open in
+`signoff/pending`). The slices are built with 24 disparities each, the size nearest
 the planned 72,000 placed cells, so a row takes six strip passes and the engine keeps
 pace with lines of at least 1,676 pixel clocks (about 26.8 frames a second at 825
 lines) rather than the sensor's nominal 1,500.
 
 ## Targets
 
-TARGETS_TABLE
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, slow corner with 5% OCV, 0.25 ns uncertainty | 8.474 ns | slice setup +2.928 ns, hold +0.091 ns; top setup +0.254 ns in functional mode (shift mode met once its constraints were mended), hold +0.072 ns | slice-s2, top-s1 |
+| row time, full width | at most 4,700 core cycles | 5,325 (open, see `signoff/pending`) | ci-1 |
+| placed cells, both levels | about 72,000 | 91,652 (4 x 16,679 in the slices and 24,936 at the top, fill left out) | slice-s2, top-s1 |
+| starting utilization | slice 62%, top 56% | slice 62.6%, top 55.9% | slice-s2, top-s1 |
+| outline | slice square, top 2:1 | 665.28 um square; 3,628.80 x 1,814.40 um | top-s1 |
+| static IR drop | 1.5% a level | slice 0.0965%, top 0.18%, fed at the next level's straps | slice-s2, top-s1 |
+| padding, Metal5 reservation, pin sides, macro orientation, channels | as the specification | met at both levels on the routed databases (floorplan check) | slice-s2, top-s1 |
+| clock trunks on Metal4/Metal5 | at least 90% | slice 93.0% in total, four paths at 88.7%; top `clk_core` 97.9%, `hclk` 97.9%, `clk_pix` 82.4% (open) | slice-s2, top-s1 |
+| DRC, LVS, antennas | clean | slice clean; top DRC and LVS clean with the slices and SRAMs as black boxes, antennas clean; four SRAM read data pins over their capacitance limit (open) | slice-s2, top-s1 |
+| scan shift through every chain | pass | slice 3 chains and top 16 chains pass | slice-s2, top-s1 |
+| flat timing across the hierarchy | met | functional mode met at slow and fast, chain-hop hold at least +0.459 ns; shift mode met (setup +6.494 ns, hold +0.015 ns) | top-s1 |
+| bench, coverage, mutants, gate-level runs | pass | pass at both levels | slice-s2, top-s1 |
 
 Figures come from the runs named, recorded in `runs/`.
 
