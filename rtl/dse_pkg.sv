@@ -2,7 +2,7 @@
 package dse_pkg;
 
   // SEARCH SIZE
-  localparam int SLICE_DISPARITIES = 24;  // 24 to 32 accepted
+  localparam int SLICE_DISPARITIES = 26;  // 24 to 32 accepted
   localparam int SLICES = 4;
   localparam int STRIP = SLICES * SLICE_DISPARITIES;
   localparam int DISPARITIES = 512;

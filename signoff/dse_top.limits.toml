@@ -76,3 +76,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_row_cycles"
 max = 4700
+
+[[goal]]
+figure = "die_area_um2"
+max = 6917415
