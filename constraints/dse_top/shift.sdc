@@ -29,13 +29,12 @@ set core_outputs [get_ports [concat disp_valid disp_data* disp_sof disp_eol [lma
 set_output_delay {*}$core_outside -max 10.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 # scan_en reaches the registers of every domain, and the tester drives all
-# three clock ports from its one shift clock. Its paths into the pixel and
-# AHB-Lite registers cross from the core clock's edge, 10 ns after which
-# the tester switches it, and are bounded at 30 ns. No bound within one
-# core period fits after that 10 ns, so this bound exceeds the longest
-# set_max_delay that the specification allows (listed in signoff/pending).
-set_max_delay -ignore_clock_latency 30.0 -from [get_ports scan_en] -to [get_clocks {clk_pix hclk}]
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks {clk_pix hclk}]
+# three clock ports from its one shift clock, so scan_en is synchronous to
+# each of them and has the same budget against each.
+foreach clock_edge [list $pixel_outside $host_outside] {
+  set_input_delay {*}$clock_edge -max 10.0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$clock_edge -min 0.0 -add_delay [get_ports scan_en]
+}
 
 foreach {clock_edge chain} [list $pixel_outside 14 $host_outside 15] {
   set_input_delay {*}$clock_edge -max 10.0 [get_ports "scan_in\[$chain\]"]

@@ -1,12 +1,14 @@
 set block [ord::get_db_block]
 
 # NETLIST
-# Each tie output is split to feed one pin, placed beside it, before ABC's
-# buffers are removed (a tie may drive a buffer that feeds several pins).
-# repair_design buffers the placed netlist again.
+# Each tie output is first split to feed one pin, before ABC's buffers are
+# removed (a tie may drive a buffer that feeds several pins), and the ties
+# are then shared again by register. repair_design buffers the placed
+# netlist again.
 repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 remove_buffers
+share_ties {sg13g2_tiehi sg13g2_tielo} 8
 
 # SCAN FLOPS
 # scan_replace crashes on IHP once the power grid exists, so it runs first.

@@ -46,3 +46,79 @@ proc padded_masters {} {
 proc set_cell_padding {} {
   set_placement_padding -masters [padded_masters] -left 1 -right 1
 }
+
+# TIE SHARING
+# repair_tie_fanout gives every tied pin a tie cell of its own. The ties of
+# one register's bits, or of one macro's pins, are merged back in groups of
+# at most the library's fanout limit, which the placer then keeps beside
+# them. Ties are never shared between registers, which may lie apart.
+proc tie_group_key {iterm} {
+  set name [[$iterm getInst] getName]
+  if {[regexp {^(.*)\\\[([0-9]+)\\\][^\[\]]*$} $name -> base bit]} {
+    return [list $base $bit]
+  }
+  return [list $name 0]
+}
+
+proc share_ties {tie_masters fanout} {
+  set block [ord::get_db_block]
+  set before 0
+  set after 0
+  foreach master_name $tie_masters {
+    set loads {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master_name} {
+        continue
+      }
+      incr before
+      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {$iterm ne $output} {
+          lappend loads [list {*}[tie_group_key $iterm] $iterm $inst]
+        }
+      }
+    }
+    set loads [lsort -dictionary -index 0 [lsort -integer -index 1 $loads]]
+
+    set kept {}
+    set group_key ""
+    set group_size 0
+    set driver_net NULL
+    foreach load $loads {
+      lassign $load key bit iterm inst
+      if {$key ne $group_key || $group_size == $fanout} {
+        set group_key $key
+        set group_size 0
+        set driver_net [$iterm getNet]
+        dict set kept $inst 1
+      }
+      if {[$iterm getNet] ne $driver_net} {
+        $iterm disconnect
+        $iterm connect $driver_net
+      }
+      incr group_size
+    }
+  }
+
+  # Ties left without a load go with their nets.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $tie_masters} {
+      continue
+    }
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+      incr after
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  utl::info FLW 17 "Tie cells shared in groups of at most $fanout: $before before, $after after."
+}
