@@ -91,8 +91,8 @@ Inputs are timed with a ``sg13g2_buf_4`` driver and outputs with a 10 fF load.
 Throughput
 ----------
 
-With the slices built at 24 disparities, a full-width row takes 5,325 core cycles.
-The pixel source must therefore give each line at least 1,676 pixel clocks, or rows
+With the slices built at 26 disparities, a full-width row takes 4,615 core cycles.
+The pixel source must therefore give each line at least 1,452 pixel clocks, or rows
 are dropped as the interface note describes (and counted in ``DROP_COUNT``). The
 receiver on the disparity port must keep ``disp_ready`` high often enough for the
 line period chosen. The interface note gives the least rate.

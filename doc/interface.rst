@@ -304,24 +304,24 @@ Row time and dropped rows
 -------------------------
 
 Row y is searched once its census row is complete, that is once the last pixel of
-input line y+2 has been taken. The engine is built with 24 disparities a slice, so a
-pass covers a strip of 96 disparities. The search needs ``P`` = ``ceil((D+1) / 96)``
-strip passes. Pass p covers disparities 96p to 96p+95, and streams the row from column
-96p to ``W+1``, except the last pass, which streams every column from 0 and emits the
-row. A pass that would stream nothing is left out. A row therefore takes
+input line y+2 has been taken. The engine is built with 26 disparities a slice, so a
+pass covers a strip of 104 disparities. The search needs ``P`` = ``ceil((D+1) / 104)``
+strip passes. Pass p covers disparities 104p to 104p+103, and streams the row from
+column 104p to ``W+1``, except the last pass, which streams every column from 0 and
+emits the row. A pass that would stream nothing is left out. A row therefore takes
 
-``N = (W + 2) + sum over p < P-1 of (W + 2 - 96p, where positive, plus F) + F``
+``N = (W + 2) + sum over p < P-1 of (W + 2 - 104p, where positive, plus F) + F``
 
 core cycles, where F (about 20) is the fill of one pass, plus the cycles that
-``disp_ready`` is low during the last pass. For ``W`` = 1024 and ``D`` = 511 this is
-5,325 cycles, against 4,768 in one line period of 1,500 pixel clocks. The least line
-period at which no row is dropped with ``disp_ready`` always high is therefore 1,676
-pixel clocks, about 26.8 frames a second at 825 lines. At the nominal 1,500-clock line
-rows are dropped under the rules below.
+``disp_ready`` is low during the last pass. For ``W`` = 1024 and ``D`` = 511 the
+workload run measures 4,615 cycles, against 4,768 in one line period of 1,500 pixel
+clocks. The least line period at which no row is dropped with ``disp_ready`` always
+high is therefore 1,452 pixel clocks.
 
 With a line period of ``L`` core cycles, rows keep pace as long as ``disp_ready`` is
 high on average in at least ``(W + 2) / (L - N + W + 2)`` of the cycles of each last
-pass. For example, a 2,000-clock line (6,357 core cycles) at full width needs 50%.
+pass. For example, the nominal 1,500-clock line (4,768 core cycles) at full width
+needs 87%, and a 2,000-clock line (6,357 core cycles) 37%.
 Below that, rows are dropped as follows, and the rest keep their disparities.
 
 A row is searched from the census bank that its census was written to. The bank is
