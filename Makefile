@@ -162,7 +162,7 @@ TOP_KEY_floorplan := $(TOP_KEY_synth) $(call hash,flow/stages/floorplan.tcl flow
 # The flow reads the functional constraints alone. The shift mode's enter
 # the timing reports only.
 TOP_FLOW_SDC := constraints/dse_top/func.sdc constraints/dse_top/interface.sdc constraints/dse_top/crossings.sdc
-TOP_KEY_place := $(TOP_KEY_floorplan) $(call hash,flow/stages/place.tcl $(TOP_FLOW_SDC))
+TOP_KEY_place := $(TOP_KEY_floorplan) $(call hash,flow/stages/place.tcl flow/dse_top/placement.tcl flow/dse_top/clock.tcl flow/lib/clock.tcl $(TOP_FLOW_SDC))
 TOP_KEY_timing := $(TOP_KEY_place) $(call hash,flow/stages/timing.tcl flow/lib/reports.tcl constraints/dse_top/shift.sdc)
 TOP_KEY_image := $(TOP_KEY_place) $(call hash,flow/stages/image.tcl)
 

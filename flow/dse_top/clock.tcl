@@ -167,39 +167,60 @@ proc matches_any {name patterns} {
   return 0
 }
 
-# The flops whose D input an SRAM's read data pins drive, straight or
-# through the enable's multiplexer.
-proc sram_capture_flops {inst} {
-  global sram_read_pins
-  set flops {}
+# The registers that capture an SRAM's read data: flops whose D input a
+# read data pin drives through at most sram_capture_depth logic cells (the
+# enable's multiplexer, which synthesis builds from up to two gates) and
+# any buffers or delay cells. Each entry is {pin flop cells}, with the logic
+# cells in order from the pin.
+set sram_capture_depth 2
+
+proc sram_capture_paths {inst} {
+  global sram_read_pins sram_capture_depth
+  set paths {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![matches_any [[$iterm getMTerm] getName] $sram_read_pins]} {
       continue
     }
-    foreach level {1 2} {
-      set next {}
+    set pending [list [list $net {}]]
+    while {[llength $pending]} {
+      lassign [lindex $pending 0] net cells
+      set pending [lrange $pending 1 end]
       foreach load [$net getITerms] {
         set cell [$load getInst]
-        if {[$load isOutputSignal]} {
+        if {![$load isInputSignal] || ![[$cell getMaster] isCore]} {
           continue
         }
         if {[$cell findITerm CLK] ne "NULL"} {
-          if {[[$load getMTerm] getName] eq "D" && $cell ni $flops} {
-            lappend flops $cell
+          if {[[$load getMTerm] getName] eq "D"} {
+            lappend paths [list $iterm $cell $cells]
           }
           continue
         }
+        set next $cells
+        if {![is_tree_cell $cell]} {
+          if {[llength $cells] >= $sram_capture_depth} {
+            continue
+          }
+          lappend next $cell
+        }
         foreach output [$cell getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
+            lappend pending [list [$output getNet] $next]
           }
         }
       }
-      if {![llength $next]} {
-        break
-      }
-      set net [lindex $next 0]
+    }
+  }
+  return $paths
+}
+
+proc sram_capture_flops {inst} {
+  set flops {}
+  foreach path [sram_capture_paths $inst] {
+    set flop [lindex $path 1]
+    if {$flop ni $flops} {
+      lappend flops $flop
     }
   }
   return $flops

@@ -3,6 +3,9 @@ source flow/lib/placement.tcl
 source flow/lib/grid.tcl
 set build $::env(BUILD)
 source flow/$::env(BLOCK)/setup.tcl
+if {[file exists flow/$::env(BLOCK)/placement.tcl]} {
+  source flow/$::env(BLOCK)/placement.tcl
+}
 
 read_db $build/1_floorplan.odb
 read_corners slow
@@ -19,6 +22,10 @@ if {[info exists repair_case_ports]} {
 buffer_ports
 
 # GLOBAL PLACEMENT
+# A block's placement file may fix cells first, with before_global_placement.
+if {[info procs before_global_placement] ne ""} {
+  before_global_placement
+}
 set_cell_padding
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
