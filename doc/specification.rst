@@ -436,14 +436,15 @@ arrival at the slice's registers.
 Top floorplan
 -------------
 
-The top is twice as wide as it is high. Its synthesized, scan-inserted standard cells
-come to 325,567 um2 and the outlines of its 16 SRAMs and four slices to 3,329,629
-um2, so the 56% starting utilization asks for a core of 6,527,136 um2. With margins of
-3.84 um (eight sites) at the sides and 3.78 um (one row) at the bottom and top, a 2:1
-die of that core is 1,813.9 um high. Its height is rounded to the nearest step of the
-15.12 um grid on which the slices and SRAMs stand, so the die is 120 x 15.12 =
-1,814.40 um high and 3,628.80 um wide. The core is 3,621.12 x 1,806.84 um (6,542,784
-um2), so the starting utilization is 55.87%.
+The top is twice as wide as it is high. At 26 disparities its synthesized,
+scan-inserted standard cells, with ties shared by register, come to 295,731 um2 and
+the outlines of its 16 SRAMs and four slices to 3,411,016 um2, so the 56% starting
+utilization asks for a core of 6,619,191 um2. With margins of 3.84 um (eight sites) at
+the sides and 3.78 um (one row) at the bottom and top, a die of height H has a core of
+(2H - 7.68) x (H - 7.56) um, which equals that area at H = 1,824.9 um. The height is
+rounded to the nearest step of the 15.12 um grid on which the slices and SRAMs stand,
+so the die is 121 x 15.12 = 1,829.52 um high and 3,659.04 um wide. The core is
+3,651.36 x 1,821.96 um (6,652,632 um2), so the starting utilization is 55.72%.
 
 .. list-table::
    :header-rows: 1
@@ -454,20 +455,21 @@ um2), so the starting utilization is 55.87%.
    * - west, 420 um wide
      - room for the pixel FIFO, census and the pass sequencer, next to the pixel port
    * - slice row, y = 423.36 um
-     - ``u_slice0`` to ``u_slice3`` west to east in chain order, 20.16 um channels
+     - ``u_slice0`` to ``u_slice3`` west to east in chain order, 20.40 um channels
    * - south of the slices
      - the four two-port pass state macros (MX, pins north), the merge channel
        (188.47 um) between their pin edge and the slices' ``res_`` pins
    * - north of the slices
      - the broadcast channel (211.68 um) and two rows of single-port macros
        (pins south), each holding two line buffers and four row stores
-   * - east, 479.52 um
+   * - east, 452.40 um
      - room for post-processing and the output FIFO, next to the disparity port
 
 Standard cells are not fenced, and the placer puts them anywhere outside the macros'
 halos. The channels between slices are hard placement blockages that carry the chain
-wires and one TopMetal1 supply pair each. The pass state macros repeat at the slice
-pitch (685.44 um), each centred under one slice.
+wires and one TopMetal1 supply pair each. The pass state macros are wider than a
+slice, so they repeat at 725.76 um (their width and a 40 um gap) and are centred as a
+group under the slice row.
 
 Manufacturability rules
 -----------------------
@@ -553,7 +555,7 @@ slice's abstract, its Liberty at each corner and its GDS. What differs:
   the tree, because sign-off holds registers on port paths within 0.5 ns of the mean.
 - Antennas. An antenna diode stands beside each slice input and beside each gate that
   a slice output drives, because the slice's abstract carries no gate area. The chain
-  wires between slices cross the 20.16 um channel straight and get none.
+  wires between slices cross the 20.40 um channel straight and get none.
 - Routing. Signals route from Metal2 to TopMetal1, clock trunks on Metal4 and Metal5.
   The last repair before detailed routing keeps 20% slew and capacitance margins and
   splits wires over 400 um, because scan hops between sparse flops run up to 700 um
@@ -569,7 +571,10 @@ The top's first whole sign-off run is run ``top-s1`` in the run records, and
 RTL freeze
 ----------
 
-The RTL is frozen with the outlines that the starting utilizations give:
+The RTL was frozen first at 24 disparities a slice. It is frozen again at 26, because
+at 24 a row needs six passes and misses the 4,700-cycle row goal by 625 cycles, which
+no flow work can recover (see Throughput and Cell counts). The outlines follow from
+the starting utilizations on the new netlists, with ties shared by register:
 
 .. list-table::
    :header-rows: 1
@@ -580,13 +585,14 @@ The RTL is frozen with the outlines that the starting utilizations give:
      - area
      - starting utilization
    * - ``dse_slice``
-     - 665.28 x 665.28 um, square
-     - 442,597 um2
-     - 62.6% (target 62%)
+     - 680.40 x 680.40 um, square
+     - 462,944 um2
+     - 61.7% (target 62%)
    * - ``dse_top``
-     - 3,628.80 x 1,814.40 um, 2:1
-     - 6,584,095 um2
-     - 55.87% (target 56%)
+     - 3,659.04 x 1,829.52 um, 2:1
+     - 6,694,287 um2
+     - 55.72% (target 56%)
 
-Both are derived above (Slice floorplan, Top floorplan). A later RTL change needs a
-reason from a report, a review or a failing test, and is recorded with it.
+Both are derived above (Slice floorplan, Top floorplan), and both lie within the
+specification's die area goals (483,749 um2 and 6,917,415 um2). A later RTL change
+needs a reason from a report, a review or a failing test, and is recorded with it.
