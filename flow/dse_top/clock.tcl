@@ -53,7 +53,8 @@ set route_repair_options {-slew_margin 20 -cap_margin 20 -max_wire_length 400}
 # register. A sharp edge at the pin matters, because the macro's clock to
 # output grows with the pin's slew. The tap moves up the tree until the
 # pin's estimated arrival is at least sram_clock_lead ahead of every
-# register capturing its read data.
+# register capturing its read data. The route stage checks the order again
+# at both corners on global routes (SRAM CLOCK ORDER AT GLOBAL ROUTING).
 set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 set sram_clock_pins {A_CLK B_CLK}
 set sram_read_pins {A_DOUT* B_DOUT*}
@@ -407,6 +408,130 @@ proc after_clock_tree {} {
   align_chain_ends
 }
 
+# SRAM CLOCK ORDER AT GLOBAL ROUTING
+# The taps above rest on placement estimates at the slow corner alone. In
+# the routed top whose capture registers the placer had spread, one pass
+# state macro came out 0.038 ns after a capture register at the fast corner,
+# where the global-route estimate had read it level. The route stage
+# therefore routes the block globally once ahead of its own global route,
+# times both corners on those wires, and moves each tap that leads its
+# capture registers by less than the margin of a corner one level up the
+# tree, routing the moved nets again, until every SRAM leads at both.
+# The margins cover the step from global-route estimates to extracted
+# wires, which reached 0.042 ns at the fast corner and 0.107 ns at the slow
+# one on that top.
+set sram_route_leads {slow 0.10 fast 0.05}   ;# ns
+set sram_route_rounds 6
+
+# Late arrival of the rising clock at a pin in one scene. With several
+# scenes loaded, a pin's arrival property is the latest of all, so the
+# paths at its vertex are read instead, each of which names its scene in
+# its tag.
+proc scene_clock_arrival {pin_name scene} {
+  sta::find_timing
+  set latest ""
+  foreach vertex [[sta::find_pin $pin_name] vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] eq $scene} {
+        set time [sta::time_sta_ui [$path arrival]]
+        if {$latest eq "" || $time > $latest} {
+          set latest $time
+        }
+      }
+    }
+    $paths finish
+  }
+  if {$latest eq ""} {
+    utl::error FLW 72 "No clock arrives at $pin_name in scene $scene."
+  }
+  return $latest
+}
+
+# How far the SRAM's clock pins lead the earliest register capturing its
+# read data, in one scene.
+proc sram_clock_lead {inst flops pin_names scene} {
+  set sram [tcl::mathfunc::max {*}[lmap pin $pin_names {scene_clock_arrival [$inst getName]/$pin $scene}]]
+  set capture [tcl::mathfunc::min {*}[lmap flop $flops {scene_clock_arrival [$flop getName]/CLK $scene}]]
+  return [expr {$capture - $sram}]
+}
+
+proc check_sram_clock_order {} {
+  global sram_masters sram_clock_pins sram_route_leads sram_route_rounds
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+      continue
+    }
+    set pin_names {}
+    set buffer ""
+    foreach pin $sram_clock_pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lappend pin_names $pin
+      set buffer [[driver_of_net [$iterm getNet]] getInst]
+    }
+    if {$buffer eq "" || ![string match sram_clock_buffer_* [$buffer getName]]} {
+      utl::error FLW 73 "[$inst getName] has no clock buffer of its own."
+    }
+    dict set taps $inst [list $buffer $pin_names [sram_capture_flops $inst] 0]
+  }
+
+  set_cell_padding
+  detailed_placement
+  global_route
+  estimate_parasitics -global_routing
+  for {set round 0} {$round < $sram_route_rounds} {incr round} {
+    set late {}
+    dict for {inst tap} $taps {
+      lassign $tap buffer pin_names flops
+      dict for {scene margin} $sram_route_leads {
+        if {[sram_clock_lead $inst $flops $pin_names $scene] < $margin} {
+          lappend late $inst
+          break
+        }
+      }
+    }
+    if {![llength $late]} {
+      break
+    }
+    global_route -start_incremental
+    foreach inst $late {
+      lassign [dict get $taps $inst] buffer pin_names flops moves
+      set input [$buffer findITerm A]
+      set branch [tree_branch [$input getNet]]
+      if {[llength $branch] < 2} {
+        utl::error FLW 65 "[$inst getName] leads its capture registers by too little with its tap at the root of its tree."
+      }
+      $input disconnect
+      $input connect [lindex $branch 1]
+      dict set taps $inst [list $buffer $pin_names $flops [incr moves]]
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+
+  set short 0
+  dict for {inst tap} $taps {
+    lassign $tap buffer pin_names flops moves
+    set line [format "%s: tap %d levels higher on %s, lead" [$inst getName] $moves [[[$buffer findITerm A] getNet] getName]]
+    dict for {scene margin} $sram_route_leads {
+      set lead [sram_clock_lead $inst $flops $pin_names $scene]
+      append line [format " %.3f ns %s" $lead $scene]
+      if {$lead < $margin} {
+        incr short
+      }
+    }
+    utl::info FLW 74 "$line, at global routing."
+  }
+  if {$short} {
+    utl::error FLW 75 "$short SRAM leads stay under their margins after $sram_route_rounds rounds."
+  }
+}
+
 # CHAIN ENDS
 # The first and the last flop of each of the top's own chains sit on port
 # paths (scan_in to SCD, Q to scan_out), and sign-off holds registers on
@@ -525,4 +650,5 @@ proc before_global_route {} {
     }
   }
   utl::info FLW 64 "Placed $count diodes at the slices' pins and the gates that they drive."
+  check_sram_clock_order
 }
