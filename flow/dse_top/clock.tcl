@@ -482,6 +482,7 @@ proc check_sram_clock_order {} {
 
   set_cell_padding
   detailed_placement
+  global_connect
   global_route
   estimate_parasitics -global_routing
   for {set round 0} {$round < $sram_route_rounds} {incr round} {
@@ -530,6 +531,13 @@ proc check_sram_clock_order {} {
   if {$short} {
     utl::error FLW 75 "$short SRAM leads stay under their margins after $sram_route_rounds rounds."
   }
+
+  # A global-route estimate leaves the nets of the moved taps marked stale,
+  # and the stage's repair after its own global route then refuses to
+  # start (EST-0104). A placement estimate clears the marks. The supplies
+  # are joined above for the same reason, since joining them later marks
+  # their nets stale too.
+  estimate_parasitics -placement
 }
 
 # CHAIN ENDS
