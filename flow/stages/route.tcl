@@ -50,7 +50,16 @@ estimate_parasitics -global_routing
 report_corner_timing global_route_repair $build/reports/global_route_repair.txt
 
 # ANTENNAS
+# Cells that a block fixed at placement are released first, because the
+# diodes' legalization keeps the padding of movable cells only.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] isCore]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 repair_antennas sg13g2_antennanp -iterations 5
+set_cell_padding
+detailed_placement
 check_placement -verbose
 global_connect
 
