@@ -192,3 +192,11 @@ signoff:
 	$(MAKE) -k xcheck xcheck-synth scanshift-dse_slice scanshift-dse_top flat-timing \
 	  figures-dse_slice figures-dse_top trunk-dse_slice trunk-dse_top || status=1; \
 	exit $$status
+
+# SLICE TIMING MODEL
+# The top timed with the slices' Liberty against flat timing, slack by
+# slack at every slice pin, slow and fast, both modes.
+.PHONY: slice-model-check
+slice-model-check: $(TOP)/final.v $(SLICE)/final.v $(TOP)/final_slow.spef $(TOP)/final_fast.spef \
+  $(SLICE)/final_slow.spef $(SLICE)/final_fast.spef $(SLICE)/dse_slice_slow.lib $(SLICE)/dse_slice_fast.lib
+	bash scripts/model_check/run.sh $^
