@@ -130,9 +130,11 @@ proc worst_path {pin side} {
   return $path
 }
 
-# The endpoint follows the fanout of least slack from the pin, through
-# wires and combinational arcs, until a check ends it.
-proc endpoint {pin side} {
+# The endpoint is found by following, from the pin, the fanout that keeps
+# the pin's slack, or else the one of least slack, through wires and
+# combinational arcs until a check ends it. Behind a gate whose other input
+# is worse, it can name that input's endpoint.
+proc endpoint {pin side slack} {
   set vertex [lindex [$pin vertices] 0]
   for {set step 0} {$step < 1000} {incr step} {
     set next {}
@@ -144,7 +146,14 @@ proc endpoint {pin side} {
         continue
       }
       set path [sta::vertex_worst_slack_path [$edge to] $side]
-      if {$path ne "NULL" && [$path slack] < $least} {
+      if {$path eq "NULL"} {
+        continue
+      }
+      if {abs([$path slack] - $slack) < 1e-12} {
+        set next [$edge to]
+        break
+      }
+      if {[$path slack] < $least} {
         set least [$path slack]
         set next [$edge to]
       }
@@ -185,6 +194,9 @@ foreach slice $slices {
       }
     }
     if {[llength $candidates]} {
+      if {$driver eq ""} {
+        error "[get_full_name $pin] has no driver"
+      }
       lappend boundary_drivers [get_full_name $driver]
     }
 
@@ -228,7 +240,7 @@ foreach slice $slices {
       }
       set required [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
       puts $results [join [list pin [get_full_name $pin] $check $direction timed \
-        [ns $slack] [ns $arrival] [ns $required] [launch $worst] [endpoint $worst_pin $side]] \t]
+        [ns $slack] [ns $arrival] [ns $required] [launch $worst] [endpoint $worst_pin $side $slack]] \t]
     }
     incr count
   }
