@@ -354,30 +354,29 @@ eight pins a tie.
      - 2,337
      - 4,997
      - 388
-     - TOPTIES
+     - 707
    * - placed (ties, port and repair buffers included)
      - 20,654
      - 20,406
      - 15,534
      - 20,295
      - 14,753
-     - TOPPLACED
+     - 16,215
 
 The plan estimated about 15,000 cells a slice and 12,000 at the top. The top
-synthesizes to about 14,700 at every slice size, because the pass-state merge, the
-census and the pass sequencer are larger than estimated, and we take that figure as
-the top's planned size rather than cut function from it. The slice at 24 came to 64,521
-synthesized cells in all without buffers (68,401 with them), at 32 to 81,769
-(86,513), and at 26 to 69,204 (73,220). Interpolated at 570 cells a disparity a
+synthesizes to about 14,600 to 14,700 at every slice size, 2,700 over the estimate,
+and we take that figure as the top's planned size rather than cut function from it. Four slices and the top came
+to 64,521 synthesized cells without buffers (68,401 with them) at 24, to 81,769
+(86,513) at 32, and come to 69,204 (73,220) at 26. Interpolated at 570 cells a disparity a
 slice, 26 is the value nearest the planned 72,000 by the synthesized count, and the
 smallest that needs five passes (4 x 26 x 5 = 520 >= 512), which the 4,700-cycle
 row goal requires (see Throughput). We therefore build ``SLICE_DISPARITIES`` = 26.
-Placed, the five blocks come to SUMPLACED cells.
+Placed, the five blocks come to 75,227 cells (run ``size-26``).
 
 At 24 most of the placed excess was tie cells, one a tied reset pin of a data flop.
 Sharing them by register, which keeps each tie beside the bits it feeds and within
 the library's fanout limit of 8, takes the slice from 2,537 ties to 388 and the top
-from 4,997 to TOPTIES before placement.
+from 4,997 to 707 before placement.
 
 Slice floorplan
 ---------------
