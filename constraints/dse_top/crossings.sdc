@@ -2,15 +2,17 @@
 # clk_core, clk_pix and hclk are unrelated. Every crossing ends on a
 # synchronizer's first stage, or on a register that samples data which its
 # qualifier holds still, so it is bounded by one core period without clock
-# latency, and has no hold check.
+# latency, and has no hold check. The bounds end at the D pins, because in
+# shift mode scan_en reaches the same flops' scan enables as a synchronous
+# input of their own clock.
 
 # PIXEL FIFO
 # The Gray pointers change one bit per write or read, so the bound keeps
 # their bits within one capture edge of each other.
-set_max_delay -ignore_clock_latency 8.474 -from [get_clocks clk_pix] -to [get_cells u_pixel_fifo.g_pointer_sync*.u_write_gray_sync.stage*]
-set_false_path -hold -from [get_clocks clk_pix] -to [get_cells u_pixel_fifo.g_pointer_sync*.u_write_gray_sync.stage*]
-set_max_delay -ignore_clock_latency 8.474 -from [get_clocks clk_core] -to [get_cells u_pixel_fifo.g_pointer_sync*.u_read_gray_sync.stage*]
-set_false_path -hold -from [get_clocks clk_core] -to [get_cells u_pixel_fifo.g_pointer_sync*.u_read_gray_sync.stage*]
+set_max_delay -ignore_clock_latency 8.474 -from [get_clocks clk_pix] -to [get_pins u_pixel_fifo.g_pointer_sync*.u_write_gray_sync.stage*/D]
+set_false_path -hold -from [get_clocks clk_pix] -to [get_pins u_pixel_fifo.g_pointer_sync*.u_write_gray_sync.stage*/D]
+set_max_delay -ignore_clock_latency 8.474 -from [get_clocks clk_core] -to [get_pins u_pixel_fifo.g_pointer_sync*.u_read_gray_sync.stage*/D]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_pixel_fifo.g_pointer_sync*.u_read_gray_sync.stage*/D]
 
 # An entry holds still from its write until it is read, and its write
 # pointer reaches the core through two synchronizer stages, so the head
@@ -20,16 +22,16 @@ set_false_path -hold -from [get_cells u_pixel_fifo.entry*] -to [get_clocks clk_c
 
 # The write side's release is a level that u_pixel_state_sync brings into
 # clk_core.
-set_max_delay -ignore_clock_latency 8.474 -from [get_clocks clk_pix] -to [get_cells u_pixel_fifo.u_pixel_state_sync.stage*]
-set_false_path -hold -from [get_clocks clk_pix] -to [get_cells u_pixel_fifo.u_pixel_state_sync.stage*]
+set_max_delay -ignore_clock_latency 8.474 -from [get_clocks clk_pix] -to [get_pins u_pixel_fifo.u_pixel_state_sync.stage*/D]
+set_false_path -hold -from [get_clocks clk_pix] -to [get_pins u_pixel_fifo.u_pixel_state_sync.stage*/D]
 
 # CONFIGURATION
 # cfg_req and cfg_ack are toggles, each brought across by a two-stage
 # synchronizer.
-set_max_delay -ignore_clock_latency 8.474 -from [get_clocks clk_core] -to [get_cells u_ahb_regs.u_request_sync.stage*]
-set_false_path -hold -from [get_clocks clk_core] -to [get_cells u_ahb_regs.u_request_sync.stage*]
-set_max_delay -ignore_clock_latency 8.474 -from [get_clocks hclk] -to [get_cells u_sequencer.u_ack_sync.stage*]
-set_false_path -hold -from [get_clocks hclk] -to [get_cells u_sequencer.u_ack_sync.stage*]
+set_max_delay -ignore_clock_latency 8.474 -from [get_clocks clk_core] -to [get_pins u_ahb_regs.u_request_sync.stage*/D]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_ahb_regs.u_request_sync.stage*/D]
+set_max_delay -ignore_clock_latency 8.474 -from [get_clocks hclk] -to [get_pins u_sequencer.u_ack_sync.stage*/D]
+set_false_path -hold -from [get_clocks hclk] -to [get_pins u_sequencer.u_ack_sync.stage*/D]
 
 # The snapshot registers change only when the hclk side answers a request,
 # and the sequencer captures them after that answer has passed its
@@ -41,8 +43,8 @@ set_false_path -hold -from [get_clocks hclk] -to $snapshot
 # STATUS
 # drop_event is a toggle and frame_active a level, each brought into hclk
 # by a two-stage synchronizer.
-set_max_delay -ignore_clock_latency 8.474 -from [get_clocks clk_core] -to [get_cells {u_ahb_regs.u_drop_sync.stage* u_ahb_regs.u_frame_active_sync.stage*}]
-set_false_path -hold -from [get_clocks clk_core] -to [get_cells {u_ahb_regs.u_drop_sync.stage* u_ahb_regs.u_frame_active_sync.stage*}]
+set_max_delay -ignore_clock_latency 8.474 -from [get_clocks clk_core] -to [get_pins {u_ahb_regs.u_drop_sync.stage*/D u_ahb_regs.u_frame_active_sync.stage*/D}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_ahb_regs.u_drop_sync.stage*/D u_ahb_regs.u_frame_active_sync.stage*/D}]
 
 # RESETS
 # Each reset port is asserted asynchronously and released through a

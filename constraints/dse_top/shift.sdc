@@ -1,8 +1,8 @@
 # CLOCKS
 # The tester drives every clock port at the 25 MHz shift rate.
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
-create_clock -name clk_pix -period 40.0 [get_ports clk_pix]
-create_clock -name hclk -period 40.0 [get_ports hclk]
+create_generated_clock -name clk_pix -source [get_ports clk_core] -divide_by 1 [get_ports clk_pix]
+create_generated_clock -name hclk -source [get_ports clk_core] -divide_by 1 [get_ports hclk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -28,14 +28,6 @@ set_input_delay {*}$core_outside -min 0.0 $core_inputs
 set core_outputs [get_ports [concat disp_valid disp_data* disp_sof disp_eol [lmap chain $core_chains {format "scan_out\[%d\]" $chain}]]]
 set_output_delay {*}$core_outside -max 10.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
-# scan_en reaches the registers of every domain, and the tester drives all
-# three clock ports from its one shift clock, so scan_en is synchronous to
-# each of them and has the same budget against each.
-foreach clock_edge [list $pixel_outside $host_outside] {
-  set_input_delay {*}$clock_edge -max 10.0 -add_delay [get_ports scan_en]
-  set_input_delay {*}$clock_edge -min 0.0 -add_delay [get_ports scan_en]
-}
-
 foreach {clock_edge chain} [list $pixel_outside 14 $host_outside 15] {
   set_input_delay {*}$clock_edge -max 10.0 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$clock_edge -min 0.0 [get_ports "scan_in\[$chain\]"]

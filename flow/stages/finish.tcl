@@ -33,8 +33,15 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 # Slew and capacitance are repaired first, on the extracted parasitics,
-# which read higher than the global-route estimate on long nets.
-repair_design
+# which read higher than the global-route estimate on long nets. The
+# block's margins apply here too, because a buffer inserted now is routed
+# again and extracted only by sign-off: in the first top at 26 disparities
+# one such buffer still left an SRAM data pin 0.04 ns over its slew limit.
+if {[info exists route_repair_options]} {
+  repair_design {*}$route_repair_options
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
