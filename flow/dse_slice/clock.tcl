@@ -26,6 +26,10 @@ set clock_buffer_distance 100        ;# um, 50 to 200 served
 # clocks no register directly.
 set clock_trunk_layers Metal4-Metal5
 set clock_trunk_share 0.90
+# The trunks are routed with the other layers blocked but for this window
+# each side of a trunk pin, in x and y. A pin under the middle of a 1.6 um
+# Metal4 strap needs about 1.2 um of Metal3 to reach a free Metal4 track.
+set clock_trunk_pin_window {2.0 1.0}  ;# um
 
 # TIMING REPAIR
 set hold_margin 0.05                 ;# ns, the fast corner's RC spread and the derates

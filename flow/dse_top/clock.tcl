@@ -32,6 +32,7 @@ set clock_buffer_distance 250        ;# um
 # TRUNK
 set clock_trunk_layers Metal4-Metal5
 set clock_trunk_share 0.90
+set clock_trunk_pin_window {2.0 1.0}  ;# um, as in the slice
 
 # TIMING REPAIR
 set hold_margin 0.05                 ;# ns, as in the slice

@@ -113,3 +113,235 @@ proc read_corner_parasitics {prefix} {
     read_spef -corner $corner ${prefix}_$corner.spef
   }
 }
+
+# The nets of every clock trunk, from each clock port to the last buffers
+# ahead of the gates and flops.
+proc clock_trunk_nets {ports} {
+  set nets {}
+  foreach port $ports {
+    foreach entry [clock_network $port] {
+      lassign $entry net parent trunk
+      if {$trunk} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Takes the global-route guides off every net but those in keep, so that
+# the detailed router routes the kept nets alone. Returns what
+# restore_guides needs to put them back.
+proc hold_guides {keep} {
+  set kept {}
+  foreach net $keep {
+    dict set kept $net 1
+  }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $kept $net]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      lappend held [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+  }
+  return $held
+}
+
+proc restore_guides {held} {
+  foreach entry $held {
+    lassign $entry net layer via_layer box congested jumper to_term
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $to_term
+  }
+}
+
+# Blocks every routing layer of the block outside the trunk layers with
+# obstructions, leaving a window of margin_x by margin_y each side of every
+# pin of nets on the layers below. Returns the obstructions.
+proc block_outside_trunk_layers {nets trunk_layers margin_x margin_y} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set dx [ord::microns_to_dbu $margin_x]
+  set dy [ord::microns_to_dbu $margin_y]
+  set windows {}
+  foreach net $nets {
+    set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    foreach box $boxes {
+      lappend windows [list [expr {max([$box xMin] - $dx, [$die xMin])}] [expr {max([$box yMin] - $dy, [$die yMin])}] \
+        [expr {min([$box xMax] + $dx, [$die xMax])}] [expr {min([$box yMax] + $dy, [$die yMax])}]]
+    }
+  }
+
+  # The die less the windows, as rectangles in bands between window edges.
+  set edges [list [$die yMin] [$die yMax]]
+  foreach window $windows {
+    lappend edges [lindex $window 1] [lindex $window 3]
+  }
+  set edges [lsort -integer -unique $edges]
+  set open_boxes {}
+  foreach y1 [lrange $edges 0 end-1] y2 [lrange $edges 1 end] {
+    set spans {}
+    foreach window $windows {
+      lassign $window x_low y_low x_high y_high
+      if {$y_low < $y2 && $y_high > $y1} {
+        lappend spans [list $x_low $x_high]
+      }
+    }
+    set x [$die xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x_low x_high
+      if {$x_low > $x} {
+        lappend open_boxes [list $x $y1 $x_low $y2]
+      }
+      set x [expr {max($x, $x_high)}]
+    }
+    if {$x < [$die xMax]} {
+      lappend open_boxes [list $x $y1 [$die xMax] $y2]
+    }
+  }
+
+  lassign [split $trunk_layers -] low high
+  set low_level [[$tech findLayer $low] getRoutingLevel]
+  set high_level [[$tech findLayer $high] getRoutingLevel]
+  set obstructions {}
+  for {set level [$block getMinRoutingLayer]} {$level <= [$block getMaxRoutingLayer]} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    if {$level < $low_level} {
+      foreach box $open_boxes {
+        lappend obstructions [odb::dbObstruction_create $block $layer {*}$box]
+      }
+    } elseif {$level > $high_level} {
+      lappend obstructions [odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    }
+  }
+  return $obstructions
+}
+
+# Names of the nets that a detailed-route violation report blames.
+proc drc_report_nets {report} {
+  set names {}
+  if {![file exists $report]} {
+    return $names
+  }
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    # Net names keep their escaped brackets, so the line is split as text.
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          dict set names [string range $source 4 end] 1
+        }
+      }
+    }
+  }
+  close $handle
+  return [dict keys $names]
+}
+
+# Rewrites a routed net's wire with every path marked FIXED. The detailed
+# router then keeps it as it is and routes other nets around it, in this
+# and in every later run. The net itself stays ROUTED, because the global
+# router and the antenna repair take a net of any other type for one
+# without a detailed route and fail on its wire.
+proc fix_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    utl::error FLW 82 "[$net getName] has no wire to fix."
+  }
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set steps {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set id [$decoder getJunctionId]
+    switch $opcode \
+      $odb::dbWireDecoder_PATH {
+        lappend steps [list path [$decoder getLayer]]
+      } $odb::dbWireDecoder_JUNCTION {
+        lappend steps [list junction [$decoder getJunctionValue]]
+      } $odb::dbWireDecoder_SHORT {
+        lappend steps [list short [$decoder getJunctionValue] [$decoder getLayer]]
+      } $odb::dbWireDecoder_VWIRE {
+        lappend steps [list virtual [$decoder getJunctionValue] [$decoder getLayer]]
+      } $odb::dbWireDecoder_POINT {
+        lappend steps [list point $id {*}[$decoder getPoint]]
+      } $odb::dbWireDecoder_POINT_EXT {
+        lappend steps [list point $id {*}[$decoder getPoint_ext]]
+      } $odb::dbWireDecoder_VIA {
+        lappend steps [list via $id [$decoder getVia]]
+      } $odb::dbWireDecoder_TECH_VIA {
+        lappend steps [list tech_via $id [$decoder getTechVia]]
+      } $odb::dbWireDecoder_RECT {
+        # The decoder gives a patch's offsets only through references, so
+        # they are read from the wire's data, which holds them in order.
+        lappend steps [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$id + $offset}]}]]
+      } $odb::dbWireDecoder_ITERM {
+        lappend steps [list iterm [$decoder getITerm]]
+      } $odb::dbWireDecoder_BTERM {
+        lappend steps [list bterm [$decoder getBTerm]]
+      } $odb::dbWireDecoder_RULE {
+        lset steps end [linsert [lindex $steps end] end [$decoder getRule]]
+      } default {
+        utl::error FLW 80 "Unknown wire opcode $opcode in [$net getName]."
+      }
+  }
+  odb::delete_dbWireDecoder $decoder
+
+  odb::dbWire_destroy $wire
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::new_dbWireEncoder]
+  $encoder begin $wire
+  set junctions {}
+  foreach step $steps {
+    set arguments [lassign $step kind]
+    switch $kind {
+      path {
+        lassign $arguments layer rule
+        $encoder newPath $layer FIXED {*}$rule
+      }
+      junction {
+        lassign $arguments junction rule
+        $encoder newPath [dict get $junctions $junction] FIXED {*}$rule
+      }
+      short {
+        lassign $arguments junction layer rule
+        $encoder newPathShort [dict get $junctions $junction] $layer FIXED {*}$rule
+      }
+      virtual {
+        lassign $arguments junction layer rule
+        $encoder newPathVirtualWire [dict get $junctions $junction] $layer FIXED {*}$rule
+      }
+      point {
+        lassign $arguments id x y extension
+        dict set junctions $id [$encoder addPoint $x $y {*}$extension]
+      }
+      via {
+        lassign $arguments id via
+        dict set junctions $id [$encoder addVia $via]
+      }
+      tech_via {
+        lassign $arguments id via
+        dict set junctions $id [$encoder addTechVia $via]
+      }
+      rect {
+        $encoder addRect {*}$arguments
+      }
+      iterm {
+        $encoder addITerm [lindex $arguments 0]
+      }
+      bterm {
+        $encoder addBTerm [lindex $arguments 0]
+      }
+    }
+  }
+  $encoder end
+  odb::delete_dbWireEncoder $encoder
+}

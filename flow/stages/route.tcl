@@ -54,25 +54,46 @@ repair_antennas sg13g2_antennanp -iterations 5
 check_placement -verbose
 global_connect
 
+# CLOCK TRUNKS
+# The detailed router takes guides as a cost and not as a bound. Left to
+# itself it put short trunk hops on Metal2 and Metal3, which cost fewer
+# vias, and its repair passes later moved whole trunk nets there. The trunk
+# nets are therefore routed first and alone, with every layer outside the
+# trunk layers blocked except in a small window around each trunk pin,
+# where the stacked vias down to the pin may step aside from a Metal4
+# strap. Nets that this leaves with violations go to the main detailed
+# route. The others are fixed, so that every later routing run keeps them
+# and routes the other nets around them.
+set trunk_nets [clock_trunk_nets $clock_ports]
+set held_guides [hold_guides $trunk_nets]
+set obstructions [block_outside_trunk_layers $trunk_nets $clock_trunk_layers {*}$clock_trunk_pin_window]
+set trunk_drc_report $build/reports/route_trunk_drc.rpt
+file delete $trunk_drc_report
+detailed_route -output_drc $trunk_drc_report -droute_end_iter 5 -verbose 1
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+restore_guides $held_guides
+
+# A fixed net that breaks an antenna rule cannot take a diode later, so
+# such nets go to the main detailed route too.
+set blocked [drc_report_nets $trunk_drc_report]
+set left {}
+foreach net $trunk_nets {
+  if {[$net getWire] ne "NULL" && [$net getName] ni $blocked && ![check_antennas -net [$net getName]]} {
+    fix_wire $net
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend left [$net getName]
+}
+utl::info FLW 81 "Routed and fixed [expr {[llength $trunk_nets] - [llength $left]}] of [llength $trunk_nets]\
+  clock trunk nets ahead of the others.[expr {[llength $left] ? " Left to the detailed route: [join $left {, }]." : ""}]"
+write_db $build/6_trunks.odb
+
 # DETAILED ROUTE
-set drc_report $build/reports/route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-
-# Each antenna repair after detailed routing needs another detailed route.
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp
-  global_connect
-  detailed_route -output_drc $drc_report -verbose 1
-  incr rounds
-}
-check_antennas -report_file $build/reports/route_antennas.txt
-
-utl::info FLW 41 "Detailed routing left [detailed_route_num_drvs] violations."
-if {![design_is_routed]} {
-  utl::error FLW 42 "Some nets are not routed."
-}
-report_wire_layers $build/reports/route_layers.txt
-report_design_area
-write_db $build/6_route.odb
-extract_corners $build/routed
+# The detailed router reads the design once a session, obstructions and
+# layers included, so the other nets are routed in a session of its own.
+exec openroad -exit -no_init -no_splash -threads [thread_count] flow/stages/route_detail.tcl >@ stdout 2>@ stderr

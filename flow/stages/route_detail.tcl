@@ -1,0 +1,42 @@
+source flow/lib/kit.tcl
+source flow/lib/clock.tcl
+source flow/lib/route.tcl
+set build $::env(BUILD)
+source flow/$::env(BLOCK)/setup.tcl
+source flow/$::env(BLOCK)/clock.tcl
+
+read_db $build/6_trunks.odb
+read_corners {slow fast}
+set_wire_model
+set_wire_rc -clock -layers [split $clock_trunk_layers -]
+set_dont_use $dont_use_cells
+read_constraints_after_tree constraints/$::env(BLOCK)/func.sdc scan_en
+
+# DETAILED ROUTE
+set drc_report $build/reports/route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+# Each antenna repair after detailed routing needs another detailed route.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas sg13g2_antennanp
+  global_connect
+  detailed_route -output_drc $drc_report -verbose 1
+  incr rounds
+}
+check_antennas -report_file $build/reports/route_antennas.txt
+
+# The router keeps fixed wires but writes them back as routed ones, so the
+# trunks are fixed again for the routing runs of the next stage.
+foreach net [clock_trunk_nets $clock_ports] {
+  fix_wire $net
+}
+
+utl::info FLW 41 "Detailed routing left [detailed_route_num_drvs] violations."
+if {![design_is_routed]} {
+  utl::error FLW 42 "Some nets are not routed."
+}
+report_wire_layers $build/reports/route_layers.txt
+report_design_area
+write_db $build/6_route.odb
+extract_corners $build/routed
