@@ -20,6 +20,16 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60        ;# um
 set clock_buffer_distance 100        ;# um, 50 to 200 served
 
+# The builder puts sg13g2_buf_8 at every leaf and sg13g2_buf_16 high in
+# the tree, which gave 35 ps of clock slew at the registers against the
+# 150 ps limit, and a third of the slice's power in the clock. After the
+# tree is built each buffer takes the smallest of these sizes that keeps
+# the registers within the arrival window of the built tree. The slew
+# bound applies at the slow corner, where the tree is built, and leaves
+# about 100 ps at the typical corner that the limit is judged at.
+set clock_resize_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_resize_slew 0.150          ;# ns
+
 # TRUNK
 # Nets from the root to the last buffer ahead of the gates and flops route
 # on these layers. The router applies the range to every clock net that

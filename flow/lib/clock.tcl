@@ -148,3 +148,207 @@ proc buffer_inner_sinks {port buffer} {
   }
   utl::info FLW 32 "Buffered $count flops on inner nodes of the $port tree."
 }
+
+# Register clock pins below a clock net, through buffers and clock gates,
+# and the net's height: 0 where it drives no buffer or gate, else one more
+# than the highest net below it. Results are kept in the dict named by
+# cache, keyed by net.
+proc clock_subtree {net cache_name registers_name} {
+  upvar 1 $cache_name cache $registers_name registers
+  if {[dict exists $cache $net]} {
+    return [dict get $cache $net]
+  }
+  set pins {}
+  set height 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![drives_net $inst]} {
+      continue
+    }
+    set below NULL
+    if {[is_tree_cell $inst]} {
+      set below [[$inst getFirstOutput] getNet]
+    } elseif {[set gated [$inst findITerm GCLK]] ne "NULL"} {
+      set below [$gated getNet]
+    } else {
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      lappend pins $pin
+      dict set registers $pin 1
+    }
+    if {$below ne "NULL"} {
+      lassign [clock_subtree $below cache registers] below_pins below_height
+      lappend pins {*}$below_pins
+      set height [expr {max($height, $below_height + 1)}]
+    }
+  }
+  dict set cache $net [list $pins $height]
+  return [list $pins $height]
+}
+
+proc arrival_range {pins} {
+  set early 1e30
+  set late -1e30
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set early [expr {min($early, $arrival)}]
+    set late [expr {max($late, $arrival)}]
+  }
+  return [list $early $late]
+}
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+  }
+  return $worst
+}
+
+proc resize_cell {inst master} {
+  replace_cell [sta::find_instance [$inst getName]] $master
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# The tree builder sizes every buffer for the strongest case. Each buffer
+# is made as small as the sizes list allows, one tree level at a time from
+# the leaves up, while the latest register below it stays no later than
+# the latest register of the built tree and the slew at its loads within
+# slew_limit. A smaller input load speeds up the buffer's parent, and so
+# the buffer's siblings; where that puts a register ahead of the built
+# tree's earliest, the changed buffers on the same branch go back. Skew
+# and insertion delay therefore stay within those of the built tree.
+# Estimates come from placement and the loaded corner.
+proc downsize_clock_buffers {ports sizes slew_limit} {
+  set_propagated_clock [all_clocks]
+  set cache {}
+  set registers {}
+  set levels {}
+  set parents {}
+  foreach port $ports {
+    foreach entry [clock_network $port] {
+      lassign $entry net parent trunk
+      dict set parents $net $parent
+      lassign [clock_subtree $net cache registers] pins height
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[is_tree_cell $inst] && [[$inst getMaster] getName] in $sizes} {
+        dict lappend levels $height [list $inst $net $pins]
+      }
+    }
+  }
+  set sink_nets {}
+  dict for {net entry} $cache {
+    foreach iterm [$net getITerms] {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[dict exists $registers $pin]} {
+        dict set sink_nets $pin $net
+      }
+    }
+  }
+  set register_pins [dict keys $registers]
+  estimate_parasitics -placement
+  lassign [arrival_range $register_pins] earliest latest
+
+  set total 0
+  foreach level [lsort -integer [dict keys $levels]] {
+    set open [dict get $levels $level]
+    foreach size $sizes {
+      # Every open buffer larger than size tries it at once.
+      set trial {}
+      foreach entry $open {
+        lassign $entry inst net pins
+        set original [[$inst getMaster] getName]
+        if {[lsearch -exact $sizes $original] > [lsearch -exact $sizes $size]} {
+          resize_cell $inst $size
+          lappend trial [list {*}$entry $original]
+        }
+      }
+      if {![llength $trial]} {
+        continue
+      }
+      estimate_parasitics -placement
+      set kept {}
+      foreach entry $trial {
+        lassign $entry inst net pins original
+        if {[lindex [arrival_range $pins] 1] <= $latest && [worst_load_slew $net] <= $slew_limit} {
+          lappend kept $entry
+        } else {
+          resize_cell $inst $original
+        }
+      }
+      estimate_parasitics -placement
+
+      # Reverting some raises their parents' loads again, so the kept ones
+      # are checked until all hold.
+      while {1} {
+        set revert {}
+        set kept_on {}
+        foreach entry $kept {
+          lassign $entry inst net pins original
+          if {[lindex [arrival_range $pins] 1] > $latest || [worst_load_slew $net] > $slew_limit} {
+            dict set revert $inst 1
+          }
+          dict lappend kept_on [input_net $inst] $inst
+        }
+        foreach pin $register_pins {
+          if {[get_property $pin arrival_max_rise] >= $earliest} {
+            continue
+          }
+          set net [dict get $sink_nets $pin]
+          while {$net ne "NULL" && ![dict exists $kept_on $net]} {
+            set net [dict get $parents $net]
+          }
+          if {$net ne "NULL"} {
+            foreach inst [dict get $kept_on $net] {
+              dict set revert $inst 1
+            }
+          }
+        }
+        if {![dict size $revert]} {
+          break
+        }
+        set remaining {}
+        foreach entry $kept {
+          lassign $entry inst net pins original
+          if {[dict exists $revert $inst]} {
+            resize_cell $inst $original
+          } else {
+            lappend remaining $entry
+          }
+        }
+        set kept $remaining
+        estimate_parasitics -placement
+      }
+      incr total [llength $kept]
+      set done {}
+      foreach entry $kept {
+        dict set done [lindex $entry 0] 1
+      }
+      set open [lmap entry $open {expr {[dict exists $done [lindex $entry 0]] ? [continue] : $entry}}]
+    }
+  }
+  lassign [arrival_range $register_pins] now_earliest now_latest
+  utl::info FLW 33 [format "Downsized %d clock buffers; registers clocked %.3f to %.3f ns, against %.3f to %.3f ns as built." \
+    $total $now_earliest $now_latest $earliest $latest]
+  set counts {}
+  dict for {level entries} $levels {
+    foreach entry $entries {
+      dict incr counts [[[lindex $entry 0] getMaster] getName]
+    }
+  }
+  utl::info FLW 34 "Clock buffers by size: [join [lmap size $sizes {expr {[dict exists $counts $size] ? "$size [dict get $counts $size]" : [continue]}}] {, }]."
+}

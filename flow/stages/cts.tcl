@@ -42,6 +42,15 @@ report_cts -out_file $build/reports/cts_tree.txt
 
 set_cell_padding
 detailed_placement
+
+# BUFFER SIZES
+# A block may list the sizes that its tree buffers may take, smallest
+# first, and the slew allowed at their loads. The buffers are resized on
+# the legal placement, where a smaller cell stays legal, so that the
+# arrivals it is judged on are those that the next stages see.
+if {[info exists clock_resize_buffers]} {
+  downsize_clock_buffers $clock_ports $clock_resize_buffers $clock_resize_slew
+}
 check_placement -verbose
 
 estimate_parasitics -placement
