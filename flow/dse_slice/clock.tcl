@@ -20,12 +20,26 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60        ;# um
 set clock_buffer_distance 100        ;# um, 50 to 200 served
 
+# The builder puts sg13g2_buf_8 at every leaf and sg13g2_buf_16 high in
+# the tree, which gave 35 ps of clock slew at the registers against the
+# 150 ps limit, and a third of the slice's power in the clock. After the
+# tree is built each buffer takes the smallest of these sizes that keeps
+# the registers within the arrival window of the built tree. The slew
+# bound applies at the slow corner, where the tree is built, and leaves
+# about 100 ps at the typical corner that the limit is judged at.
+set clock_resize_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_resize_slew 0.150          ;# ns
+
 # TRUNK
 # Nets from the root to the last buffer ahead of the gates and flops route
 # on these layers. The router applies the range to every clock net that
 # clocks no register directly.
 set clock_trunk_layers Metal4-Metal5
 set clock_trunk_share 0.90
+# The trunks are routed with the other layers blocked but for this window
+# each side of a trunk pin, in x and y. A pin under the middle of a 1.6 um
+# Metal4 strap needs about 1.2 um of Metal3 to reach a free Metal4 track.
+set clock_trunk_pin_window {2.0 1.0}  ;# um
 
 # TIMING REPAIR
 set hold_margin 0.05                 ;# ns, the fast corner's RC spread and the derates
