@@ -130,6 +130,63 @@ def edge_scene(rng, height, width):
     return reference, target
 
 
+def bands_scene(rng, height, width, bands):
+    """Fronto-parallel bands (first column, end column, true disparity) in front of a plane at disparity 0."""
+    field = np.zeros((height, width))
+    for left, right, level in bands:
+        field[:, left:right] = level
+    return warp(rng, texture(rng, height, width), field)
+
+
+def tie_scene(rng, height, width, levels, disp_max, first=100, step=14, span=12):
+    """Patches of a target that repeats every two columns, copied into the reference at the patch's level. The two
+    reference pixels in the middle of a patch cost 0 at its level and at level + 2, so the second best comes from
+    level + 2, the only candidate outside the best's neighbours that ties with it. A black column on each side of
+    a target patch keeps level - 2 and level + 4 from tying too, and a patch whose census meets another patch at
+    some other disparity is drawn again."""
+    target = texture(rng, height, width)
+    reference = texture(rng, height, width)
+    values = 12 + 24 * np.arange(10)
+    starts = [first + step * index for index in range(len(levels))]
+    sources = [start - level for start, level in zip(starts, levels)]
+    assert min(sources) >= 1 and starts[-1] + span <= width
+    assert all(later - earlier > span for earlier, later in zip(sources, sources[1:]))
+
+    def draw(index):
+        pattern = np.empty((height, span), dtype=np.int32)
+        for row in range(0, height, 5):
+            order = rng.permutation(values)
+            for offset in range(min(5, height - row)):
+                pattern[row + offset] = np.where(np.arange(span) % 2 == 0, order[2 * offset], order[2 * offset + 1])
+        source = sources[index]
+        target[:, source - 1] = 0
+        target[:, source + span] = 0
+        target[:, source:source + span] = pattern
+        reference[:, starts[index]:starts[index] + span] = pattern
+
+    def failing():
+        ref_census, tgt_census = dse_model.census(reference), dse_model.census(target)
+        found = set()
+        for row in range(2, height - 2):
+            costs = dse_model.candidate_costs(ref_census[row], tgt_census[row], disp_max)
+            for index, level in enumerate(levels):
+                for pixel in (starts[index] + 6, starts[index] + 7):
+                    others = np.delete(costs[pixel], [level, level + 2])
+                    if costs[pixel, level] != 0 or costs[pixel, level + 2] != 0 or others.min() == 0:
+                        found.add(index)
+        return sorted(found)
+
+    for index in range(len(levels)):
+        draw(index)
+    for _ in range(20):
+        redraw = failing()
+        if not redraw:
+            return reference.astype(np.uint8), target.astype(np.uint8)
+        for index in redraw:
+            draw(index)
+    sys.exit("gen_cases.py: the tie patches could not be drawn apart")
+
+
 def stale_scene(rng, height, width, period=16, shift=5):
     """Rows whose right end repeats the left end, with a clean copy there and sparse noise elsewhere."""
     pattern = rng.randint(0, 256, size=(height, period))
@@ -224,8 +281,9 @@ def cases():
     for _ in range(2):
         case.add(planes_scene(case.rng, 12, 512, 511), period=period, vblank=2 * period)
 
-    # then one pass over target columns beyond 511, so that stalls meet reads of the upper row store macros
-    case.add(planes_scene(case.rng, 12, 600, 127), disp_max=127, vblank=160)
+    # then one pass over target columns beyond 511, so that stalls meet reads of the upper row store macros, with
+    # true disparities of 19 to 95 across the row, so that stalls meet the best of every tap of the strip
+    case.add(planes_scene(case.rng, 12, 640, 95), disp_max=95, vblank=160)
     built.append(case)
 
     case = Case("slow_ready_40", 104)
@@ -247,6 +305,17 @@ def cases():
     images = inverse_ramp_scene(case.rng, 12, 64)
     for uniqueness in (0, 2, 3):
         case.add(images, uniqueness=uniqueness)
+
+    # a second best tied with the best two disparities above it, the best at every tap of every slice, the tie
+    # crossing every slice boundary and, in the last frame, the first strip's end
+    for slice_index in range(4):
+        low = max(0, 26 * slice_index - 2)
+        levels = range(low, 26 * slice_index + 26)
+        disp_max = 111 if slice_index == 3 else 103
+        case.add(tie_scene(case.rng, 8, 504, list(levels), disp_max), disp_max=disp_max)
+
+    # true disparities 500 and 540, the second beyond the range
+    case.add(bands_scene(case.rng, 8, 640, [(508, 568, 500), (568, 632, 540)]))
     built.append(case)
 
     # one small frame for the dropped-row status
@@ -263,6 +332,11 @@ def cases():
         case.add(planes_scene(case.rng, height, width, max(disp_max, 8)), disp_max=disp_max, uniqueness=uniqueness,
                  enable=enable, vblank=4 if behind and enable else None)
         behind = bool(enable)
+
+    # last passes 1, 2 and 3, each with a band of true disparities above the pass before
+    for width, disp_max, left, right, level in ((300, 180, 160, 260, 150), (300, 240, 240, 290, 230),
+                                                (420, 400, 360, 410, 350)):
+        case.add(bands_scene(case.rng, 8, width, [(left, right, level)]), disp_max=disp_max, vblank=4)
     built.append(case)
 
     # long stall in the last pass of a row, a row started too late to finish, and a short last line
@@ -270,6 +344,10 @@ def cases():
     case.add(planes_scene(case.rng, 10, 256, 511))
     case.add(planes_scene(case.rng, 8, 256, 511))
     case.add(planes_scene(case.rng, 10, 256, 511), period=500)
+
+    # then a long stall in a row searched in one pass, so that the words before the cut hold its candidates, on a
+    # plane whose words are all valid
+    case.add(bands_scene(case.rng, 9, 256, [(0, 256, 37)]), disp_max=100, uniqueness=0)
     built.append(case)
 
     # configuration capture against hresetn

@@ -1229,6 +1229,27 @@ module dse_tb;
       if (row_result[serial + 1][row] != ROW_EXACT)
         complain($sformatf("row %0d of the frame after a short last line is not exact", row));
     check_drops(1'b0);
+
+    // The long stall again, in a row searched in a single pass, so that every word before the cut comes from the
+    // aborted pass itself. Frame 3 has an odd number of census rows, so row 3 is replayed from one bank the first
+    // time and from the other the second time.
+    loose_serial = -1;
+    cut_serial = -1;
+    stall_ns = (2.0 * field(3, F_LINE) - field(3, F_WIDTH) + 16.0) * PIXEL_PERIOD;
+    for (int trial = 0; trial < 2; trial++) begin
+      run_frame(3, 1'b0);
+      serial = next_serial - 1;
+      wait_position(serial, 3, field(3, F_WIDTH) / 2, frame_ns(3) + drain_ns(3));
+      ready_force_low = 1'b1;
+      #(stall_ns);
+      ready_force_low = 1'b0;
+      wait_pixels_done();
+      wait_output(drain_ns(3));
+      if (row_result[serial][3] != ROW_DROPPED) complain($sformatf("row 3 of frame %0d was not aborted by the long stall", serial));
+      for (int row = 0; row < 3; row++)
+        if (row_result[serial][row] != ROW_EXACT) complain($sformatf("row %0d before the aborted row is not exact", row));
+    end
+    check_drops(1'b0);
   endtask
 
   task automatic test_capture();
