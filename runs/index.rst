@@ -152,13 +152,33 @@ commit named. An empty cell means the run does not give the figure.
      - 0
      - 0
      - 416,118
+   * - bench-m4
+     - 2e3fdb5
+     - RTL at 26
+     - bench, mutants, coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - bench-m5
+     - abbe5ad
+     - RTL at 26
+     - bench, mutants, coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
 
 - ``slice-p1``: Slice placement, first run
 - ``top-p1``, ``size-24`` and ``top-p2``: Top placement
-- ``bench-m1`` to ``bench-m3`` and ``ci-1``: Bench, coverage and mutants
+- ``bench-m1`` to ``bench-m5`` and ``ci-1``: Bench, coverage and mutants
 - ``slice-s1``: Slice to GDS and its whole sign-off run
 - ``slice-s2``: Slice on the shared back end
 - ``top-r1``, ``top-r2`` and ``top-s1``: Top to GDS and its sign-off runs
