@@ -33,9 +33,10 @@ First review
      - high if chosen
      - ``PASSES`` is a ceiling with an elaboration assertion, ``ctl_valid_taps`` masks
        taps above ``DISP_MAX``, and the interface note states the longer line period.
-     - the slices are now built at 24: synthesis, placement and all twelve bench runs
-       against the model (runs ``size-24`` and ``ci-1``). True disparities of 500 and
-       540 were run only in a scratch bench, not in the committed one
+     - the slices are now built at 26, five passes of 104 with the last masked above
+       511: all twelve bench runs against the model (run ``bench-m5``). Bench run
+       ``edge_disparities`` has true disparities of 500 and 540, the second beyond the
+       range
    * - DR-3
      - The pass-state read "with its census" met pixel u-2's result, and counting an
        input register gave 9 cycles.

@@ -21,6 +21,7 @@ PIXEL_NS = 26.936
 CORE_NS = 8.474
 PASS_FILL = 25
 SENSOR_LINE = 1500
+DROP_LINE = 16  # pixel clocks of a 16-pixel line with no blanking, too short for two passes
 
 
 def slice_disparities():
@@ -318,9 +319,12 @@ def cases():
     case.add(bands_scene(case.rng, 8, 640, [(508, 568, 500), (568, 632, 540)]))
     built.append(case)
 
-    # one small frame for the dropped-row status
+    # one small frame for the dropped-row status, then lines too short for a row's two passes, so that nearly
+    # every row is skipped at its start
     case = Case("ahb", 107)
     case.add(planes_scene(case.rng, 8, 32, 60), disp_max=60)
+    for height in (40, 16):
+        case.add(bands_scene(case.rng, height, 16, [(0, 16, 2)]), uniqueness=0, period=DROP_LINE)
     built.append(case)
 
     # configurations changed from frame to frame, each enabled frame right behind the one before
@@ -348,6 +352,9 @@ def cases():
     # then a long stall in a row searched in one pass, so that the words before the cut hold its candidates, on a
     # plane whose words are all valid
     case.add(bands_scene(case.rng, 9, 256, [(0, 256, 37)]), disp_max=100, uniqueness=0)
+
+    # a frame tall enough for rows on both sides of a short line in its middle
+    case.add(planes_scene(case.rng, 14, 128, 100), disp_max=100)
     built.append(case)
 
     # configuration capture against hresetn
@@ -360,6 +367,11 @@ def cases():
     case = Case("pixel_reset", 111)
     for _ in range(2):
         case.add(planes_scene(case.rng, 10, 128, 127), disp_max=127)
+    built.append(case)
+
+    # frames of the longest height in which nearly every row is dropped, enough of them for DROP_COUNT to wrap
+    case = Case("drop_wrap", 113)
+    case.add(bands_scene(case.rng, 1024, 16, [(0, 16, 2)]), uniqueness=0, period=DROP_LINE)
     built.append(case)
 
     # random small configurations

@@ -5,6 +5,7 @@ module dse_tb;
   localparam real PIXEL_PERIOD = 26.936;
   localparam real BUS_PERIOD = 16.666;
   localparam real WATCHDOG_NS = 4.0e6;
+  localparam real LONG_WATCHDOG_NS = 1.0e8;  // the DROP_COUNT wrap, outside the signoff bench
 
   // Processes started from initial blocks drive 1 ns after an edge and sample outputs 1 ns later. The
   // simulator runs nonblocking assignments in initial blocks as blocking ones, so driving on the edge would race.
@@ -131,7 +132,9 @@ module dse_tb;
   endtask
 
   initial begin
-    #(WATCHDOG_NS);
+    #1;
+    if (test_name == "drop_wrap") #(LONG_WATCHDOG_NS);
+    else #(WATCHDOG_NS);
     finish_now("watchdog: the run did not finish");
   end
 
@@ -207,6 +210,7 @@ module dse_tb;
     logic [31:0] expected;
     logic [31:0] mask;
     logic [31:0] rdata;
+    real sampled_ns;      // when rdata was sampled
   } bus_op_t;
 
   bus_op_t bus_ops[$];
@@ -228,6 +232,7 @@ module dse_tb;
     op.expected = 32'd0;
     op.mask = 32'hFFFF_FFFF;
     op.rdata = 32'd0;
+    op.sampled_ns = 0.0;
     return op;
   endfunction
 
@@ -301,6 +306,7 @@ module dse_tb;
     bit seen_ready;
     bit seen_resp;
     logic [31:0] seen_data;
+    real seen_ns;
     bit seen_hold;
 
     next = 0;
@@ -316,6 +322,7 @@ module dse_tb;
     seen_ready = hreadyout;
     seen_resp = hresp;
     seen_data = hrdata;
+    seen_ns = $realtime;
     seen_hold = bus_hold;
     while (address_op >= 0 || data_op >= 0) begin
       @(posedge hclk);
@@ -338,6 +345,7 @@ module dse_tb;
             complain($sformatf("%s: answered after %0d cycles, not %0d", describe(bus_ops[data_op]), data_cycles,
                                expected_cycles(bus_ops[data_op])));
           bus_ops[data_op].rdata = seen_data;
+          bus_ops[data_op].sampled_ns = seen_ns;
           data_op = -1;
         end else if (seen_resp) begin
           error_first = 1'b1;
@@ -371,6 +379,7 @@ module dse_tb;
       seen_ready = hreadyout;
       seen_resp = hresp;
       seen_data = hrdata;
+      seen_ns = $realtime;
       seen_hold = bus_hold;
     end
   endtask
@@ -420,7 +429,7 @@ module dse_tb;
 
   // PIXEL SOURCE
   localparam int SERIALS = 64;
-  localparam int STAMP_LINES = 80;
+  localparam int STAMP_LINES = 1024;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   int tag_serial;
@@ -432,11 +441,14 @@ module dse_tb;
   int pixels_lines;
   int extra_lines;
   int short_last;
+  int short_line;
+  int short_length;
   int pixels_busy;
   int next_serial;
   int sof_count;
   longint census_start [0:SERIALS-1][0:STAMP_LINES-1];  // core cycle at pixel 4 of a line
   longint line_done [0:SERIALS-1][0:STAMP_LINES-1];     // core cycle at the last pixel of a line
+  real sof_ns [0:SERIALS-1];                            // when the frame's pix_sof was taken
 
   task automatic drive_idle();
     pix_valid = 1'b0;
@@ -450,7 +462,7 @@ module dse_tb;
   // Sends one frame from the case, vblank idle clocks first. A pixel driven at one clk_pix edge is taken at the next.
   // With pixels_extra set, every line runs eight pixels past WIDTH. Then extra_lines lines of noise follow the
   // last line, which the design must ignore. With pixels_lines set, only that many lines are sent, and with
-  // short_last set, the last line stops after that many pixels.
+  // short_last set, the last line stops after that many pixels. Line short_line stops after short_length pixels.
   task automatic send_frame(input int frame, input int serial, input int vblank);
     int width;
     int height;
@@ -489,7 +501,8 @@ module dse_tb;
           pix_ref = 8'($urandom);
           pix_tgt = 8'($urandom);
           tag_column = -1;
-        end else if (clock < width && !(line == height - 1 && short_last > 0 && clock >= short_last)) begin
+        end else if (clock < width && !(line == height - 1 && short_last > 0 && clock >= short_last) &&
+                     !(line == short_line && clock >= short_length)) begin
           pix_valid = 1'b1;
           pix_sof = line == 0 && clock == 0;
           pix_sol = clock == 0;
@@ -513,6 +526,7 @@ module dse_tb;
       if (tag_column == tag_width - 1) line_done[tag_serial % SERIALS][tag_line] <= core_cycles;
     end
     if (pix_valid && pix_sof) sof_count <= sof_count + 1;
+    if (pix_valid && pix_sof && tag_column == 0) sof_ns[tag_serial % SERIALS] <= $realtime;
   end
 
   // DISPARITY RECEIVER
@@ -555,6 +569,9 @@ module dse_tb;
   bit row_blank [0:SERIALS-1][0:STAMP_LINES-1];  // every word of the row invalid
   int loose_serial;
   int loose_row;
+  int loose_last;
+  real row_first_ns [0:SERIALS-1][0:STAMP_LINES-1];  // transfer of a row's first word
+  real row_last_ns [0:SERIALS-1][0:STAMP_LINES-1];   // transfer of a row's last word
   int rows_skipped;
   int cut_serial;
   int cut_least;
@@ -642,7 +659,7 @@ module dse_tb;
 
     // A dropped or aborted row is right up to some column and invalid after it. A row whose census window met a
     // short line has no defined words.
-    if (rx_serial == loose_serial && rx_row >= loose_row) begin
+    if (rx_serial == loose_serial && rx_row >= loose_row && rx_row <= loose_last) begin
       result = ROW_LOOSE;
       drops_possible++;
     end else if (first_difference < 0) begin
@@ -675,6 +692,7 @@ module dse_tb;
       end
     end
     if (rx_row < STAMP_LINES) begin
+      row_last_ns[rx_serial % SERIALS][rx_row] = $realtime;
       row_result[rx_serial % SERIALS][rx_row] = result;
       row_blank[rx_serial % SERIALS][rx_row] = blank;
     end
@@ -708,6 +726,7 @@ module dse_tb;
     if (sof && (rx_row != 0 || rx_column != 0)) complain("disp_sof inside a frame");
     if (eol != (rx_column == rx_width - 1))
       complain($sformatf("disp_eol %0d at frame %0d row %0d column %0d of %0d", eol, rx_serial, rx_row, rx_column, rx_width));
+    if (rx_column == 0 && rx_row < STAMP_LINES) row_first_ns[rx_serial % SERIALS][rx_row] = $realtime;
     row_words[rx_column] = data;
     rx_column++;
     if (rx_column == rx_width) finish_row(accepted);
@@ -734,6 +753,8 @@ module dse_tb;
   // RUN CONTROL
   int drop_base;
   bit drop_flag;
+  int drop_total;
+  bit drop_wrapped;
 
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge clk_core);
@@ -777,6 +798,8 @@ module dse_tb;
     bus_read(DROP_COUNT, count);
     bus_read(STATUS, status);
     change = (int'(count[15:0]) - drop_base) & 16'hFFFF;
+    drop_total += change;
+    if (int'(count[15:0]) < drop_base) drop_wrapped = 1'b1;
     if (count[31:16] != 16'd0) complain($sformatf("DROP_COUNT reads 0x%08h", count));
     if (change < drops_definite || change > drops_definite + drops_possible)
       complain($sformatf("DROP_COUNT rose by %0d for %0d dropped rows and %0d rows that may have been", change,
@@ -1104,6 +1127,191 @@ module dse_tb;
     else clear_row_dropped();
     bus_read(STATUS, value);
     if (value[0]) complain("ROW_DROPPED still set after a write of 1");
+
+    check_frame_active(0);
+
+    // The lines of frames 1 and 2 leave no time for a row's two passes, and disp_ready at half rate stretches the
+    // rows that are searched, so nearly every row is dropped.
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    clear_during_drops(1);
+    reset_during_drops(2);
+    ready_mode = READY_ALWAYS;
+  endtask
+
+  // Reads STATUS in every hclk cycle while frame 0 is taken and sent. FRAME_ACTIVE must rise once the frame's
+  // pix_sof has crossed the pixel FIFO and its configuration is captured, for which the bench allows one pixel
+  // clock and 20 core cycles. It must stay high while the rows are sent and fall within four hclk cycles after
+  // the last row has been written to the output buffer. With disp_ready high that write falls between the
+  // transfers of the last row's first and last words, and one more hclk cycle is allowed for the read.
+  task automatic check_frame_active(input int frame);
+    int serial;
+    int height;
+    int reads;
+    real rise_ns;
+    real fall_ns;
+    real rise_limit;
+    real fall_limit;
+
+    serial = next_serial++;
+    height = field(frame, F_HEIGHT);
+    program_frame(frame);
+    expect_frame(frame, serial);
+    reads = int'((frame_ns(frame) + 4.0 * line_ns(frame)) / BUS_PERIOD);
+    bus_ops.delete();
+    for (int index = 0; index < reads; index++) queue_read(STATUS, 32'd0, 32'd0);
+    fork
+      send_frame(frame, serial, field(frame, F_VBLANK));
+    join_none
+    #1;
+    bus_execute();
+    wait_output(drain_ns(frame));
+
+    rise_ns = -1.0;
+    fall_ns = -1.0;
+    foreach (bus_ops[index]) begin
+      if (rise_ns < 0.0) begin
+        if (bus_ops[index].rdata[1]) rise_ns = bus_ops[index].sampled_ns;
+      end else if (fall_ns < 0.0) begin
+        if (!bus_ops[index].rdata[1]) fall_ns = bus_ops[index].sampled_ns;
+      end else if (bus_ops[index].rdata[1]) begin
+        complain($sformatf("FRAME_ACTIVE high again at %0.1f ns after the frame", bus_ops[index].sampled_ns));
+        break;
+      end
+    end
+    rise_limit = sof_ns[serial % SERIALS] + PIXEL_PERIOD + 20.0 * core_period + 5.0 * BUS_PERIOD;
+    fall_limit = row_last_ns[serial % SERIALS][height - 1] + 5.0 * BUS_PERIOD;
+    $display("note: pix_sof %0.1f ns, FRAME_ACTIVE rose %0.1f ns, last row %0.1f to %0.1f ns, FRAME_ACTIVE fell %0.1f ns",
+             sof_ns[serial % SERIALS], rise_ns, row_first_ns[serial % SERIALS][height - 1],
+             row_last_ns[serial % SERIALS][height - 1], fall_ns);
+    if (rise_ns < 0.0) complain("FRAME_ACTIVE never rose");
+    else if (rise_ns < sof_ns[serial % SERIALS] || rise_ns > rise_limit)
+      complain($sformatf("FRAME_ACTIVE rose at %0.1f ns for a pix_sof at %0.1f ns", rise_ns, sof_ns[serial % SERIALS]));
+    if (fall_ns < 0.0) complain("FRAME_ACTIVE did not fall after the frame");
+    else if (fall_ns < row_first_ns[serial % SERIALS][height - 1] || fall_ns > fall_limit)
+      complain($sformatf("FRAME_ACTIVE fell at %0.1f ns, last row sent from %0.1f to %0.1f ns", fall_ns,
+                         row_first_ns[serial % SERIALS][height - 1], row_last_ns[serial % SERIALS][height - 1]));
+    check_drops(1'b1);
+  endtask
+
+  // Writes 1 to ROW_DROPPED and reads it back, in turn in every hclk cycle, while nearly every row of the frame is
+  // dropped. A drop that reaches the register in the cycle of a write keeps the bit set, so the read after that
+  // write returns 1. Any other read returns 0, so no more reads return 1 than rows were counted.
+  task automatic clear_during_drops(input int frame);
+    logic [31:0] count;
+    logic [31:0] status;
+    int serial;
+    int pairs;
+    int kept;
+    int change;
+
+    serial = next_serial++;
+    program_frame(frame);
+    expect_frame(frame, serial);
+    pairs = int'((frame_ns(frame) + 2.0 * line_ns(frame)) / (2.0 * BUS_PERIOD));
+    bus_ops.delete();
+    for (int pair = 0; pair < pairs; pair++) begin
+      queue_write(STATUS, 32'd1);
+      queue_read(STATUS, 32'd0, 32'd0);
+    end
+    fork
+      send_frame(frame, serial, field(frame, F_VBLANK));
+    join_none
+    #1;
+    bus_execute();
+    wait_output(drain_ns(frame));
+    kept = 0;
+    foreach (bus_ops[index]) if (!bus_ops[index].write && bus_ops[index].rdata[0]) kept++;
+
+    // With the rows sent, one more write of 1 must clear the bit for good.
+    #1000;
+    bus_ops.delete();
+    queue_write(STATUS, 32'd1);
+    queue_read(STATUS, 32'd0, 32'd1);
+    queue_read(DROP_COUNT, 32'd0, 32'd0);
+    bus_execute();
+    count = bus_ops[2].rdata;
+    change = (int'(count[15:0]) - drop_base) & 16'hFFFF;
+    $display("note: %0d rows counted while ROW_DROPPED was cleared, %0d kept set by a drop in the cycle of the clear",
+             change, kept);
+    if (change < drops_definite || change > drops_definite + drops_possible)
+      complain($sformatf("DROP_COUNT rose by %0d for %0d dropped rows and %0d rows that may have been", change,
+                         drops_definite, drops_possible));
+    if (kept == 0) complain("no drop met a write of 1 to ROW_DROPPED, or such a drop was lost");
+    if (kept > change) complain($sformatf("ROW_DROPPED read 1 after %0d clears but only %0d rows were counted", kept, change));
+    drop_base = int'(count[15:0]);
+    drop_flag = 1'b0;
+    drops_definite = 0;
+    drops_possible = 0;
+    bus_read(STATUS, status);
+    if (status[0]) complain("ROW_DROPPED set with no row dropped since it was cleared");
+  endtask
+
+  // Pulses hresetn while nearly every row is dropped, released a little earlier in each trial against the
+  // expected turn of row 7. A drop may be missing from DROP_COUNT only when it can have happened within three hclk
+  // cycles after the release. A row's drop happens after the previous row's first word is sent and before its own
+  // first word is, which bounds it from the ports.
+  task automatic reset_during_drops(input int frame);
+    logic [31:0] count;
+    logic [31:0] status;
+    int serial;
+    int height;
+    int definite;
+    int possible;
+    int near;
+    real period;
+    real release_ns;
+    real earliest;
+    real latest;
+
+    height = field(frame, F_HEIGHT);
+    near = 0;
+    for (int trial = 0; trial < 10; trial++) begin
+      serial = next_serial++;
+      program_frame(frame);
+      expect_frame(frame, serial);
+      fork
+        send_frame(frame, serial, field(frame, F_VBLANK));
+      join_none
+      #1;
+      wait_position(serial, 6, 1, frame_ns(frame) + drain_ns(frame));
+      period = row_first_ns[serial % SERIALS][6] - row_first_ns[serial % SERIALS][5];
+      while ($realtime < row_first_ns[serial % SERIALS][6] + period - (2 * trial + 4) * BUS_PERIOD) @(posedge hclk);
+      #(SKEW);
+      hresetn = 1'b0;
+      repeat (2) @(posedge hclk);
+      #(SKEW);
+      hresetn = 1'b1;
+      release_ns = $realtime;
+      wait_pixels_done();
+      wait_output(drain_ns(frame));
+      #1000;
+      bus_read(DROP_COUNT, count);
+      bus_read(STATUS, status);
+
+      definite = 0;
+      possible = 0;
+      for (int row = 2; row <= height - 3; row++) begin
+        if (row_result[serial % SERIALS][row] == ROW_DROPPED) begin
+          earliest = row_first_ns[serial % SERIALS][row - 1];
+          latest = row_first_ns[serial % SERIALS][row];
+          if (earliest > release_ns + 3.0 * BUS_PERIOD) definite++;
+          else if (latest > release_ns) possible++;
+        end
+      end
+      near += possible != 0;
+      $display("note: hresetn released %0.1f ns before the expected turn of row 7: DROP_COUNT %0d, rows after the release %0d, near it %0d",
+               (2 * trial + 4) * BUS_PERIOD, count[15:0], definite, possible);
+      if (int'(count) < definite || int'(count) > definite + possible)
+        complain($sformatf("DROP_COUNT %0d after hresetn for %0d rows dropped after the release and %0d near it", count,
+                           definite, possible));
+      if (status[0] != (count != 0)) complain($sformatf("ROW_DROPPED is %0d with DROP_COUNT %0d after hresetn", status[0], count));
+      drop_base = int'(count[15:0]);
+      drop_flag = count != 0;
+      drops_definite = 0;
+      drops_possible = 0;
+    end
+    if (near == 0) complain("no drop fell within three hclk cycles after a release of hresetn");
   endtask
 
   // Programs a frame while the last line of the frame before is still being sent, then sends it right behind that
@@ -1250,6 +1458,30 @@ module dse_tb;
         if (row_result[serial][row] != ROW_EXACT) complain($sformatf("row %0d before the aborted row is not exact", row));
     end
     check_drops(1'b0);
+    if (drop_flag) clear_row_dropped();
+
+    // Line 6 of frame 4 stops a third of the way along. Rows 4 to 8, whose census window meets it, are not judged,
+    // and every other row of the frame and of the next one must be exact.
+    height = field(4, F_HEIGHT);
+    serial = next_serial;
+    loose_serial = serial;
+    loose_row = 4;
+    loose_last = 8;
+    short_line = 6;
+    short_length = field(4, F_WIDTH) / 3;
+    run_frame(4);
+    short_line = -1;
+    run_frame(4);
+    wait_output(drain_ns(4));
+    for (int row = 0; row < height; row++) begin
+      if ((row < 4 || row > 8) && row_result[serial][row] != ROW_EXACT)
+        complain($sformatf("row %0d of a frame with a short line 6 is not exact", row));
+      if (row_result[serial + 1][row] != ROW_EXACT)
+        complain($sformatf("row %0d of the frame after a short line is not exact", row));
+    end
+    loose_serial = -1;
+    loose_last = STAMP_LINES;
+    check_drops(1'b0);
   endtask
 
   task automatic test_capture();
@@ -1341,6 +1573,112 @@ module dse_tb;
     run_frame(1);
     wait_output(drain_ns(1));
     check_drops(1'b1);
+
+    waiting_frame_dropped();
+    early_sof();
+  endtask
+
+  // Frame 0 is held at the output by disp_ready, frame 1 is taken in full and waits, and the pix_sof of a third
+  // frame then drops the waiting one without output and cuts the first short after the row being sent. The
+  // output is released soon after, before the third frame's census rows are overwritten.
+  task automatic waiting_frame_dropped();
+    int first;
+    int waiting;
+
+    ready_force_low = 1'b1;
+    run_frame(0);
+    first = next_serial - 1;
+    waiting = next_serial++;
+    program_frame(1);
+    fork
+      send_frame(1, waiting, field(1, F_VBLANK));
+    join_none
+    #1;
+    wait_pixels_done();
+    cut_serial = first;
+    cut_least = rx_active && rx_serial == first ? rx_row + (rx_column > 0 ? 1 : 0) : 0;
+    cut_most = rx_active && rx_serial == first ? rx_row + (rx_column > rx_width - 48 ? 2 : 1) : 1;
+    $display("note %0.1f ns: frame %0d waits while frame %0d is held at row %0d column %0d", $realtime, waiting, first,
+             rx_row, rx_column);
+    run_frame(0, 1'b0);
+    while (tag_serial != next_serial - 1 || tag_column < 0) @(posedge clk_pix);
+    wait_core(200);
+    ready_force_low = 1'b0;
+    wait_pixels_done();
+    wait_output(drain_ns(0));
+    if (rx_serial != next_serial - 1) complain($sformatf("frame %0d was sent last, not the third frame", rx_serial));
+    for (int row = 0; row < field(0, F_HEIGHT); row++)
+      if (row_result[(next_serial - 1) % SERIALS][row] != ROW_EXACT)
+        complain($sformatf("row %0d of the frame after the dropped waiting frame is not exact", row));
+    check_drops(1'b1);
+  endtask
+
+  // The next frame's pix_sof comes in the middle of line 6 of frame 0, with no blanking before it. Frame 0 is cut
+  // short after the row being sent, the rows whose census window meets line 6 are not judged, and the next frame
+  // comes out whole.
+  task automatic early_sof();
+    int first;
+    int next;
+    int line;
+
+    line = 6;
+    first = next_serial++;
+    next = next_serial++;
+    program_frame(0);
+    expect_frame(0, first);
+    expect_frame(1, next);
+    loose_serial = first;
+    loose_row = line - 2;
+    loose_last = line + 2;
+    pixels_lines = line + 1;
+    short_line = line;
+    short_length = field(0, F_WIDTH) / 2;
+    fork
+      begin
+        send_frame(0, first, field(0, F_VBLANK));
+        pixels_lines = 0;
+        short_line = -1;
+        cut_serial = first;
+        cut_least = rx_row + (rx_column > 0 ? 1 : 0);
+        cut_most = rx_row + (rx_column > rx_width - 48 ? 2 : 1);
+        send_frame(1, next, 0);
+      end
+    join_none
+    #1;
+
+    // Frame 1's values are written once frame 0 has been captured, and wait for the next frame.
+    while (tag_serial != first || tag_column < 0) @(posedge clk_pix);
+    #1000;
+    bus_ops.delete();
+    queue_write(WIDTH, field(1, F_WIDTH));
+    queue_write(HEIGHT, field(1, F_HEIGHT));
+    queue_write(DISP_MAX, field(1, F_DISP_MAX));
+    queue_write(UNIQUENESS, field(1, F_UNIQUENESS));
+    queue_write(CTRL, field(1, F_ENABLE));
+    bus_execute();
+    wait_pixels_done();
+    wait_output(drain_ns(1));
+    for (int row = 0; row < field(1, F_HEIGHT); row++)
+      if (row_result[next % SERIALS][row] != ROW_EXACT)
+        complain($sformatf("row %0d of the frame whose pix_sof cut the frame before is not exact", row));
+    loose_serial = -1;
+    loose_last = STAMP_LINES;
+    check_drops(1'b1);
+  endtask
+
+  // Frames in which nearly every row is dropped, until DROP_COUNT has wrapped. Each frame's count is checked
+  // against the rows seen dropped. This run takes minutes and stays out of the signoff bench.
+  task automatic test_drop_wrap();
+    int frames;
+    frames = 0;
+    while (drop_total < 65536 + 1024) begin
+      run_frame(0);
+      wait_output(drain_ns(0));
+      check_drops(1'b0);
+      frames++;
+    end
+    $display("note: %0d frames, %0d rows counted", frames, drop_total);
+    if (!drop_wrapped) complain("DROP_COUNT did not wrap");
   endtask
 
   task automatic test_random();
@@ -1395,6 +1733,8 @@ module dse_tb;
     pixels_lines = 0;
     extra_lines = 0;
     short_last = 0;
+    short_line = -1;
+    short_length = 0;
     pixels_busy = 0;
     next_serial = 0;
     sof_count = 0;
@@ -1418,6 +1758,7 @@ module dse_tb;
     rx_words = 0;
     loose_serial = -1;
     loose_row = 0;
+    loose_last = STAMP_LINES;
     rows_skipped = 0;
     cut_serial = -1;
     cut_least = 0;
@@ -1427,13 +1768,18 @@ module dse_tb;
     row_cycles_most = 0;
     drop_base = 0;
     drop_flag = 1'b0;
+    drop_total = 0;
+    drop_wrapped = 1'b0;
     for (int serial = 0; serial < SERIALS; serial++) begin
       for (int line = 0; line < STAMP_LINES; line++) begin
         census_start[serial][line] = NEVER;
         line_done[serial][line] = NEVER;
         row_result[serial][line] = ROW_MISSING;
         row_blank[serial][line] = 1'b0;
+        row_first_ns[serial][line] = 0.0;
+        row_last_ns[serial][line] = 0.0;
       end
+      sof_ns[serial] = 0.0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1482,6 +1828,7 @@ module dse_tb;
       "capture": test_capture();
       "pixel_reset": test_pixel_reset();
       "random": test_random();
+      "drop_wrap": test_drop_wrap();
       default: complain($sformatf("unknown run %s", test_name));
     endcase
 
