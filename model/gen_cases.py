@@ -294,7 +294,7 @@ def cases():
 
     # resets alone in mid-traffic
     case = Case("resets", 105)
-    for _ in range(6):
+    for _ in range(7):
         case.add(planes_scene(case.rng, 8, 96, 511))
     built.append(case)
 

@@ -949,6 +949,12 @@ module dse_tb;
     rst_core_n = 1'b1;
     words = rx_words;
     send_at_edge(2, next_serial++, 2);
+
+    // the registers, read from the first hclk cycle after the release
+    bus_ops.delete();
+    queue_read(DROP_COUNT, count);
+    queue_read(WIDTH, field(1, F_WIDTH));
+    bus_execute();
     wait_pixels_done();
     wait_core(2000);
     if (rx_words != words) complain("a frame whose pix_sof came on the second edge after rst_core_n gave output");
@@ -958,15 +964,47 @@ module dse_tb;
     queue_read(DISP_MAX, field(1, F_DISP_MAX));
     queue_read(CTRL, 32'd1);
     bus_execute();
+
+    // rst_core_n alone while idle, then pix_sof on the third edge, the first that may be taken
+    program_frame(6);
+    @(posedge clk_core);
+    #(core_period * 0.4);
+    rst_core_n = 1'b0;
+    wait_core(20);
+    @(negedge clk_pix);
+    #(PIXEL_PERIOD * 0.2);
+    rst_core_n = 1'b1;
+    expect_frame(6, next_serial);
+    send_at_edge(6, next_serial++, 3);
+    wait_pixels_done();
+    wait_output(drain_ns(6));
+    if (row_result[(next_serial - 1) % SERIALS][0] != ROW_EXACT)
+      complain("a frame whose pix_sof came on the third edge after rst_core_n was not taken");
     run_frame(3, 1'b0);
 
-    // rst_pix_n alone while frame 3 is sent, then pix_sof on the second and on the third edge
+    // rst_pix_n alone while frame 3 is sent, then pix_sof on the second, the first and the third edge
     serial = next_serial - 1;
     wait_position(serial, 3, 10, frame_ns(3) + drain_ns(3));
     pulse_pixel_reset(4);
     send_at_edge(4, next_serial++, 2);
     wait_pixels_done();
     wait_core(2000);
+
+    // pix_sof on the first edge after the release, driven while rst_pix_n is still low
+    @(posedge clk_pix);
+    #(PIXEL_PERIOD * 0.3);
+    rst_pix_n = 1'b0;
+    wait_pixels(3);
+    words = rx_words;
+    fork
+      send_frame(4, next_serial++, 0);
+    join_none
+    @(posedge clk_pix);
+    release_pixel_reset();
+    wait_pixels_done();
+    wait_core(2000);
+    if (rx_words != words) complain("a frame whose pix_sof came on the first edge after rst_pix_n gave output");
+
     @(posedge clk_pix);
     #(PIXEL_PERIOD * 0.3);
     rst_pix_n = 1'b0;
