@@ -209,3 +209,52 @@ early-dse_top: $(TOP)/2_place.odb
 	signoff run signoff/dse_top.toml --early $(TOP)/2_place.odb
 
 include flow/backend.mk
+
+# LONG BENCH RUNS
+# Outside CI. The bench is built with Verilator as the sign-off bench is, with
+# the kit's models of the SRAMs and the clock gate cell. bench-wrap sends
+# frames until DROP_COUNT wraps, about 90 s of simulation. bench-seeds runs
+# every sign-off bench run from random power-on states, once a seed, on the
+# RTL and on the synthesized netlists of both levels.
+BENCH_DIR := build/bench
+BENCH_SEEDS ?= $(shell seq 1 20)
+BENCH_JOBS ?= 4
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-SPECIFYIGN -DFUNCTIONAL --x-initial unique --x-assign unique --top-module dse_tb -o bench -j $(BENCH_JOBS)
+
+.PHONY: bench-wrap bench-seeds
+
+$(BENCH_DIR)/rtl/bench: $(TOP_RTL) tb/dse_tb.sv
+	@mkdir -p $(@D)
+	$(VERILATOR_BENCH) --Mdir $(@D) -Irtl $(BENCH_MODELS) $(TOP_RTL) tb/dse_tb.sv > $(@D)/build.log 2>&1
+
+# Verilator does not run the kit's sequential primitives, so the netlists'
+# cells take their function from the kit's Liberty. The clock gate cell has
+# none there and keeps its Verilog model.
+GATES_SCRIPT = read_liberty -ignore_miss_func -ignore_miss_data_latch \
+  $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+  read_verilog $^; hierarchy -top dse_top; flatten; opt_clean; write_verilog -noattr $@
+
+$(BENCH_DIR)/gates.v: build/dse_top/synth.v build/dse_slice/synth.v
+	@mkdir -p $(@D)
+	$(YOSYS) -q -l $(BENCH_DIR)/gates.log -p '$(GATES_SCRIPT)'
+
+$(BENCH_DIR)/gates/bench: $(BENCH_DIR)/gates.v tb/dse_tb.sv
+	@mkdir -p $(@D)
+	$(VERILATOR_BENCH) --Mdir $(@D) $(BENCH_MODELS) $< tb/dse_tb.sv > $(@D)/build.log 2>&1
+
+bench-wrap: $(BENCH_DIR)/rtl/bench
+	status=0; $< +test=drop_wrap +period_ns=8.474 > $(BENCH_DIR)/drop_wrap.log 2>&1 || status=$$?; \
+	grep -E '^(note: [0-9]+ frames|ERROR|BENCH)' $(BENCH_DIR)/drop_wrap.log; \
+	test $$status -eq 0 && grep -qx 'BENCH PASS' $(BENCH_DIR)/drop_wrap.log
+
+bench-seeds: $(BENCH_DIR)/rtl/bench $(BENCH_DIR)/gates/bench
+	SEEDS_JOBS=$(BENCH_JOBS) tb/seeds.sh $(BENCH_DIR)/rtl/bench $(BENCH_DIR)/seeds/rtl $(BENCH_SEEDS)
+	SEEDS_JOBS=$(BENCH_JOBS) tb/seeds.sh $(BENCH_DIR)/gates/bench $(BENCH_DIR)/seeds/gates $(BENCH_SEEDS)

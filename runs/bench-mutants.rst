@@ -162,3 +162,126 @@ so it costs 127 as before.
 
 The bench time is the sum of the twelve runs (``rtl_simulation_s``). Line coverage
 stays at 100% and branch coverage at 98.5%.
+
+Bench gaps and resets at 26 (bench-m6)
+--------------------------------------
+
+Commits 964bdc5 and a9ac9e4 add tests, each stated at the ports, for behaviour that
+the interface note gives and the bench did not check:
+
+- ``ahb`` reads ``STATUS`` in every ``hclk`` cycle over a whole frame. ``FRAME_ACTIVE``
+  must rise after the frame's ``pix_sof`` once the pixel FIFO and the capture allow
+  (one pixel clock and 20 core cycles, plus four ``hclk`` cycles), stay high while
+  the rows are sent, and fall at most five ``hclk`` cycles after the last word, four
+  for the note's delay and one for the read. It rose 153 ns after ``pix_sof`` and fell
+  30 ns after the last word.
+- ``ahb`` writes 1 to ``ROW_DROPPED`` and reads it back in turns while nearly every row
+  of a frame of 16-pixel lines with no blanking is dropped. 18 of the 35 counted
+  drops met a clear and kept the bit set, which a clear that wins would never show.
+- ``ahb`` releases ``hresetn`` at ten points, about 2 to 20 ``hclk`` cycles ahead of
+  the expected first word of row 7 of such a frame. A drop happens after the previous row's
+  first word and before its own, so ``DROP_COUNT`` must count every drop that lies
+  wholly more than three cycles after the release and may miss only those that can
+  lie within them. Every trial had one such drop, and every count was within bounds.
+- ``row_abort`` sends line 6 of a 14-line frame a third long. Rows 4 to 8 are not
+  judged, and every other row of that frame and of the next one must be exact. One of
+  the judged-out rows was counted as dropped, which the bench allows.
+- ``pixel_reset`` holds a frame at the output, takes a second one in full and starts a
+  third. The waiting frame gives no output, the first ends after the row being sent
+  (row 0) and the third comes out exact, with no drop counted. Another frame is cut
+  by a ``pix_sof`` in the middle of its line 6, with no blanking before it. It ends
+  after row 3 and the next frame comes out exact.
+- ``edge_disparities`` has the review's case DR-2, true disparities 500 and 540.
+- ``resets`` reads the registers from the first ``hclk`` cycle after ``rst_core_n``,
+  sends a frame whose ``pix_sof`` comes on the third ``clk_pix`` edge after
+  ``rst_core_n`` alone and must be taken, and one on the first edge after
+  ``rst_pix_n``, which must be ignored. With the earlier tests each reset is now
+  asserted alone in mid-traffic, and each port is used on the first edge that may
+  carry a transfer after the reset ends.
+- ``drop_wrap`` sends frames of 16 x 1,024 pixels in which nearly every row is dropped
+  and checks ``DROP_COUNT`` against the rows seen dropped after each frame. The run
+  takes 87 s, so it is not one of the twelve sign-off runs. ``make bench-wrap``
+  builds the bench with Verilator and runs it (run ``wrap-1``, 11 minutes with the
+  build). It sent 66 frames and counted 67,254 rows, and the count went from 65,216
+  to 699.
+
+Every new test passes on the RTL. None found the RTL at odds with the interface note,
+so nothing is listed in ``tb/pending``. Two readings of the note are the bench's own.
+The start of a frame, from which ``FRAME_ACTIVE`` is high, is taken as the capture of
+its configuration, because the note bounds the pixel FIFO's crossing nowhere. The
+moment of a drop is bounded by the words around it, as above.
+
+``bench-m6`` is the sign-off bench, coverage and mutants at commit a9ac9e4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules
+     - control logic
+     - branches
+     - bench time
+     - ``bench_row_cycles``
+   * - ``bench-m5``
+     - 29 of 30
+     - 19 of 20
+     - 98.5%
+     - 26.9 s
+     - 4,615
+   * - ``bench-m6``
+     - 29 of 30
+     - 19 of 20
+     - 98.8%
+     - 27.7 s
+     - 4,615
+
+The survivors are again mutants 13 and 102. Lines stay at 100%. The whole run took
+14 minutes with ``-j 4`` for ``bench-m5`` and 28 minutes for ``bench-m6``, on a machine
+shared with other jobs (load about 17 on 15 cores), so the wall times compare
+poorly. The twelve runs stay within the 40 s that ``designs/dse_top.json`` allows.
+
+Random power-on starts (seeds-1)
+--------------------------------
+
+The sign-off command simulates the bench on netlists in its gate simulation, on
+``files.synth`` and on the final netlist, from three random starts and from all ones.
+The random starts also fill the memories and the bench's unset variables and reseed
+``$urandom``. The help gives no setting for their number, and at the top the check
+needs the routed database and the slice's Liberty views, which a synthesis alone does
+not give::
+
+    ERROR gatesim      0 of 2 items passed, 4 s
+            error final/build: files.odb: there is no file build/dse_top/final.odb
+            error synth/build: corner slow_1p08V_125C: there is no file build/dse_slice/dse_slice_slow.lib
+
+``make bench-seeds`` therefore runs the twelve bench runs from random starts itself,
+with Verilator's ``+verilator+rand+reset+2`` and ``+verilator+seed+N``, which randomize
+every register, memory word and unset bench variable and seed ``$urandom``. It does so
+on the RTL and on the synthesized netlists of both levels (``build/dse_top/synth.v``
+with ``build/dse_slice/synth.v`` in place of the slices), whose cells take their
+function from the kit's typical Liberty. The SRAMs and the clock gate cell keep the
+kit's Verilog models. ``tb/seeds.sh`` runs the list and fails on any run that does not
+end in ``BENCH PASS``. It was seen to fail on a copy of the RTL with mutant 9 put in by
+hand, and on a missing bench.
+
+Seeds 1 to 20, at the tests of commit a9ac9e4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - runs
+     - passed
+     - simulation time, summed
+   * - RTL
+     - 240
+     - 240
+     - 547 s
+   * - synthesized netlists
+     - 240
+     - 240
+     - 2,365 s
+
+With four runs at a time and both Verilator builds (10 and 14 minutes) the target
+took 27 minutes, so it stays out of CI. The final netlist after the back end was not
+simulated here.

@@ -1168,8 +1168,8 @@ module dse_tb;
 
     check_frame_active(0);
 
-    // The lines of frames 1 and 2 leave no time for a row's two passes, and disp_ready at half rate stretches the
-    // rows that are searched, so nearly every row is dropped.
+    // Frames 1 and 2 have 16-pixel lines with no blanking, too short for a row's two passes, so nearly every row
+    // is dropped. disp_ready is high in half the cycles.
     ready_mode = READY_RANDOM;
     ready_percent = 50;
     clear_during_drops(1);
@@ -1286,7 +1286,7 @@ module dse_tb;
   endtask
 
   // Pulses hresetn while nearly every row is dropped, released a little earlier in each trial against the
-  // expected turn of row 7. A drop may be missing from DROP_COUNT only when it can have happened within three hclk
+  // expected first word of row 7. A drop may be missing from DROP_COUNT only when it can have happened within three hclk
   // cycles after the release. A row's drop happens after the previous row's first word is sent and before its own
   // first word is, which bounds it from the ports.
   task automatic reset_during_drops(input int frame);
@@ -1298,6 +1298,7 @@ module dse_tb;
     int possible;
     int near;
     real period;
+    real expected_ns;
     real release_ns;
     real earliest;
     real latest;
@@ -1314,7 +1315,8 @@ module dse_tb;
       #1;
       wait_position(serial, 6, 1, frame_ns(frame) + drain_ns(frame));
       period = row_first_ns[serial % SERIALS][6] - row_first_ns[serial % SERIALS][5];
-      while ($realtime < row_first_ns[serial % SERIALS][6] + period - (2 * trial + 4) * BUS_PERIOD) @(posedge hclk);
+      expected_ns = row_first_ns[serial % SERIALS][6] + period;
+      while ($realtime < expected_ns - (2 * trial + 4) * BUS_PERIOD) @(posedge hclk);
       #(SKEW);
       hresetn = 1'b0;
       repeat (2) @(posedge hclk);
@@ -1338,8 +1340,8 @@ module dse_tb;
         end
       end
       near += possible != 0;
-      $display("note: hresetn released %0.1f ns before the expected turn of row 7: DROP_COUNT %0d, rows after the release %0d, near it %0d",
-               (2 * trial + 4) * BUS_PERIOD, count[15:0], definite, possible);
+      $display("note: hresetn released %0.1f ns before the expected first word of row 7: DROP_COUNT %0d, rows after the release %0d, near it %0d",
+               expected_ns - release_ns, count[15:0], definite, possible);
       if (int'(count) < definite || int'(count) > definite + possible)
         complain($sformatf("DROP_COUNT %0d after hresetn for %0d rows dropped after the release and %0d near it", count,
                            definite, possible));

@@ -72,6 +72,8 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of both levels in `build/handoff/` |
 | `make power-sources` | the sign-off supply feed points of both levels, from the top's floorplan |
 | `make model-check` | the model's self-test and the check that `tests/cases` is current |
+| `make bench-wrap` | the bench run in which `DROP_COUNT` wraps, too long for the sign-off bench |
+| `make bench-seeds` | every bench run from random power-on states, 20 seeds, on the RTL and on the synthesized netlists |
 
 `build/` holds every result and is never committed.
 
