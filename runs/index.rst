@@ -152,6 +152,46 @@ commit named. An empty cell means the run does not give the figure.
      - 0
      - 0
      - 416,118
+   * - size-26
+     - 892306b
+     - ``dse_slice`` at 26
+     - placement
+     - +3.054
+     - 0
+     - +0.194
+     - not routed
+     - not run
+     - 281,992
+   * - size-26
+     - 892306b
+     - ``dse_top`` at 26
+     - placement
+     - +0.779
+     - 0
+     - -0.631
+     - not routed
+     - not run
+     - n/a
+   * - slice-s3
+     - 892306b, signed off at 862bcf4
+     - ``dse_slice`` at 26
+     - GDS, whole sign-off (PASS)
+     - +2.974
+     - 0
+     - +0.109 (fast)
+     - 0
+     - 0
+     - 303,836
+   * - top-s2
+     - d319990
+     - ``dse_top`` at 26
+     - GDS, whole sign-off (FAIL: slack in shift mode, one SRAM pin's slew)
+     - +0.458 func, -9.210 shift (+0.458 on the mended constraints)
+     - 0
+     - +0.068 (fast, mended constraints)
+     - 0
+     - 0
+     - 390,296
    * - bench-m4
      - 2e3fdb5
      - RTL at 26
@@ -212,3 +252,6 @@ Records
 - ``slice-s1``: Slice to GDS and its whole sign-off run
 - ``slice-s2``: Slice on the shared back end
 - ``top-r1``, ``top-r2`` and ``top-s1``: Top to GDS and its sign-off runs
+- ``size-26``: Size change to 26 disparities a slice
+- ``slice-s3``: Slice at 26 disparities
+- ``top-s2``: Top at 26 disparities

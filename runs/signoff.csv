@@ -1,17 +1,17 @@
 name,figure,value
-dse_slice,bench_row_cycles,5325
-dse_slice,cell_area_um2,292057
-dse_slice,core_area_um2,432517
-dse_slice,die_area_um2,442597
+dse_slice,bench_row_cycles,4615
+dse_slice,cell_area_um2,303836
+dse_slice,core_area_um2,452471
+dse_slice,die_area_um2,462944
 dse_slice,excepted_endpoints,0
 dse_slice,exceptions,1
-dse_slice,hold_slack_ns,0.091236
+dse_slice,hold_slack_ns,0.108884
 dse_slice,period_ns,8.474
-dse_slice,power_mw,23.99
-dse_slice,setup_slack_ns,2.92771
-dse_slice,synth_cells,13449
-dse_slice,timed_endpoints,12932
-dse_slice,wire_length_um,498056
+dse_slice,power_mw,26.2659
+dse_slice,setup_slack_ns,2.97354
+dse_slice,synth_cells,14630
+dse_slice,timed_endpoints,14016
+dse_slice,wire_length_um,551744
 dse_top,bench_row_cycles,5325
 dse_top,cell_area_um2,416118
 dse_top,core_area_um2,6.54278e+06

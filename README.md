@@ -8,34 +8,38 @@ hardened slice partitions `dse_slice` in a row and 16 SRAM macros, with pixels
 arriving on a 37.125 MHz stream, disparities leaving on a valid/ready port and
 configuration on AHB-Lite.
 
-![Routed top, run top-s1 at commit 3790e3a](runs/dse_top_route.png)
+![Routed top, run top-s2 at commit d319990](runs/dse_top_route.png)
 
-The RTL is frozen (see the specification, RTL freeze), with a 665.28 um square slice
-and a 3,628.80 x 1,814.40 um top. Both levels go to GDS with `make signoff`. The slice
-`dse_slice` passes its whole sign-off run (SIGNOFF PASS). The top `dse_top` is routed
-and its whole sign-off run is on record (SIGNOFF FAIL: the SRAM read data
-capacitance and the shift mode's bound on `scan_en`, both open in
-`signoff/pending`). The slices are built with 24 disparities each, the size nearest
-the planned 72,000 placed cells, so a row takes six strip passes and the engine keeps
-pace with lines of at least 1,676 pixel clocks (about 26.8 frames a second at 825
-lines) rather than the sensor's nominal 1,500.
+The RTL is frozen at 26 disparities a slice (see the specification, RTL freeze), with
+a 680.40 um square slice and a 3,659.04 x 1,829.52 um top. A row takes five strip
+passes and 4,615 core cycles, so the engine keeps pace with lines of at least 1,452
+pixel clocks, below the sensor's nominal 1,500. Both levels go to GDS with
+`make signoff`. The slice `dse_slice` passes its whole sign-off run (SIGNOFF PASS,
+run `slice-s3`). The top `dse_top` does not yet: its last whole run (`top-s2`) failed
+in shift mode, on constraints since mended and passed on the same database, and on
+one SRAM data pin's slew, which the flow now repairs with margin but no build has yet
+tested. The design is therefore not signed off. The clock trunk rule and the SRAM
+clock order are open in `signoff/pending`.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV, 0.25 ns uncertainty | 8.474 ns | slice setup +2.928 ns, hold +0.091 ns; top setup +0.254 ns in functional mode (shift mode met once its constraints were mended), hold +0.072 ns | slice-s2, top-s1 |
-| row time, full width | at most 4,700 core cycles | 5,325 (open, see `signoff/pending`) | ci-1 |
-| placed cells, both levels | about 72,000 | 91,652 (4 x 16,679 in the slices and 24,936 at the top, fill left out) | slice-s2, top-s1 |
-| starting utilization | slice 62%, top 56% | slice 62.6%, top 55.9% | slice-s2, top-s1 |
-| outline | slice square, top 2:1 | 665.28 um square; 3,628.80 x 1,814.40 um | top-s1 |
-| static IR drop | 1.5% a level | slice 0.0965%, top 0.18%, fed at the next level's straps | slice-s2, top-s1 |
-| padding, Metal5 reservation, pin sides, macro orientation, channels | as the specification | met at both levels on the routed databases (floorplan check) | slice-s2, top-s1 |
-| clock trunks on Metal4/Metal5 | at least 90% | slice 93.0% in total, four paths at 88.7%; top `clk_core` 97.9%, `hclk` 97.9%, `clk_pix` 82.4% (open) | slice-s2, top-s1 |
-| DRC, LVS, antennas | clean | slice clean; top DRC and LVS clean with the slices and SRAMs as black boxes, antennas clean; four SRAM read data pins over their capacitance limit (open) | slice-s2, top-s1 |
-| scan shift through every chain | pass | slice 3 chains and top 16 chains pass | slice-s2, top-s1 |
-| flat timing across the hierarchy | met | functional mode met at slow and fast, chain-hop hold at least +0.459 ns; shift mode met (setup +6.494 ns, hold +0.015 ns) | top-s1 |
-| bench, coverage, mutants, gate-level runs | pass | pass at both levels | slice-s2, top-s1 |
+| core clock, slow corner with 5% OCV, 0.25 ns uncertainty | 8.474 ns | slice setup +2.974 ns, hold +0.109 ns; top setup +0.458 ns, hold +0.068 ns in both modes on the mended shift constraints | slice-s3, top-s2 |
+| row time, full width | at most 4,700 core cycles | 4,615 | size-26 |
+| placed cells, both levels | about 72,000 | 85,489 (4 x 16,095 in the slices and 21,109 at the top, fill left out) | slice-s3, top-s2 |
+| die area | slice at most 483,749 um2, top at most 6,917,415 um2 | 462,944 um2; 6,694,287 um2 | slice-s3, top-s2 |
+| starting utilization | slice 62%, top 56% | slice 61.7%, top 55.7% | size-26 |
+| outline | slice square, top 2:1 | 680.40 um square; 3,659.04 x 1,829.52 um | size-26 |
+| static IR drop | 1.5% a level | slice 0.093%, top 0.141%, fed at the next level's straps | slice-s3, top-s2 |
+| padding, Metal5 reservation, pin sides, macro orientation, channels | as the specification | met at both levels on the routed databases (figures script) | slice-s3, top-s2 |
+| clock trunks on Metal4/Metal5 | at least 90% | slice 93.0% in total, worst path 85.6%; top `clk_core` 97.8%, `clk_pix` 82.4%, `hclk` 77.3% (open) | slice-s3, top-s2 |
+| SRAM clock ahead of its capture registers | every SRAM, both corners | one pass state macro 0.025 ns late at slow (open) | top-s2 |
+| DRC, LVS, antennas | clean | clean at both levels, the top with the slices and SRAMs as black boxes | slice-s3, top-s2 |
+| slew, capacitance, fanout | within limits | slice met; top: SRAM read data pins within limits, one SRAM data pin 0.04 ns over its slew limit (open) | slice-s3, top-s2 |
+| scan shift through every chain | pass | slice 3 chains and top 16 chains pass | slice-s3, top-s2 |
+| flat timing across the hierarchy | met | both modes, slow and fast, met; chain-hop hold at least +0.340 ns at fast | top-s2 |
+| bench, coverage, mutants, gate-level runs | pass | pass (24 of 24 gate-level runs; 20 random power-on starts on RTL and netlists) | top-s2, seeds-1 |
 
 Figures come from the runs named, recorded in `runs/`.
 
@@ -94,8 +98,9 @@ Other targets:
 
 ## Status
 
-The RTL is frozen. The full-size RTL, the model and the bench (twelve runs) pass, with
-coverage and mutants in CI. Both levels go through scan stitching, clock tree,
-routing, finishing, GDS and views. The slice signs off. The open items of the top's
-run and the project's own misses stand in `signoff/pending` with their figures, and
-the run records in `runs/` give the causes.
+The RTL is frozen at 26 disparities a slice. The model, the bench and its tests at the
+ports, coverage and mutants run in CI. Both levels go through scan stitching, clock
+tree, routing, finishing, GDS and views. The slice signs off. The top's open items and
+the project's own misses stand in `signoff/pending` with their figures, and the run
+records in `runs/` give the causes. `make signoff` has not yet run end to end from a
+clean checkout.
