@@ -1,92 +1,476 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``dse_top`` in the depth processor. The
-ports, registers and behaviour are specified in the interface note, and the structure
-in the specification.
+These notes are for the chip team that places ``dse_top`` in the depth processor.
+``dse_top`` is a hard block holding four ``dse_slice`` partitions in a row and 16 SRAM
+macros. What is seen at its ports and registers is specified in the interface note
+("Saskatoon-DSE interface"), and its structure in the specification
+("Saskatoon-DSE specification").
 
-Block outline and pins
-----------------------
+The figures below come from two builds with 26 disparities a slice. Run ``slice-s3``
+is the slice, built at commit 892306b and signed off at commit 862bcf4. Run
+``top-s2`` is the top, built at commit d319990 with the views of the slice. Each
+table names the report that a figure comes from. ``signoff`` is the whole sign-off
+run of a level, and the other sources are the project's scripts run on the same
+databases.
 
-``dse_top`` is 3,628.80 x 1,814.40 um (run ``top-p2``). Its pins sit on three edges:
+Block outline
+-------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 26 34 24
+
+   * - level
+     - die (um)
+     - core (um)
+     - source
+   * - ``dse_top``
+     - 3,659.04 x 1,829.52
+     - 3.84, 3.78 to 3,655.20, 1,825.74
+     - ``top-s2``, figures and database
+   * - ``dse_slice``
+     - 680.40 x 680.40
+     - 3.84, 3.78 to 676.32, 676.62
+     - ``slice-s3``, figures and signoff
+
+The slices stand in R0 at y = 423.36 um, with their origins at x = 423.84, 1,124.64,
+1,825.44 and 2,526.24 um (``u_slice0`` to ``u_slice3``), which leaves a 20.40 um
+channel between neighbours. The top routes signals on Metal2 to TopMetal1 and the
+slices on Metal2 to Metal5. Nothing in the block uses TopMetal2.
+
+Pins
+----
+
+Every signal pin is a 0.20 x 0.80 um rectangle at the die edge, on Metal3 on the west
+and east edges and on Metal2 on the south edge. The north edge has no pins. Within a
+group the pins follow the names in dictionary order, bit 0 first, from south to north
+on the side edges and from west to east on the south edge. Positions are pin centres
+taken from the database of ``top-s2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 10 12 26
 
    * - edge
-     - pins
+     - ports, in order
+     - layer
+     - step (um)
+     - position (um)
    * - west
-     - ``clk_pix``, ``rst_pix_n``, ``pix_*``
+     - ``clk_pix``, ``pix_ref[7:0]``, ``pix_sof``, ``pix_sol``, ``pix_tgt[7:0]``,
+       ``pix_valid``, ``rst_pix_n`` (21 pins)
+     - Metal3
+     - 1.68
+     - y = 746.76 to 780.36
    * - east
-     - ``disp_*``
+     - ``disp_data[15:0]``, ``disp_eol``, ``disp_ready``, ``disp_sof``,
+       ``disp_valid`` (20 pins)
+     - Metal3
+     - 1.68
+     - y = 746.76 to 778.68
    * - south
-     - AHB-Lite (``h*``), ``clk_core``, ``rst_core_n``, ``hclk``, ``hresetn``, ``scan_*``
+     - ``haddr[11:0]``, ``hburst[2:0]``, ``hclk``, ``hprot[3:0]``, ``hrdata[31:0]``,
+       ``hready``, ``hreadyout``, ``hresetn``, ``hresp``, ``hsel``, ``hsize[2:0]``,
+       ``htrans[1:0]``, ``hwdata[31:0]``, ``hwrite`` (95 pins)
+     - Metal2
+     - 1.92
+     - x = 24.00 to 204.48
+   * - south
+     - ``clk_core``, ``rst_core_n``
+     - Metal2
+     - 1.92
+     - x = 1,814.88 and 1,816.80
+   * - south
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_mode``, ``scan_out[15:0]`` (34 pins)
+     - Metal2
+     - 1.92
+     - x = 3,266.40 to 3,329.76
 
-The north edge has no pins. Signal routing inside the block goes up to TopMetal1.
-TopMetal2 is left entirely to the chip.
+The AHB-Lite pins lie west of the pass state macros, the core clock and reset in the
+gap between the second and third of them, and the scan pins east of them. The supply
+pins are described under Supply.
 
-Routing reservation
--------------------
-
-Every fourth horizontal Metal5 track, at y = 1.68k um from the block origin, is kept
-empty across the whole block, slices included, for the chip's sensor-to-frame-buffer
-bus. The block's Metal5 tracks run at a 0.42 um pitch from its origin, so the block
-must be placed with its origin on a multiple of 1.68 um in y for the reserved tracks
-to line up with the chip's.
-
-Power
------
-
-The supply pins are vertical TopMetal1 straps in VDD and VSS pairs, one pair in the
-middle of every channel between slices and the others on the same pitch (97.92 um).
-The chip's TopMetal2 straps should cross them and drop vias where they cross, which
-are the feed points the block's IR figures assume: horizontal TopMetal2 straps every
-100.8 um, VDD a quarter and VSS three quarters of a pitch above the core's bottom
-edge. A slice is fed where the top's TopMetal1 pairs cross its Metal5 supply pins.
-``make power-sources`` writes both sets of points from the top's floorplan into the
-sign-off configuration. The static drop budget is 3% of
-the supply for the block, shared out as 1.5% inside each slice and 1.5% in the top,
-so the chip's own grid must keep its drop at the block's TopMetal1 pins within its
-own budget on top of these.
-
-Clocks and resets
------------------
-
-``clk_core``, ``clk_pix`` and ``hclk`` are asynchronous to each other, and the block
-synchronizes every crossing. No clock needs a phase relation to another.
-``rst_core_n`` and ``rst_pix_n`` may be asserted and released at any time; the block
-synchronizes their release. ``hresetn`` must be released in step with ``hclk``, as
-AMBA requires, because the AHB-Lite slave uses it directly.
-
-Port timing
------------
-
-The block's constraints assume these budgets, counted from the mean clock arrival at
-the block's registers. The chip's timing must leave at least this much of each period
-to the block.
+The slice pins, which the top wires, sit as follows in slice coordinates:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 10 46 10 10 24
+
+   * - edge
+     - ports
+     - layer
+     - step (um)
+     - position (um)
+   * - west
+     - ``chain_in_census[23:0]``, ``chain_in_valid``
+     - Metal3
+     - 0.84
+     - y = 330.12 to 350.28
+   * - east
+     - ``chain_out_census[23:0]``, ``chain_out_valid``, at the same heights bit for bit
+     - Metal3
+     - 0.84
+     - y = 330.12 to 350.28
+   * - north
+     - ``ctl_advance``, ``ctl_pass_start``, ``ctl_slot``, ``ctl_valid_taps[4:0]``,
+       ``ref_census[23:0]``, ``ref_valid``
+     - Metal2
+     - 1.92
+     - x = 309.60 to 371.04
+   * - south
+     - ``res_*`` (62 pins)
+     - Metal2
+     - 1.92
+     - x = 215.52 to 332.64
+   * - south
+     - ``clk_core``
+     - Metal2
+     -
+     - x = 340.32
+   * - south
+     - ``rst_core_n``, ``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``
+     - Metal2
+     - 1.92
+     - x = 348.00 to 361.44
+
+Metal5 reservation
+------------------
+
+Every fourth horizontal Metal5 track is kept empty across the whole block, slices
+included, for the chip's sensor-to-frame-buffer bus. The block's Metal5 tracks run at
+a 0.42 um pitch with the first at y = 0.42 um, so the reserved tracks lie at y = 1.68k
+um from the die origin, a pitch of 1.68 um. Each reserved y carries a routing
+obstruction 0.20 um high (one wire width) across the full die width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - level
+     - reserved y (k)
+     - obstructions
+     - reserved y on a Metal5 track
+   * - ``dse_top``
+     - 0 to 1,089
+     - 1,090
+     - 1,088 (y = 1.68 to 1,827.84 um)
+   * - ``dse_slice``
+     - 0 to 405
+     - 406
+     - 404 (y = 1.68 to 678.72 um)
+
+The first and last reserved y of each level lie on the die's bottom and top edges,
+where the obstruction is cut to half its height. The slice origins sit at y = 423.36
+um (252 reserved pitches), so the slices' reserved tracks continue the top's.
+
+The block must be placed with its origin on a multiple of 1.68 um in y, so that its
+reserved tracks fall on the chip's bus tracks. The die height is 1,089
+reserved pitches, so a mirror about the x axis keeps the tracks aligned as well, but
+it would move the south pins north.
+
+The abstract LEF is written with every occupied layer obstructed over the whole
+outline, Metal5 included. It does not show the reserved tracks as free, so the chip's
+router must be given them explicitly (for example by cutting the Metal5 obstruction
+along each reserved y). The Metal5 supply straps lie centred between reserved tracks
+and cross none of them.
+
+Supply
+------
+
+The top's supply pins are vertical TopMetal1 straps, 4.0 um wide. They come in VDD
+and VSS pairs at an 87.60 um pitch, an eighth of the 700.80 um slice pitch, with VSS
+9.84 um (three TopMetal1 tracks) east of VDD. One pair stands in the middle of every
+channel between slices. The straps join the Metal5 straps of the top and of the slices
+through TopVia1. All positions below are strap centres taken from the database of
+``top-s2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - straps
+     - x (um)
+     - y (um)
+   * - 41 VDD straps
+     - 58.32 + 87.60n, n = 0 to 40
+     - 3.56 to 1,825.96
+   * - 41 VSS straps
+     - 68.16 + 87.60n, n = 0 to 40
+     - 3.56 to 1,825.96
+   * - one VDD strap without a VSS partner at the east edge
+     - 3,649.92
+     - 3.56 to 1,825.96
+   * - short VSS and VDD straps in the gaps between single-port SRAMs
+     - VSS 434.60, 893.80, 1,353.00 and VDD 444.44, 903.64
+     - about 1,299 to 1,534 and 1,608 to 1,826
+   * - short straps in the gaps between pass state SRAMs
+     - VSS 1,087.32 and VDD 2,543.64
+     - 3.56 to about 258
+
+The grid generator adds the short straps where a gap between macros holds no regular
+strap of that net. They are supply pins like the others.
+
+A slice's supply pins are its horizontal Metal5 straps, 0.98 um wide across the full
+slice width, with VDD at y = 10.92 + 38.64n um and VSS at y = 12.60 + 38.64n um (n = 0
+to 17) in slice coordinates.
+
+Feed points
+~~~~~~~~~~~
+
+The chip's TopMetal2 straps must cross the TopMetal1 pairs and drop TopVia2 on every
+strap of the same net. The sign-off IR runs assume horizontal TopMetal2 straps at a
+100.8 um pitch, VDD centred at y = 28.98 + 100.8k um and VSS at y = 79.38 + 100.8k um
+(k = 0 to 17), which is a quarter and three quarters of a pitch above the core's
+bottom edge. This feeds the top at 767 VDD and 752 VSS points. A slice is fed where
+the top's TopMetal1 straps cross its Metal5 supply pins, at 198 VDD and 216 VSS points.
+``make power-sources`` writes both sets of points from the top's floorplan into the
+sign-off configuration. Straps at other heights, or a coarser pitch, have not been
+analysed.
+
+IR drop
+~~~~~~~
+
+The specification (Power grid) allows 3% static drop on each rail, shared out as 1.5%
+(18 mV at 1.20 V) in the slice and 1.5% at the top, because the drops of the two
+levels add.
+The chip's grid must hold the block's TopMetal1 pins within the chip's budget on
+top of these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - level
+     - VDD drop
+     - VSS drop
+     - feed points (VDD, VSS)
+     - source
+   * - ``dse_slice``
+     - 1.11 mV (0.093%)
+     - 1.06 mV (0.089%)
+     - 198, 216
+     - ``slice-s3`` signoff
+   * - ``dse_top``
+     - 1.65 mV (0.138%), estimate
+     - 1.69 mV (0.141%), estimate
+     - 767, 752
+     - ``top-s2`` signoff
+
+Both are static drops with ideal supplies at the feed points. The top's worst point on
+both rails is a ``clk_core`` buffer at about (1,574, 1,128) um, just north of
+``u_slice1``. The top's figures are estimates, because the slices and SRAMs enter
+that analysis as abstracts, so the drop inside them is not part of it. Even when the
+two levels' worst drops are simply added, they come to 2.76 mV on VDD and 2.75 mV on
+VSS, about 0.23% of the supply.
+
+Clocks
+------
+
+The three clock pins are asynchronous to each other, and the block synchronizes every
+crossing, so no clock needs a phase relation to another. Port budgets count from the
+mean clock arrival at the registers of the port's domain, so the chip must account for
+the insertion delays below. They are taken from the figures reports of ``top-s2`` and
+``slice-s3`` (``make figures-dse_top``, ``make figures-dse_slice``) on the extracted
+parasitics of each corner. A slice's insertion is the arrival at its clock pin plus
+the clock latency in its Liberty view (1.239 ns slow, 0.552 ns fast).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - clock pin and sinks
+     - sinks
+     - slow, min / mean / max (ns)
+     - fast, min / mean / max (ns)
+   * - ``clk_core`` to the top's registers
+     - 2,856
+     - 2.352 / 2.707 / 3.284
+     - 0.980 / 1.160 / 1.449
+   * - ``clk_core`` to the SRAM clock pins
+     - 20
+     - 2.315 / 2.563 / 2.910
+     - 0.980 / 1.090 / 1.256
+   * - ``clk_core`` to the slices' registers
+     - 4 slices
+     - 2.672 / 2.784 / 2.828
+     - 1.159 / 1.218 / 1.243
+   * - ``clk_pix`` to its registers
+     - 162
+     - 0.606 / 0.617 / 0.630
+     - 0.253 / 0.264 / 0.281
+   * - ``hclk`` to its registers
+     - 109
+     - 0.594 / 0.602 / 0.612
+     - 0.252 / 0.257 / 0.263
+   * - slice ``clk_core`` pin to the slice's registers
+     - 2,698
+     - 1.303 / 1.373 / 1.442
+     - 0.561 / 0.592 / 0.622
+
+Port budgets count from the mean clock arrival that the sign-off runs compute for
+each domain. At the slow and fast corners it is 2.554 and 1.090 ns for ``clk_core``,
+0.574 and 0.244 ns for ``clk_pix`` and 0.561 and 0.238 ns for ``hclk`` in ``top-s2``,
+and 1.286 and 0.552 ns at the slice's clock pin in ``slice-s3``.
+
+The specification requires every SRAM clock pin to be clocked no later than the
+registers that capture its read data. In ``top-s2`` this is not met at the slow corner
+for one macro. ``u_merge.g_state_pair[0].g_word[0]`` is clocked 0.025 ns after one of
+its 31 capture registers, and the top's figures report fails on it. At the fast corner
+every SRAM leads its capture registers by 0.002 to 0.200 ns.
+
+Port budgets
+------------
+
+The top's constraints give these budgets. An input figure is the latest arrival at
+the pin after the clock edge and an output figure the time that the chip needs after
+the pin, setup included. Both count from the mean clock arrival at the registers of
+the port's domain. Every minimum is 0 ns. Inputs are driven by a ``sg13g2_buf_4`` and
+outputs carry 10 fF, with 5% derates early and late and a clock uncertainty of 0.25 ns
+for setup and 0.05 ns for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 23 23
 
    * - ports
      - clock
-     - external delay (ns)
+     - functional (ns)
+     - shift (ns)
    * - ``pix_*``
      - ``clk_pix``
      - input 11.0
-   * - ``disp_*``
+     - input 10.0
+   * - ``disp_ready``
+     - ``clk_core``
+     - input 3.8
+     - input 10.0
+   * - ``disp_valid``, ``disp_data``, ``disp_sof``, ``disp_eol``
+     - ``clk_core``
+     - output 3.8
+     - output 10.0
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``,
+       ``hwdata``, ``hready``
+     - ``hclk``
+     - input 8.3
+     - input 10.0
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - ``hclk``
+     - output 8.3
+     - output 10.0
+   * - ``rst_pix_n``, ``rst_core_n``, ``hresetn``
+     - own domain
+     - input 2.0
+     - held released
+   * - ``scan_in[13:0]``, ``scan_out[13:0]``
      - ``clk_core``
      - input and output 3.8
-   * - AHB-Lite
+     - input and output 10.0
+   * - ``scan_in[14]``, ``scan_out[14]``
+     - ``clk_pix``
+     - input and output 3.8
+     - input and output 10.0
+   * - ``scan_in[15]``, ``scan_out[15]``
      - ``hclk``
-     - input and output 8.3
-   * - resets
-     - own clock
-     - input 2.0
+     - input and output 3.8
+     - input and output 10.0
+   * - ``scan_en``
+     - all three
+     - held at 0
+     - input 10.0 against each clock
+   * - ``scan_mode``
+     - 
+     - held at 0
+     - held at 1
 
-Inputs are timed with a ``sg13g2_buf_4`` driver and outputs with a 10 fF load.
+The functional mode runs ``clk_core`` at 8.474 ns, ``clk_pix`` at 26.936 ns and
+``hclk`` at 16.666 ns. The shift mode runs all three at 40 ns from the tester's one
+shift clock, which is why ``scan_en`` is timed against each of them. A reset's path
+into another domain ends on a synchronizer and is bounded by one core period.
+
+In the ``top-s2`` sign-off run the functional mode meets these budgets at all three
+corners, but the shift mode does not. Paths from ``scan_en`` to the scan enables of
+the top's flops miss setup by up to 9.210 ns (49 endpoints) and hold by up to 1.026
+ns (27 endpoints) at the slow corner, and hold by up to 0.493 ns (223 endpoints) at
+the fast corner. Flat timing of the same databases (``make flat-timing``) gives
+-9.301 ns and -1.070 ns at the slow corner. The shift budget on ``scan_en`` is
+therefore not met by ``top-s2``.
+
+Slice pin timing
+~~~~~~~~~~~~~~~~
+
+The slice is closed against port budgets of its own, which are derived in the
+specification (Slice port budgets) and count from the mean clock arrival at the
+slice's registers. The top then times each slice through its Liberty view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - slice ports
+     - functional (ns, max / min)
+     - shift (ns, max / min)
+   * - ``ref_*``, ``ctl_*`` in
+     - 1.2 / 0
+     - 1.2 / 0
+   * - ``chain_in_*`` in
+     - 1.2 / -0.09
+     - 1.2 / -0.09
+   * - ``chain_out_*`` out
+     - 1.0 / 0
+     - 1.0 / 0
+   * - ``res_*`` out
+     - 2.5 / 0
+     - 2.5 / 0
+   * - ``rst_core_n`` in
+     - 1.5 / 0
+     - 1.5 / 0
+   * - ``scan_in*`` in, ``scan_en`` in
+     - 1.2 / 0, ``scan_en`` held at 0
+     - 10.0 / 0
+   * - ``scan_out*`` out
+     - 2.5 / 0
+     - 10.0 / 0
+
+How far the top's slack at a slice pin can be trusted is given at the end of these
+notes (Slice timing model).
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and may be asserted alone. While a
+domain is in reset its port accepts nothing. What a reset of one domain alone does is
+specified in the interface note (Resets) and the plan for it in the specification
+(Levels, clocks, resets and modes). In short:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - reset
+     - alone, it
+     - the chip must
+   * - ``rst_pix_n``
+     - drops the frame being taken and clears the pixel FIFO from both sides, and the
+       output finishes its current row
+     - assert and release it at any time, since its release is synchronized inside
+   * - ``rst_core_n``
+     - drops all frame and row state and clears the output buffer, holds
+       ``disp_valid`` low and discards arriving pixels, and leaves the ``hclk``
+       registers (``DROP_COUNT`` included) as they were
+     - assert and release it at any time, since its release is synchronized inside
+   * - ``hresetn``
+     - returns the registers to their reset values while a frame in progress finishes
+       with the configuration it captured, and answers with ``hreadyout`` high and
+       ``hrdata`` zero
+     - release it in step with ``hclk``, as AMBA requires, because the slave uses it
+       directly and times its recovery and removal against ``hclk``
+
+After ``rst_pix_n`` or ``rst_core_n``, pixels are taken again from the first
+``pix_sof`` on the third ``clk_pix`` edge or later after both are released. A transfer
+in the first ``hclk`` cycle after ``hresetn`` is released is accepted. In shift mode the
+tester holds all three resets released, and ``scan_mode`` holds the reset
+synchronizers' outputs released.
 
 Throughput
 ----------
@@ -105,21 +489,166 @@ After ``hresetn``, software writes ``WIDTH``, ``HEIGHT``, ``DISP_MAX`` and
 start. ``STATUS.ROW_DROPPED`` and ``DROP_COUNT`` report rows lost to a slow receiver
 or a short line period.
 
-Test
+Scan
 ----
 
-In functional mode ``scan_en`` and ``scan_mode`` must be tied or driven to 0. The
-block carries 16 scan chains, each of one clock domain: twelve through the slices
-(three a slice) and four for the top's own core, pixel and AHB-Lite registers. Shift
-runs every clock at 25 MHz with ``scan_en`` high and ``scan_mode`` high. The chains
-are not yet stitched in this checkout.
+In functional mode ``scan_en`` and ``scan_mode`` must be tied or driven to 0. In shift
+mode the tester drives all three clock pins at 25 MHz from one clock, with ``scan_en``
+and ``scan_mode`` high. The block carries 16 chains, each of one clock domain, so no
+chain needs a lockup latch. The lengths come from the chain listings of both runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 16 14 16
+
+   * - chain
+     - registers
+     - clock
+     - flops
+     - ports
+   * - 3k + 0
+     - ``u_slice<k>`` chain 0, k = 0 to 3
+     - ``clk_core``
+     - 899
+     - ``scan_in``, ``scan_out`` [3k]
+   * - 3k + 1
+     - ``u_slice<k>`` chain 1
+     - ``clk_core``
+     - 899
+     - [3k + 1]
+   * - 3k + 2
+     - ``u_slice<k>`` chain 2
+     - ``clk_core``
+     - 900
+     - [3k + 2]
+   * - 12, 13
+     - the top's core registers
+     - ``clk_core``
+     - 1,428 each
+     - [12], [13]
+   * - 14
+     - the pixel-side registers
+     - ``clk_pix``
+     - 162
+     - [14]
+   * - 15
+     - the AHB-Lite registers
+     - ``hclk``
+     - 109
+     - [15]
+
+The block holds 13,919 scan flops (2,698 in each slice and 3,127 in the top), and the
+longest chain sets a load of 1,428 shift cycles. The scan shift simulation of the
+routed netlists passed with no mismatch and no unknown bit, through all 16 chains of
+``top-s2`` with the netlist of ``slice-s3`` in its slices (``make scanshift-dse_top``)
+and through the three chains of ``slice-s3`` alone (``make scanshift-dse_slice``).
+
+Power
+-----
+
+Power is the sign-off figure on the bench's sustained workload (547,951 ns, every
+clock at its functional period) at the typical corner (1.20 V, 25 C). The activity
+comes from a simulation without cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - level
+     - total
+     - parts
+   * - ``dse_slice`` (``slice-s3``)
+     - 26.27 mW
+     - internal 20.80 mW, switching 5.46 mW, leakage 0.004 mW. By group, clock
+       network 9.15 mW, sequential 14.92 mW, combinational 2.20 mW.
+   * - ``dse_top`` (``top-s2``)
+     - 148.46 mW, estimate
+     - macros 115.91 mW, which are the four slices at 26.27 mW each and the 16 SRAMs
+       at 10.84 mW. The top's standard cells take 32.55 mW (clock network 15.59 mW,
+       sequential 14.50 mW, combinational 2.46 mW).
+
+The top's total is an estimate. Each slice is counted with the figure of its own run
+rather than its activity in the top's run, and the SRAMs are counted from the kit's
+Liberty models rather than from their layouts.
+
+Rule compliance
+---------------
+
+The three manufacturability rules are measured on the routed databases. Padding and
+the Metal5 obstructions come from the floorplan check in the figures reports, and
+the trunk share from ``make trunk-dse_slice`` and ``make trunk-dse_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - rule
+     - ``dse_slice`` (``slice-s3``)
+     - ``dse_top`` (``top-s2``)
+   * - padding
+     - 2,942 padded cells (2,698 scan flops and 244 of four or more inputs), none
+       without a free site each side, least gap 1.00 site. Met.
+     - 3,818 padded cells (3,127 scan flops and 691 of four or more inputs), none
+       without a free site each side, least gap 1.00 site. Met.
+   * - Metal5 reservation
+     - 406 reserved y, all obstructed, 404 on Metal5 tracks, no shape on a reserved
+       track. Met.
+     - 1,090 reserved y, all obstructed, 1,088 on Metal5 tracks, no shape on a
+       reserved track. Met.
+   * - clock trunks on Metal4 and Metal5, at least 90%
+     - ``clk_core`` 93.0% of 20,609.5 um, but 10 of 376 trunk paths are below 90%,
+       the worst at 85.6% of 1,715.6 um. Not met.
+     - ``clk_core`` 97.8% of 93,174.7 um, every one of 478 paths at least 94.0%.
+       ``clk_pix`` 82.4% of 1,400.4 um, 8 of 32 paths below 90%, the worst at 86.8%
+       of 788.1 um. ``hclk`` 77.3% of 889.1 um, all 16 paths below 90%, the worst at
+       80.6% of 695.8 um. Not met.
+
+A trunk path runs from the clock pin to a last buffer ahead of the gates and flops,
+and the rule holds each path to 90%. The top's figures cover the top's nets, and each
+slice's trunks are counted at the slice. In the slice, all 46 trunk nets that fall
+below 90% on their own lie behind the clock gates. At the top, ``clk_pix`` and
+``hclk`` lose their share on the nets that split the root net into groups of at most
+eight loads, which are 148 to 237 um long with 29% to 88% of their length on Metal4
+and Metal5.
+
+"No shape on a reserved track" was checked for these notes, outside the flow. A
+KLayout query of the final GDS of each run, the slices and SRAMs merged into the top,
+found no Metal5 shape (drawing or pin) within the 0.20 um band of any reserved y. The
+same query with the bands moved by 0.84 um reports every Metal5 supply strap, so it
+does see shapes. The SRAM layouts hold no Metal5.
 
 Hand-off views
 --------------
 
-The block is handed over as GDS, LEF, Liberty at the slow, typical and fast corners,
-a netlist, SPEF and SDC, each level built by ``make`` from this repository. In this
-checkout both levels are placed but not yet routed, so none of these views is final.
+``make handoff`` collects the views of both levels in ``build/handoff/dse_slice/`` and
+``build/handoff/dse_top/``, building whatever is missing first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - content
+   * - ``NAME.gds``
+     - the layout, with the SRAMs' and the slices' layouts merged into the top
+   * - ``NAME.lef``
+     - the abstract, with every occupied layer obstructed whole and the supply straps
+       as pins
+   * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
+     - one Liberty a corner, each timed on that corner's extracted parasitics in a
+       session of its own
+   * - ``NAME.v``
+     - the routed netlist
+   * - ``NAME_slow.spef``, ``NAME_typ.spef``, ``NAME_fast.spef``
+     - the extracted parasitics of each corner
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - each mode's constraints as one file, with the port budgets set from the routed
+       clock tree
+
+The views are built from the repository with ``make`` under ``build/``, and nothing
+built is committed. For ``top-s2`` the GDS, netlist and parasitics exist, but its
+LEF and Liberty have not been written and ``make handoff`` has not been run on either
+run.
 
 Slice timing model
 ------------------
