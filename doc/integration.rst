@@ -375,9 +375,9 @@ for setup and 0.05 ns for hold.
      - input and output 3.8
      - input and output 10.0
    * - ``scan_en``
-     - all three
+     - ``clk_core``
      - held at 0
-     - input 10.0 against each clock
+     - input 10.0
    * - ``scan_mode``
      - 
      - held at 0
@@ -385,16 +385,15 @@ for setup and 0.05 ns for hold.
 
 The functional mode runs ``clk_core`` at 8.474 ns, ``clk_pix`` at 26.936 ns and
 ``hclk`` at 16.666 ns. The shift mode runs all three at 40 ns from the tester's one
-shift clock, which is why ``scan_en`` is timed against each of them. A reset's path
-into another domain ends on a synchronizer and is bounded by one core period.
+shift clock, so its constraints generate ``clk_pix`` and ``hclk`` from the ``clk_core``
+port, and ``scan_en`` has one budget against ``clk_core``. A reset's path into another
+domain ends on a synchronizer and is bounded by one core period.
 
-In the ``top-s2`` sign-off run the functional mode meets these budgets at all three
-corners, but the shift mode does not. Paths from ``scan_en`` to the scan enables of
-the top's flops miss setup by up to 9.210 ns (49 endpoints) and hold by up to 1.026
-ns (27 endpoints) at the slow corner, and hold by up to 0.493 ns (223 endpoints) at
-the fast corner. Flat timing of the same databases (``make flat-timing``) gives
--9.301 ns and -1.070 ns at the slow corner. The shift budget on ``scan_en`` is
-therefore not met by ``top-s2``.
+The ``top-s2`` sign-off run was made with an earlier shift constraint, which timed
+``scan_en`` against each clock and missed in shift mode by up to 9.210 ns of setup and
+1.026 ns of hold. With the constraints above, sign-off's timing checks on the same
+database meet both modes at all three corners (setup +0.458 ns at slow, hold +0.068
+ns at fast), and so does flat timing (``make flat-timing``).
 
 Slice pin timing
 ~~~~~~~~~~~~~~~~

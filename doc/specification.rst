@@ -290,11 +290,11 @@ synchronizers' outputs released.
    * - 0 to 11
      - slice ``k`` chain ``j`` on chain ``3k + j``
      - ``clk_core``
-     - 828 or 829 flops
+     - 899 or 900 flops
    * - 12 and 13
      - the top's core registers
      - ``clk_core``
-     - 1,427 flops each
+     - 1,428 flops each
    * - 14
      - the pixel-side registers
      - ``clk_pix``
@@ -510,7 +510,7 @@ Slice back end
 
 The slice is taken from placement to GDS by ``make backend-dse_slice``:
 
-- scan chains stitched by location after placement, three chains of 828 to 829 flops
+- scan chains stitched by location after placement, three chains of 899 to 900 flops
   in the ``clk_core`` domain on the declared ``scan_in``/``scan_out`` ports;
 - a clock tree within the library's fanout limit of 8, whose trunk nets are routed on
   Metal4 and Metal5, with a flop hung on an inner tree node given its own buffer so
