@@ -73,16 +73,18 @@ First review
      - Metal5 straps at most 1.0 um wide between reserved tracks at both levels, joined
        to Metal4 and TopMetal1.
      - floorplan check; ``signoff`` grid and ir pass at both levels with the feed
-       points of the next level (runs ``slice-s2`` and ``top-s1``): 0.0965% static drop
-       in the slice, fed where the top's TopMetal1 pairs cross its Metal5 pins, and
-       0.18% (2.1 mV) in the top, fed where the chip's TopMetal2 straps would cross
+       points of the next level (runs ``slice-s3`` and ``top-s2``, at 26): 0.093% static
+       drop in the slice, fed where the top's TopMetal1 pairs cross its Metal5 pins, and
+       0.141% (1.69 mV) in the top, fed where the chip's TopMetal2 straps would cross
        (the slices' share of it taken from their own runs, so an estimate)
    * - DR-8
      - At 650 um a slice at 62% could not hold its 2,430 scan flops and the rest, and
        two chains would exceed 1,500 flops.
      - medium
      - The slice is sized from its first synthesis and has three chains.
-     - first synthesis and the starting-utilization check
+     - first synthesis and the starting-utilization check; at 26 the slice is 680.40
+       um square at 61.7% and its three chains hold 899 to 900 flops (runs ``size-26``
+       and ``slice-s3``)
    * - DR-9
      - Hold margin on the chain hop is about 0.13 ns before skew, with launch and
        capture at opposite ends of two slice trees.
@@ -90,8 +92,8 @@ First review
      - The slice constraints give ``chain_in_*`` a hold budget of 0.25 ns and allow
        delay cells ahead of tap 0.
      - flat timing of the top with the slices' netlists and parasitics
-       (``make flat-timing``, run ``top-s1``): hold on the chain hops at the fast
-       corner is at least +0.459 ns in both modes, on all 75 endpoints
+       (``make flat-timing`` on run ``top-s2``): hold on the chain hops at the fast
+       corner is at least +0.340 ns in both modes, on all 75 endpoints
    * - DR-10
      - The platform's Metal5 tracks are 0.48 um apart, so the 1.68 um reservation falls
        between tracks and slice tracks end up 0.24 um off the top's.
@@ -99,8 +101,8 @@ First review
      - Both levels create Metal5 tracks at 0.42 um from the die origin, and slice
        origins sit on a 15.12 um grid.
      - floorplan check of reserved tracks at both levels, on the routed databases
-       too (run ``top-s1``): 1,081 reserved tracks at the top, every one obstructed,
-       and the slices on the 15.12 um grid
+       too (runs ``slice-s3`` and ``top-s2``): 1,090 reserved tracks at the top and 406
+       in the slice, every one obstructed, and the slices on the 15.12 um grid
 
 Second review
 -------------
