@@ -465,7 +465,8 @@ so the die is 121 x 15.12 = 1,829.52 um high and 3,659.04 um wide. The core is
      - room for post-processing and the output FIFO, next to the disparity port
 
 Standard cells are not fenced, and the placer puts them anywhere outside the macros'
-halos. The channels between slices are hard placement blockages that carry the chain
+halos, except the SRAMs' read data capture registers, which are fixed beside the
+macros' pins (see Top back end). The channels between slices are hard placement blockages that carry the chain
 wires and one TopMetal1 supply pair each. The pass state macros are wider than a
 slice, so they repeat at 725.76 um (their width and a 40 um gap) and are centred as a
 group under the slice row.
@@ -512,20 +513,25 @@ The slice is taken from placement to GDS by ``make backend-dse_slice``:
 
 - scan chains stitched by location after placement, three chains of 899 to 900 flops
   in the ``clk_core`` domain on the declared ``scan_in``/``scan_out`` ports;
-- a clock tree within the library's fanout limit of 8, whose trunk nets are routed on
-  Metal4 and Metal5, with a flop hung on an inner tree node given its own buffer so
-  that no trunk net ends at a register;
+- a clock tree within the library's fanout limit of 8, with a flop hung on an inner
+  tree node given its own buffer so that no trunk net ends at a register. Each tree
+  buffer then takes the smallest size that keeps the registers within the tree's
+  arrival window and its loads under 150 ps of slew at slow, from the leaves up;
 - timing repair after the tree with the constraints read again, because the port
   budgets follow the clock's mean arrival;
-- global routing with per-layer adjustments, antenna repair, detailed routing on
-  Metal1 to Metal5, fill cells without decap (decap breaks M1.b), and a post-route
+- global routing with per-layer adjustments and antenna repair. The trunk nets are
+  then routed alone on Metal4 and Metal5, with the lower layers blocked except in a
+  small window at each trunk pin, and their wires are fixed, because the detailed
+  router takes guides as a cost and its repair passes moved trunk hops to Metal2 and
+  Metal3. The other nets follow in a second session, on Metal1 to Metal5, fill cells without decap (decap breaks M1.b), and a post-route
   repair kept only as a safety net, since a reroute moves clock trunks;
 - the GDS streamed with KLayout, and the abstract LEF and one Liberty a corner, each
   written in a session of its own from constraints without a driving cell.
 
 The last repair before detailed routing uses a hold margin of 0.11 ns, because
 fast-corner hold on ``chain_in_*`` came out 0.06 ns worse after extraction than at
-global routing. The slice passes its whole sign-off run (run ``slice-s2`` in the run records).
+global routing. The slice passes its whole sign-off run (run ``slice-s3`` in the run
+records). The trunk routing and the tree's sizing by level came after that run.
 
 Top back end
 ------------
@@ -541,10 +547,15 @@ slice's abstract, its Liberty at each corner and its GDS. What differs:
   clock latency from the clock tree path arcs of their views and balances their clock
   pins against the top's registers. A clock net left with more than eight loads is
   split into groups behind buffers of their own.
+- SRAM read data. Before global placement, each SRAM's capture registers (found by
+  query, through the enable logic) are fixed with that logic in the two rows beside
+  the macro's pin edge, in pin order, so that read data is registered at the pins.
 - SRAM clocks. The SRAMs' clock pins are taken off before the tree is built. After
   it, each SRAM gets a buffer beside its clock pins, fed one or more levels above the
   leaf of its nearest capture register, so that its clock arrives at least 0.1 ns
-  (estimated) ahead of every register capturing its read data.
+  (estimated) ahead of every register capturing its read data. The route stage
+  routes the block globally once more, times both corners on those routes, and moves
+  a tap further up while its lead is under 0.10 ns at slow or 0.05 ns at fast.
 - Scan enables. The flops of chains 14 and 15 get scan enable buffers of their own
   from the port, apart from the core's tree. In shift mode the tester drives all
   three clock ports from one clock, so ``scan_en`` has the shift budget against each
@@ -555,7 +566,8 @@ slice's abstract, its Liberty at each corner and its GDS. What differs:
 - Antennas. An antenna diode stands beside each slice input and beside each gate that
   a slice output drives, because the slice's abstract carries no gate area. The chain
   wires between slices cross the 20.40 um channel straight and get none.
-- Routing. Signals route from Metal2 to TopMetal1, clock trunks on Metal4 and Metal5.
+- Routing. Signals route from Metal2 to TopMetal1, clock trunks on Metal4 and Metal5,
+  routed first as in the slice.
   The last repair before detailed routing keeps 20% slew and capacitance margins and
   splits wires over 400 um, because scan hops between sparse flops run up to 700 um
   and the slow corner's extracted capacitance is 12% above the estimate.
@@ -564,8 +576,8 @@ slice's abstract, its Liberty at each corner and its GDS. What differs:
 - GDS. The SRAMs' and the slice's layouts are merged in, with the macros' LEFs read
   for their outlines.
 
-The top's first whole sign-off run is run ``top-s1`` in the run records, and
-``signoff/pending`` lists what it left open.
+The top's whole sign-off runs are ``top-s1`` and ``top-s2`` in the run records, and
+``signoff/pending`` lists what they left open.
 
 RTL freeze
 ----------
