@@ -74,8 +74,6 @@ Other targets:
 | `make figures-dse_slice`, `make figures-dse_top` | the layout figures that `signoff` does not measure, with skew and insertion delay |
 | `make trunk-dse_slice`, `make trunk-dse_top` | the clock trunk share on Metal4 and Metal5, each clock |
 | `make slice-model-check` | the top timed with the slice's Liberty against flat timing, pin by pin at the slice boundary, slow and fast, both modes |
-| `make bench-seeds` | the bench on the RTL and on the synthesized netlists from 20 random power-on starts |
-| `make bench-wrap` | the bench run that wraps `DROP_COUNT`, about ten minutes |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of both levels in `build/handoff/` |
 | `make power-sources` | the sign-off supply feed points of both levels, from the top's floorplan |
 | `make model-check` | the model's self-test and the check that `tests/cases` is current |
