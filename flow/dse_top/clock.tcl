@@ -44,6 +44,7 @@ set setup_margin 0.0
 # and 47 the slew limit. The last repair before detailed routing therefore
 # keeps margins and splits long wires.
 set route_repair_options {-slew_margin 20 -cap_margin 20 -max_wire_length 400}
+set finish_repair_options {-slew_margin 20 -cap_margin 20}
 
 # SRAM CLOCKS
 # The tree builder would put the SRAMs and the slices on one macro tree

@@ -7,6 +7,36 @@ set build $::env(BUILD)
 source flow/$::env(BLOCK)/setup.tcl
 source flow/$::env(BLOCK)/clock.tcl
 
+# The diodes of an antenna repair may land inside a padded cell's padding.
+# The cells are then legalized again, and those that move lose their wires.
+proc relegalize_for_padding {} {
+  if {![catch {check_placement}]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places $inst [$inst getLocation]
+  }
+  set_cell_padding
+  detailed_placement
+  check_placement -verbose
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $places $inst] && [dict get $places $inst] eq [$inst getLocation]} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  utl::warn FLW 55 "Legalized again for padding after the antenna repair; $moved cells moved."
+}
+
 read_db $build/6_route.odb
 read_corners {slow fast}
 set_wire_model
@@ -33,12 +63,13 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 # Slew and capacitance are repaired first, on the extracted parasitics,
-# which read higher than the global-route estimate on long nets. The
-# block's margins apply here too, because a buffer inserted now is routed
-# again and extracted only by sign-off: in the first top at 26 disparities
-# one such buffer still left an SRAM data pin 0.04 ns over its slew limit.
-if {[info exists route_repair_options]} {
-  repair_design {*}$route_repair_options
+# which read higher than the global-route estimate on long nets. A block
+# may keep margins here with finish_repair_options, because a buffer
+# inserted now is routed again and extracted only by sign-off: in the first
+# top at 26 disparities one such buffer still left an SRAM data pin 0.04 ns
+# over its slew limit.
+if {[info exists finish_repair_options]} {
+  repair_design {*}$finish_repair_options
 } else {
   repair_design
 }
@@ -96,6 +127,7 @@ if {$changed} {
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas sg13g2_antennanp
+    relegalize_for_padding
     global_connect
     detailed_route -verbose 1
     incr rounds
