@@ -192,6 +192,16 @@ commit named. An empty cell means the run does not give the figure.
      - 0
      - 0
      - 390,296
+   * - slice-s4
+     - 6700208
+     - ``dse_slice`` at 26
+     - GDS, whole sign-off (all but ``record`` pass)
+     - +2.908
+     - 0
+     - +0.099 (fast)
+     - 0
+     - 0
+     - 298,790
    * - bench-m4
      - 2e3fdb5
      - RTL at 26
@@ -255,3 +265,4 @@ Records
 - ``size-26``: Size change to 26 disparities a slice
 - ``slice-s3``: Slice at 26 disparities
 - ``top-s2``: Top at 26 disparities
+- ``slice-s4``: Slice with trunks routed first and the tree sized by level

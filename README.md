@@ -18,8 +18,8 @@ pixel clocks, below the sensor's nominal 1,500. Both levels go to GDS with
 run `slice-s3`). The top `dse_top` does not yet: its last whole run (`top-s2`) failed
 in shift mode, on constraints since mended and passed on the same database, and on
 one SRAM data pin's slew, which the flow now repairs with margin but no build has yet
-tested. The design is therefore not signed off. The clock trunk rule and the SRAM
-clock order are open in `signoff/pending`.
+tested. The design is therefore not signed off. The clock trunk rule at the top and
+the SRAM clock order are open in `signoff/pending`.
 
 ## Targets
 
@@ -33,7 +33,7 @@ clock order are open in `signoff/pending`.
 | outline | slice square, top 2:1 | 680.40 um square; 3,659.04 x 1,829.52 um | size-26 |
 | static IR drop | 1.5% a level | slice 0.093%, top 0.141%, fed at the next level's straps | slice-s3, top-s2 |
 | padding, Metal5 reservation, pin sides, macro orientation, channels | as the specification | met at both levels on the routed databases (figures script) | slice-s3, top-s2 |
-| clock trunks on Metal4/Metal5 | at least 90% | slice 93.0% in total, worst path 85.6%; top `clk_core` 97.8%, `clk_pix` 82.4%, `hclk` 77.3% (open) | slice-s3, top-s2 |
+| clock trunks on Metal4/Metal5 | at least 90% | slice 98.3% in total, worst path 96.9% (trunks routed first); top `clk_core` 97.8%, `clk_pix` 82.4%, `hclk` 77.3%, before that change (open) | slice-s4, top-s2 |
 | SRAM clock ahead of its capture registers | every SRAM, both corners | one pass state macro 0.025 ns late at slow (open) | top-s2 |
 | DRC, LVS, antennas | clean | clean at both levels, the top with the slices and SRAMs as black boxes | slice-s3, top-s2 |
 | slew, capacitance, fanout | within limits | slice met; top: SRAM read data pins within limits, one SRAM data pin 0.04 ns over its slew limit (open) | slice-s3, top-s2 |
