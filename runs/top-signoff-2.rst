@@ -100,3 +100,29 @@ Register insertion at slow is 2.35 to 3.28 ns on ``clk_core`` (0.93 ns of skew),
 0.6 ns on ``clk_pix`` and ``hclk``. Power on the workload is 148.5 mW, of which the
 slices count 26.27 mW each from their own run, and the static drop is 0.141%
 (1.69 mV). ``record`` compares with ``top-s1`` at 24.
+
+The next build (top-r3)
+-----------------------
+
+The top was built again from placement at commit 11234fd, with the route-stage check
+of the SRAM clock order. The check moved no tap; its smallest leads on global routes
+were 0.077 ns at fast and 0.192 ns at slow among the row stores. The post-route repair
+with the route stage's options (20% slew and capacitance margins and wires split at
+400 um) inserted 367 buffers in 353 nets, and an antenna diode of the following round
+stood inside a scan flop's padding::
+
+    [INFO RSZ-0037] Found 341 long wires.
+    [INFO RSZ-0038] Inserted 367 buffers in 353 nets.
+    [ERROR DPL-0033] detailed placement checks failed.
+
+At commit 2962dd7 (the same flow with the post-route repair keeping the margins but
+splitting no wire, and the antenna diodes legalized for padding) the repair changed
+18 cells, but one antenna violation stayed through the three rounds of diodes, and
+the stage stopped::
+
+    net13511, wire13515/A: Metal2 cumulative area ratio 467.23 against 200
+    [ERROR FLW-0050] The routed block breaks antenna rules.
+
+The net was already over the ratio in the route stage's database. This build has no
+GDS and no sign-off run. The antenna repair at global routing keeps no margin on the
+ratio, which is where the next build starts.
