@@ -105,8 +105,8 @@ The next build (top-r3)
 -----------------------
 
 The top was built again from placement at commit 11234fd, with the route-stage check
-of the SRAM clock order. The check moved no tap; its smallest leads on global routes
-were 0.077 ns at fast and 0.192 ns at slow among the row stores. The post-route repair
+of the SRAM clock order. The check moved no tap; on global routes every one of the
+16 SRAMs led its capture registers by at least 0.154 ns at slow and 0.066 ns at fast. The post-route repair
 with the route stage's options (20% slew and capacitance margins and wires split at
 400 um) inserted 367 buffers in 353 nets, and an antenna diode of the following round
 stood inside a scan flop's padding::
