@@ -32,7 +32,10 @@ set clock_buffer_distance 250        ;# um
 # TRUNK
 set clock_trunk_layers Metal4-Metal5
 set clock_trunk_share 0.90
-set clock_trunk_pin_window {2.0 1.0}  ;# um, as in the slice
+# Wider than the slice's window, because a Metal4 strap pair spans 4 um and
+# with 2 um each side of a pin 8 of the 229 trunk nets, 3 of them clk_pix's,
+# kept violations after the trunk pass.
+set clock_trunk_pin_window {4.0 1.0}  ;# um
 
 # TIMING REPAIR
 set hold_margin 0.05                 ;# ns, as in the slice

@@ -26,8 +26,8 @@ while {[check_antennas] && $rounds < 3} {
 }
 check_antennas -report_file $build/reports/route_antennas.txt
 
-# The router keeps fixed wires but writes them back as routed ones, so the
-# trunks are fixed again for the routing runs of the next stage.
+# Trunk nets that the trunk pass left to this route are fixed now too, so
+# that the routing runs of the next stage keep every trunk.
 foreach net [clock_trunk_nets $clock_ports] {
   fix_wire $net
 }
