@@ -95,5 +95,5 @@ write_db $build/6_trunks.odb
 
 # DETAILED ROUTE
 # The detailed router reads the design once a session, obstructions and
-# layers included, so the other nets are routed in a session of its own.
+# layers included, so the other nets are routed in a session of their own.
 exec openroad -exit -no_init -no_splash -threads [thread_count] flow/stages/route_detail.tcl >@ stdout 2>@ stderr
