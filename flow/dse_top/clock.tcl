@@ -410,7 +410,7 @@ proc after_clock_tree {} {
     }
   }
   utl::info FLW 63 "Gave [dict size $taps] SRAMs a clock buffer on the register tree."
-  align_chain_ends
+  align_port_registers
 }
 
 # SRAM CLOCK ORDER AT GLOBAL ROUTING
@@ -462,6 +462,84 @@ proc sram_clock_lead {inst flops pin_names scene} {
   return [expr {$capture - $sram}]
 }
 
+# PORT REGISTERS AT GLOBAL ROUTING
+# The port registers' taps rest on placement estimates. On global routes,
+# a group whose latest late arrival at the slow corner is more than
+# port_route_spread after its clock's mean has its tap moved one level up,
+# in the rounds that move the SRAM taps. The late arrival reads about
+# 0.12 ns over the midway latency that sign-off measures (5% derates at
+# 2.5 ns), so the bound leaves about 0.3 ns of the rule's 0.5 ns for the
+# step to extracted wires. Groups without a tap are reported only.
+set port_route_spread 0.30           ;# ns, late arrival after the mean
+
+# {buffer {clock flops}} for each tap that the tree stage added.
+proc port_register_taps {} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^port_clock_buffer_(.+)_[0-9]+$} [$inst getName] -> clock]} {
+      continue
+    }
+    set flops {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend flops [$iterm getInst]
+      }
+    }
+    dict set taps $inst [list $clock $flops]
+  }
+  return $taps
+}
+
+proc latest_scene_arrival {flops scene} {
+  return [tcl::mathfunc::max {*}[lmap flop $flops {scene_clock_arrival [$flop getName]/CLK $scene}]]
+}
+
+proc late_port_taps {taps} {
+  global port_route_spread
+  set means {}
+  set late {}
+  dict for {buffer tap} $taps {
+    lassign $tap clock flops
+    if {![dict exists $means $clock]} {
+      dict set means $clock [mean_clock_arrival $clock slow]
+    }
+    if {[latest_scene_arrival $flops slow] > [dict get $means $clock] + $port_route_spread} {
+      lappend late $buffer
+    }
+  }
+  return $late
+}
+
+proc report_port_registers {taps} {
+  global port_route_spread
+  dict for {buffer tap} $taps {
+    lassign $tap clock flops
+    utl::info FLW 93 [format "%s: %d port registers of %s, latest late arrival %.3f ns against a mean of %.3f ns, tap on %s, at global routing." \
+      [$buffer getName] [llength $flops] $clock [latest_scene_arrival $flops slow] [mean_clock_arrival $clock slow] \
+      [[[$buffer findITerm A] getNet] getName]]
+  }
+  set tapped {}
+  dict for {buffer tap} $taps {
+    foreach flop [lindex $tap 1] {
+      dict set tapped $flop 1
+    }
+  }
+  set late 0
+  dict for {clock nets} [port_register_groups] {
+    set mean [mean_clock_arrival $clock slow]
+    dict for {leaf flops} $nets {
+      foreach flop $flops {
+        if {![dict exists $tapped $flop] && [latest_scene_arrival [list $flop] slow] > $mean + $port_route_spread} {
+          utl::warn FLW 94 [format "Port register %s of %s arrives at %.3f ns against a mean of %.3f ns at global routing, without a tap of its own." \
+            [$flop getName] $clock [latest_scene_arrival [list $flop] slow] $mean]
+          incr late
+        }
+      }
+    }
+  }
+  utl::info FLW 95 "$late port registers without a tap of their own arrive more than $port_route_spread ns after their clock's mean at global routing."
+}
+
 proc check_sram_clock_order {} {
   global sram_masters sram_clock_pins sram_route_leads sram_route_rounds
   set taps {}
@@ -485,12 +563,15 @@ proc check_sram_clock_order {} {
     dict set taps $inst [list $buffer $pin_names [sram_capture_flops $inst] 0]
   }
 
+  set port_taps [port_register_taps]
+
   set_cell_padding
   detailed_placement
   global_connect
   global_route
   estimate_parasitics -global_routing
   for {set round 0} {$round < $sram_route_rounds} {incr round} {
+    set late_ports [late_port_taps $port_taps]
     set late {}
     dict for {inst tap} $taps {
       lassign $tap buffer pin_names flops
@@ -501,10 +582,16 @@ proc check_sram_clock_order {} {
         }
       }
     }
-    if {![llength $late]} {
+    if {![llength $late] && ![llength $late_ports]} {
       break
     }
     global_route -start_incremental
+    foreach buffer $late_ports {
+      set branch [tree_branch [[$buffer findITerm A] getNet]]
+      if {[llength $branch] < 2 || [connect_tap $buffer $branch 1] < 0} {
+        utl::error FLW 92 "[$buffer getName] clocks its port registers late with no branch net above it left to tap."
+      }
+    }
     foreach inst $late {
       lassign [dict get $taps $inst] buffer pin_names flops moves
       set input [$buffer findITerm A]
@@ -536,6 +623,7 @@ proc check_sram_clock_order {} {
   if {$short} {
     utl::error FLW 75 "$short SRAM leads stay under their margins after $sram_route_rounds rounds."
   }
+  report_port_registers $port_taps
 
   # A global-route estimate leaves the nets of the moved taps marked stale,
   # and the stage's repair after its own global route then refuses to
@@ -545,66 +633,149 @@ proc check_sram_clock_order {} {
   estimate_parasitics -placement
 }
 
-# CHAIN ENDS
-# The first and the last flop of each of the top's own chains sit on port
-# paths (scan_in to SCD, Q to scan_out), and sign-off holds registers on
-# port paths within 0.5 ns of their clock's mean arrival. The first run
-# put chain ends in the merge region 0.70 ns late after extraction, where
-# the placement estimate read 0.22 ns. A chain end later than its chain's
-# mean by more than chain_end_spread gets a buffer of its own, fed one level
-# above its leaf and moved up until it is within.
-set chain_end_spread 0.10            ;# ns, estimated, against the 0.5 ns rule
+# PORT REGISTERS
+# Sign-off holds each register on a port path within 0.5 ns of its clock's
+# mean arrival, at every corner. The first top built with trunks routed
+# first put the core reset synchronizer's second stage 0.547 ns after the
+# mean of clk_core at the slow corner, extracted, on a branch whose
+# placement estimate read it 0.16 ns after. The registers that a port's
+# paths start or end at, found by query, are therefore grouped by leaf
+# net, and each group whose estimated arrival is after its clock's mean
+# gets a buffer of its own, fed one level above the leaf and moved up the
+# branch until the group is at most at the mean. The estimate's error on a
+# branch then has the whole 0.5 ns. The route stage checks the groups again
+# on global routes (PORT REGISTERS AT GLOBAL ROUTING). The scan and test
+# controls are left out: functional mode holds them by case analysis, and
+# they reach every register. The chain ends are port registers through
+# scan_in and scan_out.
+set port_register_skipped_ports {scan_en scan_mode}
+set port_register_spread 0.0         ;# ns after the mean, estimated
 
-proc align_chain_ends {} {
-  global build chain_end_spread
+# The arrival that sign-off measures: midway between early and late.
+proc clock_latency {flop} {
+  set pin [get_pins [$flop getName]/CLK]
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
+# {clock {leaf_net flops}}: the flops on port paths of each clock port,
+# grouped by the net that clocks them.
+proc port_register_groups {} {
+  global clock_ports port_register_skipped_ports
+  set block [ord::get_db_block]
+  set pins {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports || $name in $port_register_skipped_ports} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      lappend pins {*}[get_fanout -from $port -endpoints_only -flat]
+    } else {
+      lappend pins {*}[get_fanin -to $port -startpoints_only -flat]
+    }
+  }
+  set flops {}
+  foreach pin $pins {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isCore] && [$inst findITerm CLK] ne "NULL"} {
+      dict set flops $inst 1
+    }
+  }
+  set groups {}
+  foreach clock $clock_ports {
+    foreach cell [all_registers -clock $clock -cells] {
+      set inst [$block findInst [get_full_name $cell]]
+      if {[dict exists $flops $inst]} {
+        dict lappend groups $clock [[$inst findITerm CLK] getNet] $inst
+      }
+    }
+  }
+  foreach clock [dict keys $groups] {
+    set nets {}
+    foreach {net inst} [dict get $groups $clock] {
+      dict lappend nets $net $inst
+    }
+    dict set groups $clock $nets
+  }
+  return $groups
+}
+
+proc latest_latency {flops} {
+  return [tcl::mathfunc::max {*}[lmap flop $flops {clock_latency $flop}]]
+}
+
+# Connects the tap buffer's input to the branch net at level, or to the
+# first one above it that drives fewer loads than the fanout limit.
+# Returns the level used, or -1 if none is left.
+proc connect_tap {buffer ancestors level} {
+  global clock_fanout_limit
+  while {$level < [llength $ancestors]} {
+    set net [lindex $ancestors $level]
+    if {[llength [$net getITerms]] - 1 < $clock_fanout_limit} {
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $net
+      return $level
+    }
+    incr level
+  }
+  return -1
+}
+
+proc align_port_registers {} {
+  global port_register_spread port_register_taps
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_4]
-  set handle [open $build/scan_chains.txt]
-  set chains {}
-  foreach line [split [read $handle] \n] {
-    set fields [split [string trim $line] " "]
-    if {[llength $fields] == 2 && [lindex $fields 0] >= 12} {
-      dict lappend chains [lindex $fields 0] [$block findInst [lindex $fields 1]]
-    }
-  }
-  close $handle
   estimate_parasitics -placement
+  set port_register_taps {}
   set count 0
-  dict for {chain flops} $chains {
-    set arrivals [lmap flop $flops {pin_arrival $flop CLK}]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    foreach flop [list [lindex $flops 0] [lindex $flops end]] {
-      if {[pin_arrival $flop CLK] <= $mean + $chain_end_spread} {
+  set total 0
+  dict for {clock nets} [port_register_groups] {
+    set mean [mean_clock_arrival $clock]
+    dict for {leaf flops} $nets {
+      incr total [llength $flops]
+      set before [latest_latency $flops]
+      if {$before <= $mean + $port_register_spread} {
         continue
       }
-      set clock_pin [$flop findITerm CLK]
-      set ancestors [tree_branch [$clock_pin getNet]]
+      set ancestors [tree_branch $leaf]
       if {[llength $ancestors] < 2} {
-        utl::warn FLW 70 "[$flop getName] ends chain $chain late but hangs on no buffered branch."
+        utl::warn FLW 70 "[[lindex $flops 0] getName] and [expr {[llength $flops] - 1}] more port registers of $clock are late on [$leaf getName], which no buffer drives."
         continue
       }
-      set buffer [odb::dbInst_create $block $master chain_end_clock_buffer_[incr count]]
-      set net [odb::dbNet_create $block chain_end_clock_$count]
+      set buffer [odb::dbInst_create $block $master port_clock_buffer_${clock}_[incr count]]
+      set net [odb::dbNet_create $block port_clock_${clock}_$count]
       $net setSigType CLOCK
-      $clock_pin disconnect
-      $clock_pin connect $net
       [$buffer findITerm X] connect $net
-      $buffer setLocation {*}[$flop getLocation]
+      set sum_x 0
+      set sum_y 0
+      foreach flop $flops {
+        set clock_pin [$flop findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        lassign [$flop getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
       $buffer setPlacementStatus PLACED
-      set level 1
-      [$buffer findITerm A] connect [lindex $ancestors $level]
+      set level [connect_tap $buffer $ancestors 1]
       estimate_parasitics -placement
-      while {[pin_arrival $flop CLK] > $mean + $chain_end_spread && $level + 1 < [llength $ancestors]} {
-        incr level
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect [lindex $ancestors $level]
+      while {$level >= 0 && [latest_latency $flops] > $mean + $port_register_spread && $level + 1 < [llength $ancestors]} {
+        set level [connect_tap $buffer $ancestors [expr {$level + 1}]]
         estimate_parasitics -placement
       }
-      utl::info FLW 71 [format "%s, an end of chain %s: clock %.3f ns against a mean of %.3f ns, tap %d levels up." \
-        [$flop getName] $chain [pin_arrival $flop CLK] $mean $level]
+      if {$level < 0} {
+        utl::error FLW 90 "No net on the branch of [$leaf getName] above the leaf drives fewer than the fanout limit."
+      }
+      dict set port_register_taps $buffer [list $clock $flops]
+      utl::info FLW 71 [format "%d port registers of %s on %s (first %s): clock %.3f ns, now %.3f ns, against a mean of %.3f ns, tap %d levels up." \
+        [llength $flops] $clock [$leaf getName] [[lindex $flops 0] getName] $before [latest_latency $flops] $mean $level]
     }
   }
+  utl::info FLW 91 "Found $total port registers and gave $count groups of them a clock buffer of their own."
 }
 
 # ANTENNA DIODES AT THE SLICES
