@@ -550,6 +550,8 @@ slice's abstract, its Liberty at each corner and its GDS. What differs:
 - SRAM read data. Before global placement, each SRAM's capture registers (found by
   query, through the enable logic) are fixed with that logic in the two rows beside
   the macro's pin edge, in pin order, so that read data is registered at the pins.
+  They are released to the legalizer once global placement is done, because the
+  repairs may resize them.
 - SRAM clocks. The SRAMs' clock pins are taken off before the tree is built. After
   it, each SRAM gets a buffer beside its clock pins, fed one or more levels above the
   leaf of its nearest capture register, so that its clock arrives at least 0.1 ns
@@ -560,12 +562,22 @@ slice's abstract, its Liberty at each corner and its GDS. What differs:
   from the port, apart from the core's tree. In shift mode the tester drives all
   three clock ports from one clock, so ``scan_en`` has the shift budget against each
   domain's clock, and these paths need not run through the core's tree.
-- Chain ends. A first or last flop of chains 12 to 15 that the tree clocks more than
-  0.1 ns (estimated) after its chain's mean gets a clock buffer of its own further up
-  the tree, because sign-off holds registers on port paths within 0.5 ns of the mean.
+- Port registers. Sign-off holds the registers on port paths within 0.5 ns of their
+  clock's mean arrival. The registers that a port's paths start or end at (found by
+  query; ``scan_en`` and ``scan_mode`` left out, since they reach every register) are
+  grouped by leaf net. A group that the tree clocks after its clock's mean (estimated)
+  gets a clock buffer of its own, tapped up its branch until the group is at most at
+  the mean, so that the estimate's error has the whole 0.5 ns. The route stage moves
+  such a tap one level further up while the group's late arrival at slow is more than
+  0.30 ns after the mean on global routes. The chain ends of chains 12 to 15 are port
+  registers through ``scan_in`` and ``scan_out``.
 - Antennas. An antenna diode stands beside each slice input and beside each gate that
   a slice output drives, because the slice's abstract carries no gate area. The chain
   wires between slices cross the 20.40 um channel straight and get none.
+- Slew. The top's constraints limit slew to 1.0 ns at every pin, under the library's
+  2.5 ns, so that no slow edge reaches an SRAM's control or address logic: a
+  ``nand3_1`` driving a 358 um wire at 1.38 ns once left an SRAM's ``A_MEN`` pin
+  0.003 ns over its limit, behind a gate that no repair at the pin could mend.
 - Routing. Signals route from Metal2 to TopMetal1, clock trunks on Metal4 and Metal5,
   routed first as in the slice.
   The last repair before detailed routing keeps 20% slew and capacitance margins and

@@ -9,10 +9,11 @@ source flow/dse_top/clock.tcl
 # pins are only rated for 64 fF. Before global placement each capture
 # register, with the logic cells between it and its pin, is therefore fixed
 # in the rows beside the pin edge of its macro, in the order of the pins.
-# The cells are FIRM, so that no later legalization moves them. The
-# legalizer keeps the padding of a fixed cell free of other cells but
-# cannot move fixed cells apart, so the padding between them is laid out
-# here.
+# The cells are FIRM through global placement, which would otherwise pull
+# them away, and the placement stage releases them before legalization,
+# which moves them no further than it needs to. The legalizer keeps the
+# padding of a fixed cell free of other cells but cannot move fixed cells
+# apart, so the padding between them is laid out here.
 set capture_row_limit 4              ;# rows beside one macro
 
 proc capture_groups {inst} {

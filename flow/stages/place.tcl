@@ -33,6 +33,19 @@ estimate_parasitics -placement
 # REPAIR
 repair_design
 
+# FIXED CELLS
+# Cells that a block fixed before global placement have served their end
+# once it is done. They are released to the legalizer here, because the
+# repairs may resize them, and a larger cell overlaps its fixed neighbours:
+# under the top's 1.0 ns slew limit the timing-driven placement resized four
+# fixed SRAM capture registers, and legalization failed on their padding
+# (DPL-0033). The legalizer moves a cell no further than it needs to.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] isCore]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # DETAILED PLACEMENT
 set_cell_padding
 detailed_placement
