@@ -640,16 +640,18 @@ proc check_sram_clock_order {} {
 # mean of clk_core at the slow corner, extracted, on a branch whose
 # placement estimate read it 0.16 ns after. The registers that a port's
 # paths start or end at, found by query, are therefore grouped by leaf
-# net, and each group whose estimated arrival is after its clock's mean
-# gets a buffer of its own, fed one level above the leaf and moved up the
-# branch until the group is at most at the mean. The estimate's error on a
-# branch then has the whole 0.5 ns. The route stage checks the groups again
+# net, and each group whose estimated arrival is more than
+# port_register_spread after its clock's mean gets a buffer of its own,
+# fed one level above the leaf and moved up the branch until the group is
+# within it. The estimate's error on a branch then has 0.45 ns of the
+# rule. The small trees of clk_pix and hclk hold their port registers
+# within 0.04 ns of their means, and get no taps. The route stage checks the groups again
 # on global routes (PORT REGISTERS AT GLOBAL ROUTING). The scan and test
 # controls are left out: functional mode holds them by case analysis, and
 # they reach every register. The chain ends are port registers through
 # scan_in and scan_out.
 set port_register_skipped_ports {scan_en scan_mode}
-set port_register_spread 0.0         ;# ns after the mean, estimated
+set port_register_spread 0.05        ;# ns after the mean, estimated
 
 # The arrival that sign-off measures: midway between early and late.
 proc clock_latency {flop} {
@@ -657,34 +659,70 @@ proc clock_latency {flop} {
   return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
 }
 
+# A flop is a core cell with a clock pin and a Q output; clock gates have
+# a clock pin and no Q.
+proc is_flop {inst} {
+  return [expr {[[$inst getMaster] isCore] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}]
+}
+
+# The flops that a port's paths start or end at, through logic cells, by
+# connectivity. The timer's fan-in query crashed in the tree stage's
+# session once the SRAM taps had been added (a segmentation fault in
+# findFaninPins), so the search walks the database.
+proc port_flops {bterm} {
+  set flops {}
+  set seen {}
+  set pending [list [$bterm getNet]]
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      if {[is_flop $inst]} {
+        dict set flops $inst 1
+        continue
+      }
+      if {![[$inst getMaster] isCore] || [$inst findITerm CLK] ne "NULL"} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+          lappend pending [$other getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $flops]
+}
+
 # {clock {leaf_net flops}}: the flops on port paths of each clock port,
 # grouped by the net that clocks them.
 proc port_register_groups {} {
   global clock_ports port_register_skipped_ports
   set block [ord::get_db_block]
-  set pins {}
-  foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {$name in $clock_ports || $name in $port_register_skipped_ports} {
+  set flops {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in $clock_ports || $name in $port_register_skipped_ports
+        || [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} {
       continue
     }
-    if {[get_property $port direction] eq "input"} {
-      lappend pins {*}[get_fanout -from $port -endpoints_only -flat]
-    } else {
-      lappend pins {*}[get_fanin -to $port -startpoints_only -flat]
-    }
-  }
-  set flops {}
-  foreach pin $pins {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst ne "NULL" && [[$inst getMaster] isCore] && [$inst findITerm CLK] ne "NULL"} {
+    foreach inst [port_flops $bterm] {
       dict set flops $inst 1
     }
   }
   set groups {}
   foreach clock $clock_ports {
     foreach cell [all_registers -clock $clock -cells] {
-      set inst [$block findInst [get_full_name $cell]]
+      set inst [sta::sta_to_db_inst $cell]
       if {[dict exists $flops $inst]} {
         dict lappend groups $clock [[$inst findITerm CLK] getNet] $inst
       }
