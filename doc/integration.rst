@@ -9,7 +9,11 @@ macros. What is seen at its ports and registers is specified in the interface no
 
 The figures below come from run ``signoff-1``: ``make signoff`` at commit c0bda5a,
 which built both levels with 26 disparities a slice, ran the whole sign-off run of
-each and the project's scripts on the same databases. Each table names the report
+each and the project's scripts on the same databases. Run ``signoff-2`` (commit
+161bf0b, from an empty ``build/``) rebuilt the slice byte for byte and changed the
+top's clock taps, slew limit and placement; the top's clock, timing and supply
+figures below are from ``signoff-2`` where the table or paragraph names it, and the
+rest are still those of ``signoff-1``. Each table names the report
 that a figure comes from. ``signoff`` is the whole sign-off run of a level, and the
 other sources are the project's scripts.
 
@@ -252,15 +256,15 @@ top of these.
      - 198, 216
      - ``signoff-1`` signoff
    * - ``dse_top``
-     - 1.49 mV (0.124%), estimate
-     - 1.71 mV (0.142%), estimate
+     - 1.46 mV (0.122%), estimate
+     - 1.55 mV (0.129%), estimate
      - 767, 752
-     - ``signoff-1`` signoff
+     - ``signoff-2`` signoff
 
 Both are static drops with ideal supplies at the feed points. The top's figures are
 estimates, because the slices and SRAMs enter that analysis as abstracts, so the drop
 inside them is not part of it. Even when the two levels' worst drops are simply
-added, they come to 2.56 mV on VDD and 2.68 mV on VSS, about 0.22% of the supply.
+added, they come to 2.53 mV on VDD and 2.52 mV on VSS, about 0.21% of the supply.
 
 Clocks
 ------
@@ -268,7 +272,7 @@ Clocks
 The three clock pins are asynchronous to each other, and the block synchronizes every
 crossing, so no clock needs a phase relation to another. Port budgets count from the
 mean clock arrival at the registers of the port's domain, so the chip must account for
-the insertion delays below. They are taken from the figures reports of ``signoff-1``
+the insertion delays below. They are taken from the figures reports of ``signoff-2``
 (``make figures-dse_top``, ``make figures-dse_slice``) on the extracted parasitics of
 each corner. A slice's insertion is the arrival at its clock pin plus the clock
 latency in its Liberty view (1.229 ns slow, 0.536 ns fast).
@@ -283,37 +287,38 @@ latency in its Liberty view (1.229 ns slow, 0.536 ns fast).
      - fast, min / mean / max (ns)
    * - ``clk_core`` to the top's registers
      - 2,856
-     - 2.191 / 2.662 / 3.291
-     - 0.913 / 1.131 / 1.457
+     - 2.358 / 2.558 / 3.122
+     - 1.004 / 1.086 / 1.388
    * - ``clk_core`` to the SRAM clock pins
      - 20
-     - 2.265 / 2.557 / 2.708
-     - 0.944 / 1.080 / 1.171
+     - 2.101 / 2.351 / 2.551
+     - 0.894 / 0.990 / 1.048
    * - ``clk_core`` to the slices' registers
      - 4 slices
-     - 2.550 / 2.730 / 2.825
-     - 1.088 / 1.179 / 1.220
+     - 2.627 / 2.731 / 2.901
+     - 1.131 / 1.170 / 1.216
    * - ``clk_pix`` to its registers
      - 162
-     - 0.602 / 0.613 / 0.620
-     - 0.253 / 0.263 / 0.270
+     - 0.597 / 0.603 / 0.607
+     - 0.254 / 0.259 / 0.263
    * - ``hclk`` to its registers
      - 109
-     - 0.604 / 0.617 / 0.639
-     - 0.259 / 0.266 / 0.277
+     - 0.581 / 0.601 / 0.627
+     - 0.245 / 0.261 / 0.275
    * - slice ``clk_core`` pin to the slice's registers
      - 2,698
      - 1.298 / 1.369 / 1.415
      - 0.548 / 0.577 / 0.599
 
 Port budgets count from the mean clock arrival that the sign-off runs compute for
-each domain. At the slow and fast corners it is 2.512 and 1.062 ns for ``clk_core``,
-0.571 and 0.243 ns for ``clk_pix`` and 0.574 and 0.246 ns for ``hclk`` in
-``signoff-1``, and 1.286 and 0.539 ns at the slice's clock pin.
+each domain. At the slow and fast corners it is 2.413 and 1.020 ns for ``clk_core``,
+0.561 and 0.239 ns for ``clk_pix`` and 0.560 and 0.241 ns for ``hclk`` in
+``signoff-2``, and 1.286 and 0.539 ns at the slice's clock pin (``signoff-1``; the
+slice of ``signoff-2`` is the same layout).
 
 The specification requires every SRAM clock pin to be clocked no later than the
-registers that capture its read data. In ``signoff-1`` every one of the 16 SRAMs leads
-its capture registers, by 0.096 to 0.385 ns at the slow corner and by 0.047 to 0.170
+registers that capture its read data. In ``signoff-2`` every one of the 16 SRAMs leads
+its capture registers, by 0.155 to 0.437 ns at the slow corner and by 0.066 to 0.194
 ns at the fast corner (figures report). The route stage sets each SRAM's clock tap
 from the delays of the built tree on global routes, at both corners, before detailed
 routing.
@@ -393,13 +398,16 @@ shift clock, so its constraints generate ``clk_pix`` and ``hclk`` from the ``clk
 port, and ``scan_en`` has one budget against ``clk_core``. A reset's path into another
 domain ends on a synchronizer and is bounded by one core period.
 
-In ``signoff-1`` the top's sign-off timing meets both modes at all three corners
-(setup +0.460 ns at slow in functional mode and +6.668 ns in shift mode, hold
-+0.064 ns at fast in both), and so does flat timing (``make flat-timing``). Its
-``clocks`` check fails on the port skew of ``clk_core`` at the slow corner: the port
-register ``core_released`` is clocked at 3.059 ns against the domain's mean of
-2.512 ns, 0.547 ns apart against at most 0.5 ns. This is open in
-``signoff/pending``.
+In ``signoff-2`` the top's sign-off timing meets both modes at all three corners
+(setup +0.027 ns at slow in functional mode and +6.576 ns in shift mode, hold
++0.063 ns at fast in both), and its ``clocks`` check passes, with the port registers
+of ``clk_core`` within 0.164 ns of the mean at slow. The worst setup path runs from
+``scan_in[12]``, whose pin stands on the south edge east of the pass state macros, to
+the first flop of chain 12 in the north-west. Flat timing (``make flat-timing``)
+reads that path at -0.026 ns, and meets everywhere else. Against the 3.8 ns input
+budget that the constraints give ``scan_in[12]`` in functional mode the path has
+0.027 ns to spare in sign-off; in shift mode, the only mode in which it carries data,
+it has more than 6.5 ns.
 
 Slice pin timing
 ~~~~~~~~~~~~~~~~

@@ -242,6 +242,36 @@ commit named. An empty cell means the run does not give the figure.
      - 0
      - 0
      - 389,900
+   * - top-r5
+     - af93bc2
+     - ``dse_top`` at 26, on the slice of slice-s5
+     - GDS; sign-off slack, electrical and clocks (pass apart from the two stale pending rows)
+     - +0.027
+     - 0
+     - +0.063 (fast)
+     - 0
+     - not run
+     - 393,440
+   * - signoff-2
+     - 161bf0b
+     - ``dse_slice`` at 26
+     - ``make signoff`` from an empty ``build/``, whole sign-off (PASS), release run (PASS)
+     - +2.908
+     - 0
+     - +0.099 (fast)
+     - 0
+     - 0
+     - 298,790
+   * - signoff-2
+     - 161bf0b
+     - ``dse_top`` at 26
+     - ``make signoff`` from an empty ``build/``, whole sign-off (PASS); flat timing FAIL, -0.026 ns on ``scan_in[12]``
+     - +0.027
+     - 0
+     - +0.063 (fast)
+     - 0
+     - 0
+     - 393,440
    * - bench-m4
      - 2e3fdb5
      - RTL at 26
@@ -307,3 +337,4 @@ Records
 - ``top-s2``: Top at 26 disparities
 - ``slice-s4``: Slice with trunks routed first and the tree sized by level
 - ``slice-s5``, ``top-r4`` and ``signoff-1``: Both levels through make signoff
+- ``top-r5`` and ``signoff-2``: Port register taps and a slew limit at the top

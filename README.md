@@ -8,43 +8,41 @@ hardened slice partitions `dse_slice` in a row and 16 SRAM macros, with pixels
 arriving on a 37.125 MHz stream, disparities leaving on a valid/ready port and
 configuration on AHB-Lite.
 
-![Routed top, run signoff-1 at commit c0bda5a](runs/dse_top_route.png)
+![Routed top, run signoff-2 at commit 161bf0b](runs/dse_top_route.png)
 
 The RTL is frozen at 26 disparities a slice (see the specification, RTL freeze), with
 a 680.40 um square slice and a 3,659.04 x 1,829.52 um top. A row takes five strip
 passes and 4,615 core cycles, so the engine keeps pace with lines of at least 1,452
 pixel clocks, below the sensor's nominal 1,500. `make signoff` builds both levels to GDS, runs their whole sign-off runs and the
-project's scripts. In run `signoff-1` (commit c0bda5a) the slice `dse_slice` gives
-SIGNOFF PASS. The top `dse_top` gives SIGNOFF FAIL on two checks: one SRAM memory
-enable pin is 3 ps over its slew limit at the slow corner, and the core clock's port
-skew is 0.547 ns against 0.5 ns. Both stand in `signoff/pending`. The design is
-therefore not signed off. All project scripts pass on that run: the clock trunk rule
-holds for every clock at both levels, every SRAM leads its capture registers, scan
-shift passes through all chains, and flat timing meets both modes. `signoff-1` was
-not made from an empty `build/` at one commit (see its record), so no clean-checkout
-run is on record yet.
+project's scripts. In run `signoff-2` (`make signoff` from an empty `build/` at commit
+161bf0b) both `dse_slice` and `dse_top` give SIGNOFF PASS, and `signoff/pending` is
+empty. One project script fails on that run: flat timing across the hierarchy reads
+the functional-mode setup of the `scan_in[12]` path at -0.026 ns at the slow corner,
+where sign-off reads +0.027 ns. The clock trunk rule holds for every clock at both
+levels, every SRAM leads its capture registers, and scan shift passes through all
+chains. Release 1.0 is not declared while the project's own flat timing fails.
 
 ## Targets
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV, 0.25 ns uncertainty | 8.474 ns | slice setup +2.908 ns, hold +0.099 ns; top setup +0.460 ns, hold +0.064 ns, both modes | signoff-1, c0bda5a |
-| row time, full width | at most 4,700 core cycles | 4,615 | signoff-1, c0bda5a |
-| placed cells, both levels | about 72,000 | 85,247 (4 x 16,045 in the slices and 21,067 at the top, fill left out) | signoff-1, c0bda5a |
-| die area | slice at most 483,749 um2, top at most 6,917,415 um2 | 462,944 um2; 6,694,287 um2 | signoff-1, c0bda5a |
-| starting utilization | slice 62%, top 56% | slice 61.7%, top 55.7% | signoff-1, c0bda5a |
-| outline | slice square, top 2:1 | 680.40 um square; 3,659.04 x 1,829.52 um | signoff-1, c0bda5a |
-| static IR drop | 1.5% a level | slice 0.089%, top 0.142%, fed at the next level's straps | signoff-1, c0bda5a |
-| padding, Metal5 reservation, pin sides, macro orientation, channels | as the specification | met at both levels on the routed databases (figures script) | signoff-1, c0bda5a |
-| clock trunks on Metal4/Metal5 | at least 90% of every trunk path | slice 98.3%, worst path 96.9%; top `clk_core` 99.1% (96.6%), `clk_pix` 97.7% (98.1%), `hclk` 97.9% (97.3%) | signoff-1, c0bda5a |
-| SRAM clock ahead of its capture registers | every SRAM, both corners | every SRAM, leads of 0.096 to 0.385 ns at slow and 0.047 to 0.170 ns at fast | signoff-1, c0bda5a |
-| DRC, LVS, antennas | clean | clean at both levels, the top with the slices and SRAMs as black boxes | signoff-1, c0bda5a |
-| slew, capacitance, fanout | within limits | slice met; top: one SRAM memory enable pin 0.598 ns against its 0.595 ns slew limit at slow (open) | signoff-1, c0bda5a |
-| scan shift through every chain | pass | slice 3 chains and top 16 chains pass | signoff-1, c0bda5a |
-| flat timing across the hierarchy | met | both modes, slow and fast, met: setup +0.405 ns, hold +0.037 ns (shift, fast); chain-hop hold at least +0.319 ns at fast | signoff-1, c0bda5a |
-| slice timing model against flat timing | within its stated tolerances | every slice pin within them (largest 0.294 of 0.45 ns, slow setup) | signoff-1, c0bda5a |
-| bench, coverage, mutants, gate-level runs | pass | pass at both levels (24 of 24 gate-level runs at the top; 20 random power-on starts on RTL and netlists) | signoff-1, c0bda5a; seeds-1, a9ac9e4 |
-| power on the workload, typical corner | | slice 24.09 mW; top 139.77 mW, estimate | signoff-1, c0bda5a |
+| core clock, slow corner with 5% OCV, 0.25 ns uncertainty | 8.474 ns | slice setup +2.908 ns, hold +0.099 ns; top setup +0.027 ns, hold +0.063 ns, both modes | signoff-2, 161bf0b |
+| row time, full width | at most 4,700 core cycles | 4,615 | signoff-2, 161bf0b |
+| placed cells, both levels | about 72,000 | 85,667 (4 x 16,045 in the slices and 21,487 at the top, fill left out) | signoff-2, 161bf0b |
+| die area | slice at most 483,749 um2, top at most 6,917,415 um2 | 462,944 um2; 6,694,287 um2 | signoff-2, 161bf0b |
+| starting utilization | slice 62%, top 56% | slice 61.7%, top 55.7% | signoff-2, 161bf0b |
+| outline | slice square, top 2:1 | 680.40 um square; 3,659.04 x 1,829.52 um | signoff-2, 161bf0b |
+| static IR drop | 1.5% a level | slice 0.089%, top 0.129%, fed at the next level's straps | signoff-2, 161bf0b |
+| padding, Metal5 reservation, pin sides, macro orientation, channels | as the specification | met at both levels on the routed databases (figures script) | signoff-2, 161bf0b |
+| clock trunks on Metal4/Metal5 | at least 90% of every trunk path | slice 98.3%, worst path 96.9%; top `clk_core` 99.2% (97.4%), `clk_pix` 97.1% (97.6%), `hclk` 95.8% (95.1%) | signoff-2, 161bf0b |
+| SRAM clock ahead of its capture registers | every SRAM, both corners | every SRAM, leads of 0.155 to 0.437 ns at slow and 0.066 to 0.194 ns at fast | signoff-2, 161bf0b |
+| DRC, LVS, antennas | clean | clean at both levels, the top with the slices and SRAMs as black boxes | signoff-2, 161bf0b |
+| slew, capacitance, fanout | within limits | met at both levels; the top's worst slew is 0.567 ns at an SRAM address pin (limit 0.595 ns), and its constraints hold every other pin to 1.0 ns | signoff-2, 161bf0b |
+| scan shift through every chain | pass | slice 3 chains and top 16 chains pass | signoff-2, 161bf0b |
+| flat timing across the hierarchy | met | **not met**: functional mode, slow, setup -0.026 ns on the `scan_in[12]` path (one endpoint); the rest met, hold at least +0.051 ns at fast; chain-hop hold at least +0.437 ns at fast | signoff-2, 161bf0b |
+| slice timing model against flat timing | within its stated tolerances | every slice pin within them (largest 0.294 of 0.45 ns, slow setup); not run on signoff-2 | signoff-1, c0bda5a |
+| bench, coverage, mutants, gate-level runs | pass | pass at both levels (24 of 24 gate-level runs at the top; 20 random power-on starts on RTL and netlists) | signoff-2, 161bf0b; seeds-1, a9ac9e4 |
+| power on the workload, typical corner | | slice 24.09 mW; top 139.77 mW, estimate | signoff-2, 161bf0b |
 
 Figures come from the runs named, recorded in `runs/`.
 
@@ -106,7 +104,8 @@ Other targets:
 
 The RTL is frozen at 26 disparities a slice. The model, the bench and its tests at the
 ports, coverage and mutants run in CI. Both levels go through scan stitching, clock
-tree, routing, finishing, GDS and views, and `make handoff` collects the views. The
-slice signs off. The top's two open items stand in `signoff/pending` with their
-figures, and the run records in `runs/` give the causes. `make signoff` has not yet
-run end to end from an empty `build/` at one commit, so release 1.0 is not declared.
+tree, routing, finishing, GDS and views, and `make handoff` collects the views. In
+`signoff-2`, `make signoff` from an empty `build/` at one commit, both levels give
+SIGNOFF PASS with nothing pending, and the slice's release run passes. The project's
+flat timing misses by 0.026 ns on the `scan_in[12]` path, so release 1.0 is not
+declared. The run records in `runs/` give the cause and the next step.
