@@ -588,8 +588,9 @@ slice's abstract, its Liberty at each corner and its GDS. What differs:
 - GDS. The SRAMs' and the slice's layouts are merged in, with the macros' LEFs read
   for their outlines.
 
-The top's whole sign-off runs are ``top-s1`` and ``top-s2`` in the run records, and
-``signoff/pending`` lists what they left open.
+The top's whole sign-off runs are ``top-s1``, ``top-s2``, ``signoff-1`` and
+``signoff-2`` in the run records. ``signoff-2``, from an empty ``build/``, gives
+SIGNOFF PASS at both levels with ``signoff/pending`` empty.
 
 RTL freeze
 ----------
