@@ -272,6 +272,16 @@ commit named. An empty cell means the run does not give the figure.
      - 0
      - 0
      - 393,440
+   * - top-r6
+     - after 6621f1f
+     - ``dse_top`` at 26, ``scan_in[12]`` on the west edge
+     - GDS; sign-off slack, electrical and clocks (pass); flat timing (pass)
+     - +0.128
+     - 0
+     - +0.067 (fast)
+     - 0
+     - not run
+     - n/a
    * - bench-m4
      - 2e3fdb5
      - RTL at 26
@@ -337,4 +347,4 @@ Records
 - ``top-s2``: Top at 26 disparities
 - ``slice-s4``: Slice with trunks routed first and the tree sized by level
 - ``slice-s5``, ``top-r4`` and ``signoff-1``: Both levels through make signoff
-- ``top-r5`` and ``signoff-2``: Port register taps and a slew limit at the top
+- ``top-r5``, ``signoff-2`` and ``top-r6``: Port register taps and a slew limit at the top

@@ -186,3 +186,44 @@ of ``make signoff`` and was not run on these databases.
 own output folder, gave SIGNOFF PASS (29 passed, ``lock`` and ``record`` included). The
 top's release run was started and stopped after a few minutes, to leave the machine to
 the runs above; it has no result.
+
+Scan input pin moved west (top-r6)
+----------------------------------
+
+The top was built again from its floorplan in a folder of its own, with the flow of
+commit 6621f1f and ``scan_in[12]`` on the west edge at 1,280.58 um, beside the read
+data registers of the reference line buffers where chain 12 starts (commit that
+follows 6621f1f). Chain 12 still starts at the same flop. Sign-off's timing checks on
+that build (``signoff run signoff/dse_top.toml --only slack,electrical,clocks``, with
+its own output folder) and flat timing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - ``signoff-2``
+     - ``top-r6``
+   * - setup, slow, sign-off
+     - +0.027 ns (``scan_in[12]``)
+     - +0.128 ns (``advance`` to an arrival clock gate's ``GATE``)
+   * - hold, fast, sign-off
+     - +0.063 ns
+     - +0.067 ns
+   * - ``clk_core`` port skew, slow
+     - 0.164 ns
+     - 0.185 ns
+   * - worst slew at a pin, slow
+     - 0.567 ns (limit 0.595)
+     - 0.571 ns (limit 0.595)
+   * - flat timing, functional mode, slow, setup
+     - -0.026 ns, FAIL
+     - +0.019 ns, PASS (every mode and corner)
+
+The whole sign-off run (DRC, LVS, antennas, IR, gate-level runs and the rest) has not
+been run on ``top-r6``, and ``make signoff`` has not been run at the commit that moves
+the pin. The route stage's parasitics read -0.077 ns at slow before the finish stage's
+repair, on a path from ``advance`` through a chain of ``buf_1`` and ``buf_2`` repair
+buffers into a row store capture multiplexer, launched 0.94 ns after its capture
+clock: the top's setup margin is thin wherever the ``clk_core`` tree's 0.77 ns of
+register skew works against a long control net.

@@ -191,8 +191,18 @@ set gap_left [lindex [outline [lindex $states 1]] 2]
 set gap_right [lindex [outline [lindex $states 2]] 0]
 set start [snap_down [expr {($gap_left + $gap_right) / 2}] 0.48]
 place_edge_pins {clk_core rst_core_n} south $pin_layer_vertical $start $edge_pin_step
+# Chain 12 is stitched from the west, so it starts at the read data
+# registers that stand below the reference line buffers' pin edge in the
+# north-west. Its scan_in pin stands on the west edge at their height. East
+# of the pass state macros, with the other scan pins, it was 4.5 mm from
+# that flop, and its path was the top's worst setup path in signoff-2
+# (+0.027 ns in sign-off, -0.026 ns in flat timing); with the pin here the
+# top's worst setup path was elsewhere, at +0.128 ns (top-r6).
+set west_scan_ports [find_ports [list {scan_in\[12\]}]]
+place_edge_pins $west_scan_ports west $pin_layer_horizontal \
+  [expr {round(($lower_y - 35.0) / 0.42) * 0.42}] $side_pin_step
 set east_state_right [lindex [outline [lindex $states end]] 2]
-set scan_ports [find_ports scan_*]
+set scan_ports [lmap port [find_ports scan_*] {expr {$port in $west_scan_ports ? [continue] : $port}}]
 set start [snap_up [expr {$east_state_right + $macro_halo}] 0.48]
 if {$start + [llength $scan_ports] * $edge_pin_step > $core_right} {
   utl::error FLW 16 "The scan pins do not fit east of the pass state macros."
