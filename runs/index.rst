@@ -273,7 +273,7 @@ commit named. An empty cell means the run does not give the figure.
      - 0
      - 393,440
    * - top-r6
-     - after 6621f1f
+     - 4162b87
      - ``dse_top`` at 26, ``scan_in[12]`` on the west edge
      - GDS; sign-off slack, electrical and clocks (pass); flat timing (pass)
      - +0.128

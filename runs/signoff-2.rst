@@ -190,10 +190,11 @@ the runs above; it has no result.
 Scan input pin moved west (top-r6)
 ----------------------------------
 
-The top was built again from its floorplan in a folder of its own, with the flow of
-commit 6621f1f and ``scan_in[12]`` on the west edge at 1,280.58 um, beside the read
-data registers of the reference line buffers where chain 12 starts (commit that
-follows 6621f1f). Chain 12 still starts at the same flop. Sign-off's timing checks on
+The top was built again from its floorplan in a folder of its own, on the slice of
+``slice-s5``, with ``scan_in[12]`` on the west edge at 1,280.58 um, beside the read
+data registers of the reference line buffers where chain 12 starts. Its flow files
+are those of commit 4162b87, whose top floorplan file differs from the built one only
+by a comment that names this run. Chain 12 still starts at the same flop. Sign-off's timing checks on
 that build (``signoff run signoff/dse_top.toml --only slack,electrical,clocks``, with
 its own output folder) and flat timing:
 
