@@ -21,6 +21,11 @@ the functional-mode setup of the `scan_in[12]` path at -0.026 ns at the slow cor
 where sign-off reads +0.027 ns. The clock trunk rule holds for every clock at both
 levels, every SRAM leads its capture registers, and scan shift passes through all
 chains. Release 1.0 is not declared while the project's own flat timing fails.
+Commit 4162b87 then moves `scan_in[12]` to the west edge beside the first flop of
+its chain. On the top built with it (`top-r6`), sign-off's slack, electrical and
+clocks checks pass (setup +0.128 ns) and flat timing passes in every mode and corner
+(+0.019 ns at slow), but neither a whole sign-off run nor `make signoff` has been run
+with that pin.
 
 ## Targets
 
@@ -39,7 +44,7 @@ chains. Release 1.0 is not declared while the project's own flat timing fails.
 | DRC, LVS, antennas | clean | clean at both levels, the top with the slices and SRAMs as black boxes | signoff-2, 161bf0b |
 | slew, capacitance, fanout | within limits | met at both levels; the top's worst slew is 0.567 ns at an SRAM address pin (limit 0.595 ns), and its constraints hold every other pin to 1.0 ns | signoff-2, 161bf0b |
 | scan shift through every chain | pass | slice 3 chains and top 16 chains pass | signoff-2, 161bf0b |
-| flat timing across the hierarchy | met | **not met**: functional mode, slow, setup -0.026 ns on the `scan_in[12]` path (one endpoint); the rest met, hold at least +0.051 ns at fast; chain-hop hold at least +0.437 ns at fast | signoff-2, 161bf0b |
+| flat timing across the hierarchy | met | **not met**: functional mode, slow, setup -0.026 ns on the `scan_in[12]` path (one endpoint); the rest met, hold at least +0.051 ns at fast; chain-hop hold at least +0.437 ns at fast. Met with `scan_in[12]` moved west: setup +0.019 ns, hold +0.051 ns | signoff-2, 161bf0b; top-r6, 4162b87 |
 | slice timing model against flat timing | within its stated tolerances | every slice pin within them (largest 0.294 of 0.45 ns, slow setup); not run on signoff-2 | signoff-1, c0bda5a |
 | bench, coverage, mutants, gate-level runs | pass | pass at both levels (24 of 24 gate-level runs at the top; 20 random power-on starts on RTL and netlists) | signoff-2, 161bf0b; seeds-1, a9ac9e4 |
 | power on the workload, typical corner | | slice 24.09 mW; top 139.77 mW, estimate | signoff-2, 161bf0b |
@@ -108,4 +113,6 @@ tree, routing, finishing, GDS and views, and `make handoff` collects the views. 
 `signoff-2`, `make signoff` from an empty `build/` at one commit, both levels give
 SIGNOFF PASS with nothing pending, and the slice's release run passes. The project's
 flat timing misses by 0.026 ns on the `scan_in[12]` path, so release 1.0 is not
-declared. The run records in `runs/` give the cause and the next step.
+declared. With `scan_in[12]` moved west (commit 4162b87, build `top-r6`) flat timing
+passes, and that commit needs a `make signoff` of its own. The run records in `runs/`
+give the causes.
