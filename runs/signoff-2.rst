@@ -185,7 +185,8 @@ of ``make signoff`` and was not run on these databases.
 ``signoff run signoff/dse_slice.toml --release`` on the slice's databases, with its
 own output folder, gave SIGNOFF PASS (29 passed, ``lock`` and ``record`` included). The
 top's release run was started and stopped after a few minutes, to leave the machine to
-the runs above; it has no result.
+the runs above; it has no result. ``make handoff`` in the same clone wrote all 22 views
+of both levels from these databases.
 
 Scan input pin moved west (top-r6)
 ----------------------------------
