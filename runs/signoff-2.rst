@@ -179,8 +179,10 @@ Flat timing reads the flow's own parasitics, and counts the port budgets from th
 mean arrival over the top's and the slices' registers together, so its reference pin
 differs from sign-off's. Both read the same path as the worst. The project's scripts
 other than flat timing all passed: scan shift, the four-state check, the figures
-scripts and the trunk share at both levels. The slice timing model check is not part
-of ``make signoff`` and was not run on these databases.
+scripts and the trunk share at both levels. The slice timing model check, which is
+not part of ``make signoff``, was run afterwards in the same clone (``make
+slice-model-check``) and passed: every slice pin within its tolerance, the largest
+difference 0.310 of 0.45 ns (slow setup, ``u_slice2/scan_en`` in shift mode).
 
 ``signoff run signoff/dse_slice.toml --release`` on the slice's databases, with its
 own output folder, gave SIGNOFF PASS (29 passed, ``lock`` and ``record`` included). The

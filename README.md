@@ -45,7 +45,7 @@ with that pin.
 | slew, capacitance, fanout | within limits | met at both levels; the top's worst slew is 0.567 ns at an SRAM address pin (limit 0.595 ns), and its constraints hold every other pin to 1.0 ns | signoff-2, 161bf0b |
 | scan shift through every chain | pass | slice 3 chains and top 16 chains pass | signoff-2, 161bf0b |
 | flat timing across the hierarchy | met | **not met**: functional mode, slow, setup -0.026 ns on the `scan_in[12]` path (one endpoint); the rest met, hold at least +0.051 ns at fast; chain-hop hold at least +0.437 ns at fast. Met with `scan_in[12]` moved west: setup +0.019 ns, hold +0.051 ns | signoff-2, 161bf0b; top-r6, 4162b87 |
-| slice timing model against flat timing | within its stated tolerances | every slice pin within them (largest 0.294 of 0.45 ns, slow setup); not run on signoff-2 | signoff-1, c0bda5a |
+| slice timing model against flat timing | within its stated tolerances | every slice pin within them (largest 0.310 of 0.45 ns, slow setup) | signoff-2, 161bf0b |
 | bench, coverage, mutants, gate-level runs | pass | pass at both levels (24 of 24 gate-level runs at the top; 20 random power-on starts on RTL and netlists) | signoff-2, 161bf0b; seeds-1, a9ac9e4 |
 | power on the workload, typical corner | | slice 24.09 mW; top 139.77 mW, estimate | signoff-2, 161bf0b |
 
