@@ -29,6 +29,7 @@ switch $::env(BLOCK) {
       h* south
       clk_core south
       rst_core_n south
+      {scan_in\[12\]} west
       scan_* south
     }
     set halo 20.0
