@@ -32,7 +32,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stale_targets",
+      "+test=slow_ready_60",
+      "+test=slow_ready_40",
+      "+test=resets",
+      "+test=edge_disparities",
+      "+test=ahb",
+      "+test=config",
+      "+test=row_abort",
+      "+test=capture",
+      "+test=pixel_reset",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dse_model.py",

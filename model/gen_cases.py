@@ -188,6 +188,56 @@ def tie_scene(rng, height, width, levels, disp_max, first=100, step=14, span=12)
     sys.exit("gen_cases.py: the tie patches could not be drawn apart")
 
 
+def margin_scene(rng, height, width, level, disp_max, uniqueness, count=2, span=14):
+    """Patches of a target that repeats every two columns, each with one value a row moved a little in its right
+    half, and a reference that copies the target at the level with sparse noise. At a patch's left end the best
+    falls on the level and the second best on level - 2, a few counts above it. The frame is drawn again until at
+    least count pixels there would be decided otherwise were bit 1 of the second best's cost set, so that the
+    uniqueness test must take the second best exactly where it comes from two disparities below the best."""
+    values = 12 + 24 * np.arange(10)
+    starts = list(range(10, width - span - 10, span + 8))
+    for _ in range(50):
+        target = rng.randint(0, 256, size=(height, width))
+        for start in starts:
+            for row in range(height):
+                first, second = rng.choice(values, 2, replace=False)
+                target[row, start:start + span] = np.where(np.arange(span) % 2 == 0, first, second)
+                column = start + int(rng.randint(8, 11))
+                target[row, column] = np.clip(target[row, column] + rng.randint(-14, 15), 0, 255)
+        reference = np.empty_like(target)
+        reference[:, level:] = target[:, :width - level]
+        reference[:, :level] = rng.randint(0, 256, size=(height, level))
+        noisy = rng.random_sample((height, width)) < 0.05
+        reference = np.where(noisy, np.clip(reference + rng.randint(-20, 21, size=(height, width)), 0, 255), reference)
+        if len(margin_pixels(reference, target, level, disp_max, uniqueness)) >= count:
+            return reference.astype(np.uint8), target.astype(np.uint8)
+    sys.exit("gen_cases.py: the margin patches could not be drawn")
+
+
+def margin_pixels(reference, target, level, disp_max, uniqueness):
+    """Pixels whose best is at the level, whose second best lies at level - 2, and whose uniqueness decision
+    changes if bit 1 of that second best is set."""
+    ref_census, tgt_census = dse_model.census(reference), dse_model.census(target)
+    found = []
+    for row in range(2, reference.shape[0] - 2):
+        costs = dse_model.candidate_costs(ref_census[row], tgt_census[row], disp_max)
+        for pixel in range(reference.shape[1]):
+            cost = costs[pixel]
+            best_disparity = int(np.argmin(cost))
+            best = int(cost[best_disparity])
+            if best_disparity != level or best >= dse_model.COST_NONE:
+                continue
+            others = cost.copy()
+            others[level - 1:level + 2] = dse_model.COST_NONE
+            below = int(cost[level - 2])
+            others[level - 2] = dse_model.COST_NONE
+            second = min(below, int(others.min()))
+            raised = min(below | 2, int(others.min()))
+            if (16 * (second - best) > uniqueness * best) != (16 * (raised - best) > uniqueness * best):
+                found.append((row, pixel))
+    return found
+
+
 def stale_scene(rng, height, width, period=16, shift=5):
     """Rows whose right end repeats the left end, with a clean copy there and sparse noise elsewhere."""
     pattern = rng.randint(0, 256, size=(height, period))
@@ -317,6 +367,9 @@ def cases():
 
     # true disparities 500 and 540, the second beyond the range
     case.add(bands_scene(case.rng, 8, 640, [(508, 568, 500), (568, 632, 540)]))
+
+    # a second best two disparities below a best at tap 14 of the first slice, within 2 of the uniqueness threshold
+    case.add(margin_scene(case.rng, 8, 256, 14, 40, 8), disp_max=40, uniqueness=8)
     built.append(case)
 
     # one small frame for the dropped-row status, then lines too short for a row's two passes, so that nearly
