@@ -285,3 +285,86 @@ Seeds 1 to 20, at the tests of commit a9ac9e4:
 With four runs at a time and both Verilator builds (10 and 14 minutes) the target
 took 27 minutes, so it stays out of CI. The final netlist after the back end was not
 simulated here.
+
+The slice's draw (bench-m7)
+---------------------------
+
+The slice's sign-off configuration draws its own mutants inside ``dut.u_slice0`` and,
+up to now, ran the bench only as ``+test=workload``. Its mutants check passed both
+bars but left six survivors. The slice's bench now runs the same twelve runs as the
+top's (``designs/dse_slice.json``). With them, ``signoff run signoff/dse_slice.toml
+--only mutants`` (its own output folder) caught mutant 11 (a ``lower_wins`` compare
+input of the first node of tree level 2, caught by ``slow_ready_40``) and left five.
+
+Mutant 15 sets bit 1 of the lower child's minimum without its last disparity in node
+3 of tree level 2 (taps 12 to 15), which that node takes as its second best when its
+best is at tap 14. The second best then reads up to 2 high. No frame had a best at
+tap 14 of the first slice with its second best at tap 12, near the uniqueness
+threshold. ``edge_disparities`` gains such a frame, stated at the ports: patches of a
+target that repeats every two columns, with one value a row moved a little in the
+patch's right half, copied into the reference at disparity 14 with sparse noise. At a
+patch's left end the best falls on disparity 14 and the second best on 12, a few
+counts above it. ``model/gen_cases.py`` draws the frame again until at least two
+pixels would be decided otherwise were bit 1 of that second best's cost set
+(uniqueness 8, ``DISP_MAX`` 40); the frame drawn has two. The first try put the best
+at tap 15, from a reading of the mutant's text; the mutated net, read in the mutated
+netlist, is the tap 12 cost that the node uses when the best is at tap 14, and the
+frame was moved there. With it, ``edge_disparities`` catches mutant 15.
+
+The other four survivors are equivalent. No port sequence of ``dse_top`` in functional
+mode tells them from the design. The argument rests on the sequencer's protocol, so a
+proof on the slice alone, with its ports free, cannot settle them.
+
+- Mutants 107 and 108 leave one tap (tap 2 or tap 18) without the pass-start clear.
+  At the pass-start edge that tap keeps the target of the tap before it, and every
+  other tap of the four slices is cleared on the same edge, since the reference
+  broadcast gives all four slices their pass start with equal delay. A tap's distance
+  register takes the tap's valid bit together with its reference group's valid bit.
+  The reference that arrives with the pass start is that of the pass-start slot, and
+  the sequencer issues no read in ``PASS_START`` (its stream slot is low there), so
+  that reference is invalid and the stale target gives no valid distance at its own
+  tap. On each later edge the stale target moves one tap down, with cleared taps
+  ahead of it and at least one cleared tap behind it, so each later tap sees it valid
+  for one cycle between invalid ones. A five-pixel sum that includes it is therefore
+  never wholly valid and costs 127, as in the design.
+- Mutants 91 and 93 take the reset from the valid bit of one tap (tap 22 or tap 4).
+  They differ from the design only when the core reset comes while that tap holds a
+  target. After the reset that tap may hold a stale valid bit while every other tap,
+  every distance and history register and the chain's entry are reset, and no target
+  enters the chain before the next pass start, which clears every tap in both
+  designs. Until then the stale bit moves down the chain alone, valid at each tap for
+  one cycle between invalid ones, so again no five-pixel sum that includes it is
+  wholly valid.
+
+``bench-m7`` is both sign-off runs with their own output folders at commit a62edd7,
+``--only lock,design,bench,coverage,mutants`` at the top and ``--only mutants`` at the
+slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - top, all modules
+     - top, control logic
+     - slice, all modules
+     - slice, control logic
+     - bench time
+   * - ``bench-m6``
+     - 29 of 30
+     - 19 of 20
+     - 
+     - 
+     - 27.7 s
+   * - ``bench-m7``
+     - 29 of 30
+     - 20 of 20
+     - 30 of 30
+     - 16 of 20
+     - 12.4 s
+
+At the top the check now sets mutant 102 aside by rule ("changes only a RAM's idle
+pins, unused reads or order of words, or scan mode") and redraws it; the only top
+survivor is mutant 13, equivalent as shown above. Lines stay at 100% and branches at
+98.8%, and ``bench_row_cycles`` stays 4,615. The bench time is the sum of the twelve
+runs (``rtl_simulation_s``) on a machine that ran a back end beside it; ``bench-m6``
+ran on a more heavily loaded machine, so the two times compare poorly.

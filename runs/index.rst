@@ -312,6 +312,16 @@ commit named. An empty cell means the run does not give the figure.
      - 
      - 
      - 
+   * - bench-m7
+     - a62edd7
+     - RTL at 26, both draws
+     - bench, mutants, coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - seeds-1
      - a9ac9e4
      - RTL and synthesized netlists at 26
@@ -338,7 +348,7 @@ Records
 
 - ``slice-p1``: Slice placement, first run
 - ``top-p1``, ``size-24`` and ``top-p2``: Top placement
-- ``bench-m1`` to ``bench-m6``, ``seeds-1``, ``wrap-1`` and ``ci-1``: Bench, coverage and mutants
+- ``bench-m1`` to ``bench-m7``, ``seeds-1``, ``wrap-1`` and ``ci-1``: Bench, coverage and mutants
 - ``slice-s1``: Slice to GDS and its whole sign-off run
 - ``slice-s2``: Slice on the shared back end
 - ``top-r1``, ``top-r2`` and ``top-s1``: Top to GDS and its sign-off runs
