@@ -260,6 +260,15 @@ proc fix_wire {net} {
   write_wire_steps $net [wire_steps $net]
 }
 
+# Rewrites a fixed net's wire with every path ROUTED, so that the detailed
+# router checks other nets against it as against any routed net.
+proc unfix_wire {net} {
+  if {[$net getWire] eq "NULL"} {
+    utl::error FLW 96 "[$net getName] has no wire to unfix."
+  }
+  write_wire_steps $net [wire_steps $net] ROUTED
+}
+
 # A net's wire as a list of the decoder's steps, which write_wire_steps
 # turns back into a wire.
 proc wire_steps {net} {
@@ -304,8 +313,9 @@ proc wire_steps {net} {
   return $steps
 }
 
-# Replaces a net's wire, if any, by the steps given, with every path FIXED.
-proc write_wire_steps {net steps} {
+# Replaces a net's wire, if any, by the steps given, with every path FIXED
+# or, given ROUTED, with every path ROUTED.
+proc write_wire_steps {net steps {status FIXED}} {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -318,19 +328,19 @@ proc write_wire_steps {net steps} {
     switch $kind {
       path {
         lassign $arguments layer rule
-        $encoder newPath $layer FIXED {*}$rule
+        $encoder newPath $layer $status {*}$rule
       }
       junction {
         lassign $arguments junction rule
-        $encoder newPath [dict get $junctions $junction] FIXED {*}$rule
+        $encoder newPath [dict get $junctions $junction] $status {*}$rule
       }
       short {
         lassign $arguments junction layer rule
-        $encoder newPathShort [dict get $junctions $junction] $layer FIXED {*}$rule
+        $encoder newPathShort [dict get $junctions $junction] $layer $status {*}$rule
       }
       virtual {
         lassign $arguments junction layer rule
-        $encoder newPathVirtualWire [dict get $junctions $junction] $layer FIXED {*}$rule
+        $encoder newPathVirtualWire [dict get $junctions $junction] $layer $status {*}$rule
       }
       point {
         lassign $arguments id x y extension

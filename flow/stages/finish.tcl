@@ -161,6 +161,27 @@ if {$changed} {
   }
 }
 
+# TRUNKS ROUTED AGAIN
+# The detailed router does not check other nets against fixed wires in
+# full. On the top at commit 08ad55b it put a pin's Via1 on the Metal2
+# landing of a fixed trunk's Via2 and reported no violation, and a check
+# with every net routed found the short. In the block's last routing the
+# trunk wires are therefore made ROUTED, and the router runs once more over
+# the whole block and repairs what it then sees. Run so on that top's final
+# database, it found 217 violations in its first pass, the short among
+# them, and cleared them in four passes in two minutes, rerouting 28 nets,
+# most of them clock nets; the trunk share of clk_pix fell from 96.2% to
+# 94.5%. The trunks stay ROUTED in the final database.
+foreach net [clock_trunk_nets $clock_ports] {
+  unfix_wire $net
+}
+detailed_route -verbose 1
+repair_routed_antennas 3
+utl::info FLW 41 "Detailed routing with the trunks routed left [detailed_route_num_drvs] violations."
+if {![design_is_routed]} {
+  utl::error FLW 42 "Some nets are not routed."
+}
+
 # FILL
 # Plain fill cells only, because the kit's decap cells break M1.b beside
 # routed Metal1.
