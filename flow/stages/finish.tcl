@@ -167,44 +167,9 @@ if {$changed} {
 # landing of a fixed trunk's Via2 and reported no violation, and a check
 # with every net routed found the short. In the block's last routing the
 # trunk wires are therefore made ROUTED, and the router runs once more over
-# the whole block and repairs what it then sees. Run so on that top's final
-# database, it found 217 violations in its first pass, the short among
-# them, and cleared them in four passes in two minutes, rerouting 28 nets,
-# most of them clock nets; the trunk share of clk_pix fell from 96.2% to
-# 94.5%. The trunks stay ROUTED in the final database.
-foreach net [clock_trunk_nets $clock_ports] {
-  unfix_wire $net
-}
-detailed_route -verbose 1
-repair_routed_antennas 3
-utl::info FLW 41 "Detailed routing with the trunks routed left [detailed_route_num_drvs] violations."
-if {![design_is_routed]} {
-  utl::error FLW 42 "Some nets are not routed."
-}
-
-# FILL
-# Plain fill cells only, because the kit's decap cells break M1.b beside
-# routed Metal1.
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-check_supply_pins
-check_power_grid -net VDD
-check_power_grid -net VSS
-if {[check_antennas]} {
-  utl::error FLW 50 "The routed block breaks antenna rules."
-}
-
-# FINAL DATABASE
-# Written before extraction, which drops the detailed router's patches.
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells $fill_cells $build/final.v
-
-# FINAL TIMING
-extract_corners $build/final
-read_corner_parasitics $build/final
-report_corner_timing final $build/reports/final.txt
-report_wire_layers $build/reports/final_layers.txt
-report_design_area
+# the whole block and repairs what it then sees. The router reads the
+# design once a session and keeps the trunks fixed within it, so this
+# routing, the fill and the final database are made in a session of their
+# own (flow/stages/finish_final.tcl).
+write_db $build/6_eco.odb
+exec openroad -exit -no_init -no_splash -threads [thread_count] flow/stages/finish_final.tcl >@ stdout 2>@ stderr
