@@ -3,6 +3,8 @@
 # the same stages at both levels. The slice is built first, and the top
 # reads its views and GDS.
 BACKEND_THREADS := 8
+# A Python that imports the klayout module.
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 BACKEND_OPENROAD := openroad -exit -no_init -no_splash -threads $(BACKEND_THREADS)
 KIT_CELL_GDS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/*.gds)
 SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
@@ -113,6 +115,11 @@ signoff-$(1): $$($(2))/final.gds $$($(2))/final.odb $$($(2))/synth.v
 .PHONY: figures-$(1)
 figures-$(1): $$($(2)_FINAL)
 	bash scripts/figures.sh $(1)
+
+# Metal5 shapes on the reserved tracks, read from the final GDS.
+.PHONY: reserved-gds-$(1)
+reserved-gds-$(1): $$($(2))/final.gds
+	$$(PYTHON_KLAYOUT) scripts/reserved_gds/check.py $$< $(1)
 endef
 
 $(eval $(call backend_rules,dse_slice,SLICE))
