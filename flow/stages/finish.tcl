@@ -65,6 +65,63 @@ proc buffer_antenna_pins {report master} {
   return $count
 }
 
+# SLEW LEFT BY THE REPAIR
+# repair_design can leave a pin over its slew limit where the driver has no
+# stronger size and the wire is not buffered. On the top at commit 8d84c46
+# an o21ai_1, the kit's only o21ai, drove an SRAM's A_MEN over its wire at
+# 0.69 ns against the pin's 0.595 ns, in the route stage's parasitics and
+# in the final ones alike. Each net that still has a load pin over its
+# limit at the slow corner gets a buffer beside its driver, which then
+# drives the wire. The pins are read from the timer's violator report.
+proc slew_violating_nets {corner} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner $corner
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      if {[string match "*VIOLATED*" $line]} {
+        utl::error FLW 100 "Unread line in the slew report: $line"
+      }
+      continue
+    }
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set pin [get_pins -quiet $pattern]
+    if {[llength $pin] != 1} {
+      set pin [get_ports -quiet $pattern]
+    }
+    if {[llength $pin] != 1} {
+      utl::error FLW 97 "The slew report names $name, which is not one pin or port of this block."
+    }
+    set net [get_nets -of_objects $pin]
+    if {[llength $net] == 1 && [get_full_name $net] ni $nets} {
+      lappend nets [get_full_name $net]
+    }
+  }
+  return $nets
+}
+
+proc buffer_slew_violations {corner master} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name [slew_violating_nets $corner] {
+    set net [get_nets [string map {[ \\[ ] \\]} $name]]
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      utl::warn FLW 98 "$name is over a slew limit and has no single cell driver; left to sign-off."
+      continue
+    }
+    set driver [sta::sta_to_db_inst [get_cells -of_objects [lindex $drivers 0]]]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$driver getLocation] x y
+    incr count
+    insert_buffer -net $net -buffer_cell $master -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name slew_buffer_$count -net_name slew_net_$count
+    utl::info FLW 99 "Buffered $name beside its driver [$driver getName], with a load pin over its slew limit at $corner."
+  }
+  return $count
+}
+
 read_db $build/6_route.odb
 read_corners {slow fast}
 set_wire_model
@@ -103,6 +160,7 @@ if {[info exists finish_repair_options]} {
 } else {
   repair_design
 }
+buffer_slew_violations slow sg13g2_buf_4
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
