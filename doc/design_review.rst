@@ -25,7 +25,11 @@ First review
      - high
      - ``ctl_pass_start`` clears every tap's valid bit and every cost history in each
        slice, in a bubble cycle ahead of the pass.
-     - bench run ``stale_targets``: rows whose right end repeats their left end, against the model
+     - bench run ``stale_targets``: rows whose right end repeats their left end, against the model.
+       The plan's fix is built without the history clear, since a five-pixel sum that
+       spans a pass start holds an invalid column; a tap that misses the valid clear
+       is shown equivalent in the bench's record (slice mutants 107 and 108, run
+       ``bench-m7``)
    * - DR-2
      - At 24 disparities a slice, ``512 / 96`` truncates to five passes and 480 to 511
        are never searched, while a sixth pass reaches 575 and overflows the 9-bit
@@ -34,7 +38,7 @@ First review
      - ``PASSES`` is a ceiling with an elaboration assertion, ``ctl_valid_taps`` masks
        taps above ``DISP_MAX``, and the interface note states the longer line period.
      - the slices are now built at 26, five passes of 104 with the last masked above
-       511: all twelve bench runs against the model (run ``bench-m5``). Bench run
+       511: all twelve bench runs against the model (run ``bench-m7``). Bench run
        ``edge_disparities`` has true disparities of 500 and 540, the second beyond the
        range
    * - DR-3
@@ -73,10 +77,10 @@ First review
      - Metal5 straps at most 1.0 um wide between reserved tracks at both levels, joined
        to Metal4 and TopMetal1.
      - floorplan check; ``signoff`` grid and ir pass at both levels with the feed
-       points of the next level (runs ``slice-s3`` and ``top-s2``, at 26): 0.093% static
-       drop in the slice, fed where the top's TopMetal1 pairs cross its Metal5 pins, and
-       0.141% (1.69 mV) in the top, fed where the chip's TopMetal2 straps would cross
-       (the slices' share of it taken from their own runs, so an estimate)
+       points of the next level (run ``signoff-5``): 0.089% static drop in the slice,
+       fed where the top's TopMetal1 pairs cross its Metal5 pins, and 0.175% (2.10 mV, VSS) in the
+       top, fed where the chip's TopMetal2 straps would cross (the slices and SRAMs
+       enter as abstracts, so an estimate)
    * - DR-8
      - At 650 um a slice at 62% could not hold its 2,430 scan flops and the rest, and
        two chains would exceed 1,500 flops.
@@ -92,8 +96,8 @@ First review
      - The slice constraints give ``chain_in_*`` a hold budget of 0.25 ns and allow
        delay cells ahead of tap 0.
      - flat timing of the top with the slices' netlists and parasitics
-       (``make flat-timing`` on run ``top-s2``): hold on the chain hops at the fast
-       corner is at least +0.340 ns in both modes, on all 75 endpoints
+       (``make flat-timing`` on run ``signoff-5``): hold on the chain hops at the fast
+       corner is at least +0.399 ns in both modes, on all 75 endpoints
    * - DR-10
      - The platform's Metal5 tracks are 0.48 um apart, so the 1.68 um reservation falls
        between tracks and slice tracks end up 0.24 um off the top's.
@@ -101,8 +105,10 @@ First review
      - Both levels create Metal5 tracks at 0.42 um from the die origin, and slice
        origins sit on a 15.12 um grid.
      - floorplan check of reserved tracks at both levels, on the routed databases
-       too (runs ``slice-s3`` and ``top-s2``): 1,090 reserved tracks at the top and 406
-       in the slice, every one obstructed, and the slices on the 15.12 um grid
+       too (run ``signoff-5``): 1,090 reserved tracks at the top and 406 in the slice,
+       every one obstructed, and the slices on the 15.12 um grid; no Metal5 shape on
+       a reserved track in either final GDS (``make reserved-gds-dse_slice``,
+       ``make reserved-gds-dse_top``)
 
 Second review
 -------------

@@ -7,15 +7,14 @@ macros. What is seen at its ports and registers is specified in the interface no
 ("Saskatoon-DSE interface"), and its structure in the specification
 ("Saskatoon-DSE specification").
 
-The figures below come from run ``signoff-1``: ``make signoff`` at commit c0bda5a,
-which built both levels with 26 disparities a slice, ran the whole sign-off run of
-each and the project's scripts on the same databases. Run ``signoff-2`` (commit
-161bf0b, from an empty ``build/``) rebuilt the slice byte for byte and changed the
-top's clock taps, slew limit and placement; the top's clock, timing and supply
-figures below are from ``signoff-2`` where the table or paragraph names it, and the
-rest are still those of ``signoff-1``. Each table names the report
-that a figure comes from. ``signoff`` is the whole sign-off run of a level, and the
-other sources are the project's scripts.
+The figures below come from run ``signoff-5``: ``make signoff`` at commit 47572c4
+from an empty ``build/``, which built both levels with 26 disparities a slice, ran
+the release sign-off run of each (``signoff run --release``) and the project's
+scripts, and from the scripts run afterwards on the same databases (``make
+slice-model-check``, ``make reserved-gds-dse_slice``, ``make reserved-gds-dse_top``,
+``make handoff``). Each table names the report that a figure comes from.
+``signoff`` is the sign-off run of a level, and the other sources are the project's
+scripts.
 
 Block outline
 -------------
@@ -31,11 +30,11 @@ Block outline
    * - ``dse_top``
      - 3,659.04 x 1,829.52
      - 3.84, 3.78 to 3,655.20, 1,825.74
-     - ``signoff-1``, figures and database
+     - ``signoff-5``, figures and database
    * - ``dse_slice``
      - 680.40 x 680.40
      - 3.84, 3.78 to 676.32, 676.62
-     - ``signoff-1``, figures and signoff
+     - ``signoff-5``, figures and signoff
 
 The slices stand in R0 at y = 423.36 um, with their origins at x = 423.84, 1,124.64,
 1,825.44 and 2,526.24 um (``u_slice0`` to ``u_slice3``), which leaves a 20.40 um
@@ -49,8 +48,7 @@ Every signal pin is a 0.20 x 0.80 um rectangle at the die edge, on Metal3 on the
 and east edges and on Metal2 on the south edge. The north edge has no pins. Within a
 group the pins follow the names in dictionary order, bit 0 first, from south to north
 on the side edges and from west to east on the south edge. Positions are pin centres
-taken from the database of ``top-s2``, whose floorplan stage had the same inputs as
-that of ``signoff-1``.
+taken from the routed database of ``signoff-5``.
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +65,11 @@ that of ``signoff-1``.
      - Metal3
      - 1.68
      - y = 746.76 to 780.36
+   * - west
+     - ``scan_in[12]``
+     - Metal3
+     -
+     - y = 1,280.58
    * - east
      - ``disp_data[15:0]``, ``disp_eol``, ``disp_ready``, ``disp_sof``,
        ``disp_valid`` (20 pins)
@@ -86,13 +89,17 @@ that of ``signoff-1``.
      - 1.92
      - x = 1,814.88 and 1,816.80
    * - south
-     - ``scan_en``, ``scan_in[15:0]``, ``scan_mode``, ``scan_out[15:0]`` (34 pins)
+     - ``scan_en``, ``scan_in[15:13]``, ``scan_in[11:0]``, ``scan_mode``,
+       ``scan_out[15:0]`` (33 pins)
      - Metal2
      - 1.92
-     - x = 3,266.40 to 3,329.76
+     - x = 3,266.40 to 3,327.84
 
 The AHB-Lite pins lie west of the pass state macros, the core clock and reset in the
-gap between the second and third of them, and the scan pins east of them. The supply
+gap between the second and third of them, and the scan pins east of them. The one
+exception is ``scan_in[12]``, which stands on the west edge beside the first flop of
+chain 12, in the census region. On the south edge its 2.9 mm wire took the top's
+worst setup path. The supply
 pins are described under Supply.
 
 The slice pins, which the top wires, sit as follows in slice coordinates:
@@ -186,8 +193,8 @@ The top's supply pins are vertical TopMetal1 straps, 4.0 um wide. They come in V
 and VSS pairs at an 87.60 um pitch, an eighth of the 700.80 um slice pitch, with VSS
 9.84 um (three TopMetal1 tracks) east of VDD. One pair stands in the middle of every
 channel between slices. The straps join the Metal5 straps of the top and of the slices
-through TopVia1. All positions below are strap centres taken from the database of
-``top-s2``, whose floorplan stage had the same inputs as that of ``signoff-1``.
+through TopVia1. All positions below are strap centres taken from the routed database
+of ``signoff-5``.
 
 .. list-table::
    :header-rows: 1
@@ -254,17 +261,17 @@ top of these.
      - 1.07 mV (0.089%)
      - 0.97 mV (0.081%)
      - 198, 216
-     - ``signoff-1`` signoff
+     - ``signoff-5`` signoff
    * - ``dse_top``
-     - 1.46 mV (0.122%), estimate
-     - 1.55 mV (0.129%), estimate
+     - 1.68 mV (0.140%), estimate
+     - 2.10 mV (0.175%), estimate
      - 767, 752
-     - ``signoff-2`` signoff
+     - ``signoff-5`` signoff
 
 Both are static drops with ideal supplies at the feed points. The top's figures are
 estimates, because the slices and SRAMs enter that analysis as abstracts, so the drop
 inside them is not part of it. Even when the two levels' worst drops are simply
-added, they come to 2.53 mV on VDD and 2.52 mV on VSS, about 0.21% of the supply.
+added, they come to 2.75 mV on VDD and 3.07 mV on VSS, about 0.26% of the supply.
 
 Clocks
 ------
@@ -272,10 +279,10 @@ Clocks
 The three clock pins are asynchronous to each other, and the block synchronizes every
 crossing, so no clock needs a phase relation to another. Port budgets count from the
 mean clock arrival at the registers of the port's domain, so the chip must account for
-the insertion delays below. They are taken from the figures reports of ``signoff-2``
+the insertion delays below. They are taken from the figures reports of ``signoff-5``
 (``make figures-dse_top``, ``make figures-dse_slice``) on the extracted parasitics of
 each corner. A slice's insertion is the arrival at its clock pin plus the clock
-latency in its Liberty view (1.229 ns slow, 0.536 ns fast).
+latency in its Liberty view (1.235 ns slow, 0.537 ns fast).
 
 .. list-table::
    :header-rows: 1
@@ -287,45 +294,44 @@ latency in its Liberty view (1.229 ns slow, 0.536 ns fast).
      - fast, min / mean / max (ns)
    * - ``clk_core`` to the top's registers
      - 2,856
-     - 2.358 / 2.558 / 3.122
-     - 1.004 / 1.086 / 1.388
+     - 2.378 / 2.604 / 3.366
+     - 0.995 / 1.099 / 1.426
    * - ``clk_core`` to the SRAM clock pins
      - 20
-     - 2.101 / 2.351 / 2.551
-     - 0.894 / 0.990 / 1.048
+     - 2.198 / 2.442 / 2.700
+     - 0.907 / 1.016 / 1.088
    * - ``clk_core`` to the slices' registers
      - 4 slices
-     - 2.627 / 2.731 / 2.901
-     - 1.131 / 1.170 / 1.216
+     - 2.713 / 2.812 / 3.048
+     - 1.176 / 1.222 / 1.335
    * - ``clk_pix`` to its registers
      - 162
-     - 0.597 / 0.603 / 0.607
-     - 0.254 / 0.259 / 0.263
+     - 0.607 / 0.612 / 0.622
+     - 0.256 / 0.262 / 0.272
    * - ``hclk`` to its registers
      - 109
-     - 0.581 / 0.601 / 0.627
-     - 0.245 / 0.261 / 0.275
+     - 0.597 / 0.611 / 0.636
+     - 0.243 / 0.264 / 0.277
    * - slice ``clk_core`` pin to the slice's registers
      - 2,698
-     - 1.298 / 1.369 / 1.415
-     - 0.548 / 0.577 / 0.599
+     - 1.295 / 1.372 / 1.422
+     - 0.547 / 0.577 / 0.600
 
 Port budgets count from the mean clock arrival that the sign-off runs compute for
-each domain. At the slow and fast corners it is 2.413 and 1.020 ns for ``clk_core``,
-0.561 and 0.239 ns for ``clk_pix`` and 0.560 and 0.241 ns for ``hclk`` in
-``signoff-2``, and 1.286 and 0.539 ns at the slice's clock pin (``signoff-1``; the
-slice of ``signoff-2`` is the same layout).
+each domain. At the slow and fast corners it is 2.457 and 1.033 ns for ``clk_core``,
+0.570 and 0.242 ns for ``clk_pix`` and 0.569 and 0.244 ns for ``hclk``, and 1.288
+and 0.540 ns at the slice's clock pin, in the sign-off runs of ``signoff-5``.
 
 The specification requires every SRAM clock pin to be clocked no later than the
-registers that capture its read data. In ``signoff-2`` every one of the 16 SRAMs leads
-its capture registers, by 0.155 to 0.437 ns at the slow corner and by 0.066 to 0.194
-ns at the fast corner (figures report). The route stage sets each SRAM's clock tap
+registers that capture its read data. In ``signoff-5`` every one of the 16 SRAMs leads
+its capture registers, by 0.092 to 0.719 ns at the slow corner and by 0.027 to 0.259
+ns at the fast corner (figures report). The least lead, 0.027 ns at fast, is thin. The route stage sets each SRAM's clock tap
 from the delays of the built tree on global routes, at both corners, before detailed
 routing.
 
 The clock tree of ``clk_core`` at the top is the tree builder's, with the SRAMs'
-clocks on taps of the register tree. Its register insertion spreads over 1.10 ns at
-the slow corner and 0.54 ns at the fast corner. A designed trunk from the clock pin,
+clocks on taps of the register tree. Its register insertion spreads over 0.987 ns at
+the slow corner and 0.431 ns at the fast corner. A designed trunk from the clock pin,
 which should narrow both, has not been built.
 
 Port budgets
@@ -398,16 +404,18 @@ shift clock, so its constraints generate ``clk_pix`` and ``hclk`` from the ``clk
 port, and ``scan_en`` has one budget against ``clk_core``. A reset's path into another
 domain ends on a synchronizer and is bounded by one core period.
 
-In ``signoff-2`` the top's sign-off timing meets both modes at all three corners
-(setup +0.027 ns at slow in functional mode and +6.576 ns in shift mode, hold
-+0.063 ns at fast in both), and its ``clocks`` check passes, with the port registers
-of ``clk_core`` within 0.164 ns of the mean at slow. The worst setup path runs from
-``scan_in[12]``, whose pin stands on the south edge east of the pass state macros, to
-the first flop of chain 12 in the north-west. Flat timing (``make flat-timing``)
-reads that path at -0.026 ns, and meets everywhere else. Against the 3.8 ns input
-budget that the constraints give ``scan_in[12]`` in functional mode the path has
-0.027 ns to spare in sign-off; in shift mode, the only mode in which it carries data,
-it has more than 6.5 ns.
+In ``signoff-5`` the top's sign-off timing meets both modes at all three corners
+(setup +0.500 ns at slow in functional mode and +6.516 ns in shift mode, hold
++0.071 ns at fast in both), and its ``clocks`` check passes, with the port registers
+of ``clk_core`` within 0.191 ns of the mean at slow in functional mode. The worst
+setup path is the output budget of ``scan_out[2]`` from ``u_slice0``, and the worst
+path between registers has +0.797 ns (``disp_ready`` to the output FIFO's read
+pointer). The worst hold path runs from a line buffer's write data register into its
+macro's ``A_DIN[5]``. Flat timing (``make flat-timing``) meets every mode and corner:
+functional setup +0.414 ns at slow and hold +0.026 ns at fast, on a path from the top
+into a slice. ``scan_in[12]``, which stood on the south edge in ``signoff-2`` and took
+the worst setup path there, now stands on the west edge beside the first flop of its
+chain.
 
 Slice pin timing
 ~~~~~~~~~~~~~~~~
@@ -555,7 +563,7 @@ longest chain sets a load of 1,428 shift cycles. The scan shift simulation of th
 routed netlists passed with no mismatch and no unknown bit, through all 16 chains of
 the top with the slice's netlist in its slices (``make scanshift-dse_top``) and
 through the three chains of the slice alone (``make scanshift-dse_slice``), both in
-``signoff-1``.
+``signoff-5``.
 
 Power
 -----
@@ -571,15 +579,15 @@ comes from a simulation without cell delays, so glitch power is left out.
    * - level
      - total
      - parts
-   * - ``dse_slice`` (``signoff-1``)
+   * - ``dse_slice`` (``signoff-5``)
      - 24.09 mW
      - internal 18.91 mW, switching 5.17 mW, leakage 0.004 mW. By group, clock
        network 7.08 mW, sequential 14.82 mW, combinational 2.18 mW.
-   * - ``dse_top`` (``signoff-1``)
-     - 139.77 mW, estimate
+   * - ``dse_top`` (``signoff-5``)
+     - 140.07 mW, estimate
      - macros 107.19 mW, which are the four slices at 24.09 mW each and the 16 SRAMs
-       at 10.85 mW. The top's standard cells take 32.59 mW (clock network 15.66 mW,
-       sequential 14.49 mW, combinational 2.44 mW).
+       at 10.85 mW. The top's standard cells take 32.88 mW (clock network 15.85 mW,
+       sequential 14.49 mW, combinational 2.54 mW).
 
 The top's total is an estimate. Each slice is counted with the figure of its own run
 rather than its activity in the top's run, and the SRAMs are counted from the kit's
@@ -597,8 +605,8 @@ the trunk share from ``make trunk-dse_slice`` and ``make trunk-dse_top``.
    :widths: 22 39 39
 
    * - rule
-     - ``dse_slice`` (``signoff-1``)
-     - ``dse_top`` (``signoff-1``)
+     - ``dse_slice`` (``signoff-5``)
+     - ``dse_top`` (``signoff-5``)
    * - padding
      - 2,942 padded cells (2,698 scan flops and 244 of four or more inputs), none
        without a free site each side, least gap 1.00 site. Met.
@@ -610,25 +618,34 @@ the trunk share from ``make trunk-dse_slice`` and ``make trunk-dse_top``.
      - 1,090 reserved y, all obstructed, 1,088 on Metal5 tracks, no shape on a
        reserved track. Met.
    * - clock trunks on Metal4 and Metal5, at least 90%
-     - ``clk_core`` 98.3% of 20,580.5 um, every one of 376 trunk paths at least
-       96.9%. Met.
-     - ``clk_core`` 99.1% of 92,678.7 um, every one of 482 paths at least 96.6%.
-       ``clk_pix`` 97.7% of 1,346.4 um, every one of 32 paths at least 98.1%.
-       ``hclk`` 97.9% of 955.6 um, every one of 16 paths at least 97.3%. Met.
+     - ``clk_core`` 97.0% of 20,580.7 um, every one of 376 trunk paths at least
+       91.0%. Met.
+     - ``clk_core`` 98.6% of 94,551.4 um, every one of 482 paths at least 95.9%.
+       ``clk_pix`` 90.3% of 1,305.9 um, every one of 32 paths at least 90.8%.
+       ``hclk`` 97.9% of 958.7 um, every one of 16 paths at least 98.0%. Met.
 
 A trunk path runs from the clock pin to a last buffer ahead of the gates and flops,
 and the rule holds each path to 90%. The top's figures cover the top's nets, and each
 slice's trunks are counted at the slice. The route stage routes the trunk nets first
 and alone, on Metal4 and Metal5 with the lower layers blocked except in a small
 window at each trunk pin, and fixes their wires before the other nets are routed.
+The finish stage then routes the whole block once more with the trunk wires unfixed,
+because the router does not check other nets against fixed wires in full (see the
+run records, ``signoff-3``). That route moves some trunk hops to lower layers: from
+``signoff-2`` to ``signoff-5`` the slice's worst trunk path fell from 96.9% to 91.0%
+and the top's ``clk_pix`` share from 97.1% to 90.3%. Both still meet the rule, with
+little margin.
 
-"No shape on a reserved track" was checked outside the flow, on the final GDS of
-``slice-s3`` and ``top-s2``, and has not been repeated on ``signoff-1``. A KLayout
-query of those layouts, the slices and SRAMs merged into the top, found no Metal5
-shape (drawing or pin) within the 0.20 um band of any reserved y. The same query with
-the bands moved by 0.84 um reports every Metal5 supply strap, so it does see shapes.
-The SRAM layouts hold no Metal5. The reserved tracks are obstructed in both levels'
-databases, which the figures reports count above.
+"No shape on a reserved track" is checked on the final GDS by ``make
+reserved-gds-dse_slice`` and ``make reserved-gds-dse_top``
+(``scripts/reserved_gds/check.py``, KLayout), the slices and SRAMs merged into the
+top. On ``signoff-5`` it found no Metal5 shape (drawing or pin) within the 0.20 um
+band of any reserved y: none of the 629 merged Metal5 shapes of the slice and
+none of the 6,462 of the top. With the bands moved by 0.84 um onto the supply straps
+(``--offset 0.84``) it finds 2,583 pieces in the top and fails, so it does see
+shapes. The SRAM layouts hold no Metal5. The
+reserved tracks are obstructed in both levels' databases, which the figures reports
+count above.
 
 Hand-off views
 --------------
@@ -659,7 +676,7 @@ Hand-off views
        clock tree
 
 The views are built from the repository with ``make`` under ``build/``, and nothing
-built is committed. ``make handoff`` was run on the databases of ``signoff-1`` and
+built is committed. ``make handoff`` was run on the databases of ``signoff-5`` and
 wrote all 22 files.
 
 Slice timing model
@@ -668,7 +685,7 @@ Slice timing model
 The top's sign-off times each slice as one Liberty cell a corner, written from the
 routed slice by ``make backend-dse_slice``. The cell holds a setup and a hold
 constraint for each input, a clock-to-output table against load for each output and
-the slice's clock latency. We compare it with flat timing, in which the slices are
+the slice's clock latency. It is compared with flat timing, in which the slices are
 read from their own netlists and parasitics, so that the top's slack at a slice pin
 can be read with a known error.
 
@@ -688,7 +705,7 @@ when the slacks at a pin differ by more than the tolerance of its corner and che
 It takes five to seven minutes on four threads, and
 ``build/model_check/differences.tsv`` lists every pin.
 
-The figures below come from the databases of ``signoff-1``. A positive difference
+The figures below come from the databases of ``signoff-5``. A positive difference
 means that the Liberty gives more slack than flat timing. Each corner and check
 covers 580 timed pins in each of the two modes.
 
@@ -703,34 +720,34 @@ covers 580 timed pins in each of the two modes.
      - tolerance (ns)
    * - slow
      - setup
-     - +0.047 to +0.294
-     - chain hop ``u_slice0/chain_out_valid`` in functional mode, 6.019 against
-       5.725 ns
+     - +0.034 to +0.296
+     - chain hop ``u_slice0/chain_out_valid`` in shift mode, 37.038 against
+       36.743 ns
      - 0.45
    * - slow
      - hold
-     - -0.188 to +0.193
-     - ``scan_en`` port to ``u_slice0/scan_en`` in shift mode, 4.654 against 4.461
-       ns; the other end is ``u_slice2/ctl_pass_start``, 0.947 against 1.135 ns
+     - -0.039 to +0.196
+     - ``scan_en`` port to ``u_slice0/scan_en`` in shift mode, 4.141 against 3.945
+       ns; the other end is ``u_slice0/res_right[2]``, 1.154 against 1.193 ns
      - 0.26
    * - fast
      - setup
-     - +0.012 to +0.100
-     - chain hop ``u_slice0/chain_out_valid`` in functional mode, 7.380 against
-       7.280 ns
+     - +0.009 to +0.101
+     - chain hop ``u_slice0/chain_out_valid`` in functional mode, 7.112 against
+       7.011 ns
      - 0.16
    * - fast
      - hold
-     - +0.005 to +0.069
-     - chain hop ``u_slice2/chain_out_census[0]`` to ``u_slice3/chain_in_census[0]``,
-       0.514 against 0.445 ns
+     - +0.004 to +0.070
+     - chain hop ``u_slice1/chain_out_census[0]`` to ``u_slice2/chain_in_census[0]``,
+       0.480 against 0.409 ns
      - 0.10
 
-The smallest hold slack at a slice pin is 0.104 ns flat at the fast corner
-(``u_slice3/scan_in[0]``, in both modes), where the Liberty gives 0.149 ns.
+The smallest hold slack at a slice pin is 0.026 ns flat at the fast corner
+(``u_slice0/ref_census[16]``, functional mode), where the Liberty gives 0.073 ns.
 
 The differences come from three things that the Liberty cannot carry. On the
-databases at 24 disparities a slice, we removed each in turn from the flat run at a
+databases at 24 disparities a slice, each was removed in turn from the flat run at a
 few pins, which brought the flat slack within 10 ps of the Liberty's. The figures in
 this list are from those databases and have not been measured again at 26:
 
@@ -754,10 +771,10 @@ difference measured at 24 disparities with a fifth added, rounded up to 10 ps. T
 fifth allows for one more buffer level in the slice's clock tree at 26 disparities,
 about 0.15 ns of its 1.2 ns latency at the slow corner. A rebuild that moves a
 difference past its tolerance fails the check, and the views must then be looked at
-again before any tolerance is raised. On the databases of ``signoff-1`` every pin is
+again before any tolerance is raised. On the databases of ``signoff-5`` every pin is
 within its tolerances, and the check passes.
 
-We saw the check fail on each kind of bad input: a missing slice Liberty; a slow
+The check was seen to fail on each kind of bad input: a missing slice Liberty; a slow
 Liberty without the constraints of ``ctl_slot``, which left that pin timed in the flat
 run only at all four slices; the slow Liberty given as the fast one, with 876 setup
 and 1,012 hold results beyond the fast tolerances; and a top SPEF without the net of

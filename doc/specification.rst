@@ -523,15 +523,19 @@ The slice is taken from placement to GDS by ``make backend-dse_slice``:
   then routed alone on Metal4 and Metal5, with the lower layers blocked except in a
   small window at each trunk pin, and their wires are fixed, because the detailed
   router takes guides as a cost and its repair passes moved trunk hops to Metal2 and
-  Metal3. The other nets follow in a second session, on Metal1 to Metal5, fill cells without decap (decap breaks M1.b), and a post-route
-  repair kept only as a safety net, since a reroute moves clock trunks;
+  Metal3. The other nets follow in a second session, on Metal1 to Metal5, and a
+  post-route repair kept only as a safety net, since a reroute moves clock trunks;
+- a last detailed route over the whole block in a session of its own, with the trunk
+  wires unfixed, because the router does not check other nets against fixed wires in
+  full: on one top it put a pin's via on a trunk via's Metal2 landing and reported
+  nothing. Fill cells without decap (decap breaks M1.b) follow;
 - the GDS streamed with KLayout, and the abstract LEF and one Liberty a corner, each
   written in a session of its own from constraints without a driving cell.
 
 The last repair before detailed routing uses a hold margin of 0.11 ns, because
 fast-corner hold on ``chain_in_*`` came out 0.06 ns worse after extraction than at
-global routing. The slice passes its whole sign-off run (run ``slice-s3`` in the run
-records). The trunk routing and the tree's sizing by level came after that run.
+global routing. The slice passes its release sign-off run (run ``signoff-5`` in the
+run records).
 
 Top back end
 ------------
@@ -542,6 +546,10 @@ slice's abstract, its Liberty at each corner and its GDS. What differs:
 - Scan. Chains 12 to 15 are stitched by location in their own domains, and each
   slice's three chains are carried from ``scan_in[3k + j]`` to ``scan_out[3k + j]``.
   A chain that would end on a synchronizer's first stage ends on another flop.
+- Scan pins. The scan pins stand on the south edge east of the pass state macros,
+  except ``scan_in[12]``, which stands on the west edge beside the first flop of
+  chain 12 in the census region. From the south edge its 2.9 mm wire took the top's
+  worst setup path, which flat timing read at -0.026 ns.
 - Clock tree. The registers spread over about 3.2 x 1.3 mm, so buffers stand 250 um
   apart and leaf clusters may be 100 um across. The tree builder reads the slices'
   clock latency from the clock tree path arcs of their views and balances their clock
@@ -584,13 +592,17 @@ slice's abstract, its Liberty at each corner and its GDS. What differs:
   splits wires over 400 um, because scan hops between sparse flops run up to 700 um
   and the slow corner's extracted capacitance is 12% above the estimate.
 - Post-route repair. Slew and capacitance are repaired again on the extracted
-  parasitics, and antennas in up to three rounds after it.
+  parasitics, and antennas in up to three rounds after it. A net that still has a
+  load pin over its slew limit at the slow corner gets a buffer beside its driver:
+  an ``o21ai_1``, the kit's only ``o21ai``, once left an SRAM's ``A_MEN`` at 0.685 ns
+  against 0.595 ns. The last route, with the trunks unfixed, follows as in the slice.
 - GDS. The SRAMs' and the slice's layouts are merged in, with the macros' LEFs read
   for their outlines.
 
-The top's whole sign-off runs are ``top-s1``, ``top-s2``, ``signoff-1`` and
-``signoff-2`` in the run records. ``signoff-2``, from an empty ``build/``, gives
-SIGNOFF PASS at both levels with ``signoff/pending`` empty.
+The top's whole sign-off runs are ``top-s1``, ``top-s2`` and ``signoff-1`` to
+``signoff-5`` in the run records. ``signoff-5``, ``make signoff`` from an empty
+``build/`` with release runs at both levels, gives SIGNOFF PASS at both levels with
+``signoff/pending`` empty.
 
 RTL freeze
 ----------
@@ -620,3 +632,12 @@ the starting utilizations on the new netlists, with ties shared by register:
 Both are derived above (Slice floorplan, Top floorplan), and both lie within the
 specification's die area goals (483,749 um2 and 6,917,415 um2). A later RTL change
 needs a reason from a report, a review or a failing test, and is recorded with it.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 47572c4. Its ``make signoff``, run ``signoff-5`` in the run
+records, rebuilt both levels from an empty ``build/`` at that commit and gave SIGNOFF
+PASS in the release sign-off runs of ``dse_slice`` and ``dse_top``, with nothing
+pending, and every project script passed. The figures of the integration notes and of
+the README's targets come from that run.

@@ -368,3 +368,25 @@ survivor is mutant 13, equivalent as shown above. Lines stay at 100% and branche
 98.8%, and ``bench_row_cycles`` stays 4,615. The bench time is the sum of the twelve
 runs (``rtl_simulation_s``) on a machine that ran a back end beside it; ``bench-m6``
 ran on a more heavily loaded machine, so the two times compare poorly.
+
+``seeds-2`` is ``make bench-seeds`` again, on a clean clone of commit 8167ab7, whose
+tests are those of ``bench-m7``. Every run passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - runs
+     - passed
+     - simulation time, summed
+   * - RTL
+     - 240
+     - 240
+     - 310 s
+   * - synthesized netlists
+     - 240
+     - 240
+     - 1,430 s
+
+The target took 22 minutes with both Verilator builds, on a machine that ran a back
+end beside it. Simulation times are the runs' Verilator wall times, summed.

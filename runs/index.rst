@@ -282,6 +282,86 @@ commit named. An empty cell means the run does not give the figure.
      - 0
      - not run
      - n/a
+   * - signoff-3
+     - 08ad55b
+     - ``dse_slice`` at 26
+     - ``make signoff`` from an empty ``build/``, release run (PASS)
+     - +2.908
+     - 0
+     - +0.099 (fast)
+     - 0
+     - 0
+     - 298,790
+   * - signoff-3
+     - 08ad55b
+     - ``dse_top`` at 26, ``scan_in[12]`` on the west edge
+     - ``make signoff`` from an empty ``build/``, release run (FAIL: one short, routing and LVS); scripts pass
+     - +0.128
+     - 0
+     - +0.067 (fast)
+     - 0
+     - 1 short
+     - 395,258
+   * - top-r7
+     - 8d84c46
+     - ``dse_top`` at 26
+     - finish stage on the route database of ``signoff-3``; sign-off routing, slack, clocks and electrical (pass)
+     - +0.129
+     - 0
+     - +0.067 (fast)
+     - 0
+     - 0 shorts
+     - n/a
+   * - signoff-4
+     - 8d84c46
+     - ``dse_slice`` at 26
+     - ``make signoff`` from an empty ``build/``, release run (PASS)
+     - +2.908
+     - 0
+     - +0.099 (fast)
+     - 0
+     - 0
+     - 298,790
+   * - signoff-4
+     - 8d84c46
+     - ``dse_top`` at 26
+     - ``make signoff`` from an empty ``build/``, release run (FAIL: one SRAM pin's slew, record); scripts pass
+     - +0.500
+     - 0
+     - +0.071 (fast)
+     - 0
+     - 0
+     - 394,792
+   * - top-r8
+     - 05c33a0
+     - ``dse_top`` at 26
+     - finish stage on the route database of ``signoff-4``; sign-off with ``--record`` of every check that gives a recorded figure (pass)
+     - +0.500
+     - 0
+     - +0.071 (fast)
+     - 0
+     - not run
+     - 394,806
+   * - signoff-5
+     - 47572c4
+     - ``dse_slice`` at 26
+     - ``make signoff`` from an empty ``build/``, release run (PASS); release 1.0
+     - +2.908
+     - 0
+     - +0.099 (fast)
+     - 0
+     - 0
+     - 298,790
+   * - signoff-5
+     - 47572c4
+     - ``dse_top`` at 26
+     - ``make signoff`` from an empty ``build/``, release run (PASS); scripts pass; release 1.0
+     - +0.500
+     - 0
+     - +0.071 (fast)
+     - 0
+     - 0
+     - 394,806
    * - bench-m4
      - 2e3fdb5
      - RTL at 26
@@ -332,6 +412,16 @@ commit named. An empty cell means the run does not give the figure.
      - 
      - 
      - 
+   * - seeds-2
+     - 8167ab7
+     - RTL and synthesized netlists at 26
+     - bench from 20 random starts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - wrap-1
      - a9ac9e4
      - RTL at 26
@@ -348,7 +438,7 @@ Records
 
 - ``slice-p1``: Slice placement, first run
 - ``top-p1``, ``size-24`` and ``top-p2``: Top placement
-- ``bench-m1`` to ``bench-m7``, ``seeds-1``, ``wrap-1`` and ``ci-1``: Bench, coverage and mutants
+- ``bench-m1`` to ``bench-m7``, ``seeds-1``, ``seeds-2``, ``wrap-1`` and ``ci-1``: Bench, coverage and mutants
 - ``slice-s1``: Slice to GDS and its whole sign-off run
 - ``slice-s2``: Slice on the shared back end
 - ``top-r1``, ``top-r2`` and ``top-s1``: Top to GDS and its sign-off runs
@@ -358,3 +448,4 @@ Records
 - ``slice-s4``: Slice with trunks routed first and the tree sized by level
 - ``slice-s5``, ``top-r4`` and ``signoff-1``: Both levels through make signoff
 - ``top-r5``, ``signoff-2`` and ``top-r6``: Port register taps and a slew limit at the top
+- ``signoff-3``, ``top-r7``, ``signoff-4``, ``top-r8`` and ``signoff-5``: A short under a fixed clock trunk, and release 1.0

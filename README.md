@@ -8,46 +8,38 @@ hardened slice partitions `dse_slice` in a row and 16 SRAM macros, with pixels
 arriving on a 37.125 MHz stream, disparities leaving on a valid/ready port and
 configuration on AHB-Lite.
 
-![Routed top, run signoff-2 at commit 161bf0b](runs/dse_top_route.png)
+![Routed top, run signoff-5 at commit 47572c4](runs/signoff-5_dse_top_route.png)
 
-The RTL is frozen at 26 disparities a slice (see the specification, RTL freeze), with
-a 680.40 um square slice and a 3,659.04 x 1,829.52 um top. A row takes five strip
-passes and 4,615 core cycles, so the engine keeps pace with lines of at least 1,452
-pixel clocks, below the sensor's nominal 1,500. `make signoff` builds both levels to GDS, runs their whole sign-off runs and the
-project's scripts. In run `signoff-2` (`make signoff` from an empty `build/` at commit
-161bf0b) both `dse_slice` and `dse_top` give SIGNOFF PASS, and `signoff/pending` is
-empty. One project script fails on that run: flat timing across the hierarchy reads
-the functional-mode setup of the `scan_in[12]` path at -0.026 ns at the slow corner,
-where sign-off reads +0.027 ns. The clock trunk rule holds for every clock at both
-levels, every SRAM leads its capture registers, and scan shift passes through all
-chains. Release 1.0 is not declared while the project's own flat timing fails.
-Commit 4162b87 then moves `scan_in[12]` to the west edge beside the first flop of
-its chain. On the top built with it (`top-r6`), sign-off's slack, electrical and
-clocks checks pass (setup +0.128 ns) and flat timing passes in every mode and corner
-(+0.019 ns at slow), but neither a whole sign-off run nor `make signoff` has been run
-with that pin.
+**Release 1.0 is commit 47572c4.** In run `signoff-5`, `make signoff` from a clean
+checkout with an empty `build/` at that commit, both `dse_slice` and `dse_top` give
+SIGNOFF PASS in release runs (`signoff run --release`: every check, the locked limits
+and the recorded figures), with `signoff/pending` empty, and every project script
+passes. The RTL is frozen at 26 disparities a slice (see the specification, RTL
+freeze), with a 680.40 um square slice and a 3,659.04 x 1,829.52 um top. A row takes
+five strip passes and 4,615 core cycles, so the engine keeps pace with lines of at
+least 1,452 pixel clocks, below the sensor's nominal 1,500.
 
 ## Targets
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV, 0.25 ns uncertainty | 8.474 ns | slice setup +2.908 ns, hold +0.099 ns; top setup +0.027 ns, hold +0.063 ns, both modes | signoff-2, 161bf0b |
-| row time, full width | at most 4,700 core cycles | 4,615 | signoff-2, 161bf0b |
-| placed cells, both levels | about 72,000 | 85,667 (4 x 16,045 in the slices and 21,487 at the top, fill left out) | signoff-2, 161bf0b |
-| die area | slice at most 483,749 um2, top at most 6,917,415 um2 | 462,944 um2; 6,694,287 um2 | signoff-2, 161bf0b |
-| starting utilization | slice 62%, top 56% | slice 61.7%, top 55.7% | signoff-2, 161bf0b |
-| outline | slice square, top 2:1 | 680.40 um square; 3,659.04 x 1,829.52 um | signoff-2, 161bf0b |
-| static IR drop | 1.5% a level | slice 0.089%, top 0.129%, fed at the next level's straps | signoff-2, 161bf0b |
-| padding, Metal5 reservation, pin sides, macro orientation, channels | as the specification | met at both levels on the routed databases (figures script) | signoff-2, 161bf0b |
-| clock trunks on Metal4/Metal5 | at least 90% of every trunk path | slice 98.3%, worst path 96.9%; top `clk_core` 99.2% (97.4%), `clk_pix` 97.1% (97.6%), `hclk` 95.8% (95.1%) | signoff-2, 161bf0b |
-| SRAM clock ahead of its capture registers | every SRAM, both corners | every SRAM, leads of 0.155 to 0.437 ns at slow and 0.066 to 0.194 ns at fast | signoff-2, 161bf0b |
-| DRC, LVS, antennas | clean | clean at both levels, the top with the slices and SRAMs as black boxes | signoff-2, 161bf0b |
-| slew, capacitance, fanout | within limits | met at both levels; the top's worst slew is 0.567 ns at an SRAM address pin (limit 0.595 ns), and its constraints hold every other pin to 1.0 ns | signoff-2, 161bf0b |
-| scan shift through every chain | pass | slice 3 chains and top 16 chains pass | signoff-2, 161bf0b |
-| flat timing across the hierarchy | met | **not met**: functional mode, slow, setup -0.026 ns on the `scan_in[12]` path (one endpoint); the rest met, hold at least +0.051 ns at fast; chain-hop hold at least +0.437 ns at fast. Met with `scan_in[12]` moved west: setup +0.019 ns, hold +0.051 ns | signoff-2, 161bf0b; top-r6, 4162b87 |
-| slice timing model against flat timing | within its stated tolerances | every slice pin within them (largest 0.310 of 0.45 ns, slow setup) | signoff-2, 161bf0b |
-| bench, coverage, mutants, gate-level runs | pass | pass at both levels (24 of 24 gate-level runs at the top; 20 random power-on starts on RTL and netlists) | signoff-2, 161bf0b; seeds-1, a9ac9e4 |
-| power on the workload, typical corner | | slice 24.09 mW; top 139.77 mW, estimate | signoff-2, 161bf0b |
+| core clock, slow corner with 5% OCV, 0.25 ns uncertainty | 8.474 ns | slice setup +2.908 ns, hold +0.099 ns; top setup +0.500 ns, hold +0.071 ns, both modes | signoff-5, 47572c4 |
+| row time, full width | at most 4,700 core cycles | 4,615 | signoff-5, 47572c4 |
+| placed cells, both levels | about 72,000 | 85,732 (4 x 16,045 in the slices and 21,552 at the top, fill left out) | signoff-5, 47572c4 |
+| die area | slice at most 483,749 um2, top at most 6,917,415 um2 | 462,944 um2; 6,694,287 um2 | signoff-5, 47572c4 |
+| starting utilization | slice 62%, top 56% | slice 61.7%, top 55.7% | signoff-5, 47572c4 |
+| outline | slice square, top 2:1 | 680.40 um square; 3,659.04 x 1,829.52 um | signoff-5, 47572c4 |
+| static IR drop | 1.5% a level | slice 0.089%, top 0.175% (VSS), fed at the next level's straps | signoff-5, 47572c4 |
+| padding, Metal5 reservation, pin sides, macro orientation, channels | as the specification | met at both levels on the routed databases (figures script); no Metal5 shape on a reserved track in either GDS | signoff-5, 47572c4 |
+| clock trunks on Metal4/Metal5 | at least 90% of every trunk path | slice 97.0%, worst path 91.0%; top `clk_core` 98.6% (95.9%), `clk_pix` 90.3% (90.8%), `hclk` 97.9% (98.0%) | signoff-5, 47572c4 |
+| SRAM clock ahead of its capture registers | every SRAM, both corners | every SRAM, leads of 0.092 to 0.719 ns at slow and 0.027 to 0.259 ns at fast | signoff-5, 47572c4 |
+| DRC, LVS, antennas | clean | clean at both levels, the top with the slices and SRAMs as black boxes | signoff-5, 47572c4 |
+| slew, capacitance, fanout | within limits | met at both levels; the top's worst slew is 0.526 ns at an SRAM data pin (limit 0.595 ns), and its constraints hold every other pin to 1.0 ns | signoff-5, 47572c4 |
+| scan shift through every chain | pass | slice 3 chains and top 16 chains pass | signoff-5, 47572c4 |
+| flat timing across the hierarchy | met | met in both modes at both corners: functional setup +0.414 ns at slow, hold +0.026 ns at fast; chain-hop hold at least +0.399 ns at fast | signoff-5, 47572c4 |
+| slice timing model against flat timing | within its stated tolerances | every slice pin within them (largest 0.296 of 0.45 ns, slow setup) | signoff-5, 47572c4 |
+| bench, coverage, mutants, gate-level runs | pass | pass at both levels, 24 of 24 gate-level runs each; every surviving mutant shown equivalent; 20 random power-on starts on RTL and netlists, 480 of 480 runs | signoff-5, 47572c4; seeds-2, 8167ab7 |
+| power on the workload, typical corner | | slice 24.09 mW; top 140.07 mW, estimate | signoff-5, 47572c4 |
 
 Figures come from the runs named, recorded in `runs/`.
 
@@ -108,12 +100,17 @@ Other targets:
 
 ## Status
 
-The RTL is frozen at 26 disparities a slice. The model, the bench and its tests at the
-ports, coverage and mutants run in CI. Both levels go through scan stitching, clock
-tree, routing, finishing, GDS and views, and `make handoff` collects the views. In
-`signoff-2`, `make signoff` from an empty `build/` at one commit, both levels give
-SIGNOFF PASS with nothing pending, and the slice's release run passes. The project's
-flat timing misses by 0.026 ns on the `scan_in[12]` path, so release 1.0 is not
-declared. With `scan_in[12]` moved west (commit 4162b87, build `top-r6`) flat timing
-passes, and that commit needs a `make signoff` of its own. The run records in `runs/`
-give the causes.
+Closed: the RTL at 26 disparities a slice, the model, the bench with its tests at the
+ports, coverage and mutants (every survivor caught or shown equivalent in the bench's
+record), both levels to GDS with the three manufacturability rules holding, both
+release sign-off runs, the project's scripts, the hand-off views (`make handoff`) and
+the integration notes. Release 1.0 is declared on commit 47572c4, whose `make
+signoff` is run `signoff-5`; later commits add run records and notes only.
+
+Open, with nothing failing: the top's `clk_core` tree is the tree builder's, with
+0.987 ns of register skew at slow; a designed trunk from the clock pin, which should
+narrow it, has not been built. Margins are thin in places: fast-corner hold at the top
+(+0.071 ns in sign-off, +0.026 ns in flat timing), the least SRAM clock lead at fast
+(0.027 ns), and the trunk share of `clk_pix` at the top (worst path 90.8%) and of the
+slice (91.0%) since the finish stage's last route. The run records in `runs/` give
+the causes.
