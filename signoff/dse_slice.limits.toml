@@ -23,4 +23,4 @@ uncertainty_ns = [0.05, 0.25]
 
 [[goal]]
 figure = "die_area_um2"
-max = 483749
+max = 462945

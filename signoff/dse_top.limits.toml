@@ -79,4 +79,4 @@ max = 4700
 
 [[goal]]
 figure = "die_area_um2"
-max = 6917415
+max = 6694287

@@ -15,19 +15,11 @@ share_ties {sg13g2_tiehi sg13g2_tielo} 8
 scan_replace
 
 # DIE AND CORE
-# Starting utilization is the scan-inserted cell area over the core area.
-# The die is square and a multiple of 15.12 um, which moves utilization by
-# at most 1.4 points from the target.
+lassign $die_area die_left die_bottom die_right die_top
+set die_side [expr {$die_right - $die_left}]
+initialize_floorplan -site CoreSite -die_area $die_area -core_area $core_area
 set cell_area [standard_cell_area $block]
-set core_side [expr {sqrt($cell_area / $utilization)}]
-set die_side [expr {round(($core_side + 2 * $core_margin_y) / $die_step) * $die_step}]
-set core_right [expr {$core_margin_x + floor(($die_side - 2 * $core_margin_x) / 0.48) * 0.48}]
-initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 $die_side $die_side] \
-  -core_area [list $core_margin_x $core_margin_y $core_right [expr {$die_side - $core_margin_y}]]
-set core_area [expr {($core_right - $core_margin_x) * ($die_side - 2 * $core_margin_y)}]
-utl::info FLW 3 [format "Cell area %.0f um2, die %.2f um, core %.0f um2, starting utilization %.2f%%." \
-  $cell_area $die_side $core_area [expr {100 * $cell_area / $core_area}]]
+check_starting_utilization $cell_area 0.0 $core_area $utilization $utilization_tolerance
 
 # TRACKS
 make_cell_tracks $track_layers

@@ -1,10 +1,13 @@
 set design dse_slice
 
 # FLOORPLAN
+# The outline was fixed at RTL freeze. A netlist whose starting utilization
+# lies more than utilization_tolerance from the target stops the floorplan,
+# because the outline then has to be derived again.
 set utilization 0.62
-set die_step 15.12                   ;# slice origins sit on this grid at the top
-set core_margin_x 3.84               ;# eight sites
-set core_margin_y 3.78               ;# one row
+set utilization_tolerance 0.01
+set die_area {0 0 680.40 680.40}     ;# square, on the 15.12 um grid
+set core_area {3.84 3.78 676.32 676.62}
 
 # PINS
 set pin_layer_horizontal Metal3

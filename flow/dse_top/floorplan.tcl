@@ -16,10 +16,10 @@ share_ties {sg13g2_tiehi sg13g2_tielo} 8
 scan_replace
 
 # DIE AND CORE
-# Starting utilization counts the scan-inserted standard cells and the
-# outlines of the SRAMs and slices. The die is twice as wide as it is high,
-# and its height is a multiple of 15.12 um, which moves utilization by less
-# than half a point from the target.
+# Starting utilization counts the outlines of the SRAMs and slices too.
+lassign $die_area die_left die_bottom die_width die_height
+lassign $core_area core_left core_bottom core_right core_top
+initialize_floorplan -site CoreSite -die_area $die_area -core_area $core_area
 set cell_area [standard_cell_area $block]
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -28,23 +28,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set margins_x [expr {2 * $core_margin_x}]
-set margins_y [expr {2 * $core_margin_y}]
-set linear [expr {$aspect * $margins_y + $margins_x}]
-set die_height [expr {($linear + sqrt($linear ** 2 - 4 * $aspect * ($margins_x * $margins_y - $core_area))) / (2 * $aspect)}]
-set die_height [expr {round($die_height / $macro_grid_y) * $macro_grid_y}]
-set die_width [expr {$aspect * $die_height}]
-set core_left $core_margin_x
-set core_bottom $core_margin_y
-set core_right [expr {$die_width - $core_margin_x}]
-set core_top [expr {$die_height - $core_margin_y}]
-initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_left $core_bottom $core_right $core_top]
-set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
-utl::info FLW 3 [format "Cell area %.0f um2, macro area %.0f um2, die %.2f x %.2f um, core %.0f um2, starting utilization %.2f%%." \
-  $cell_area $macro_area $die_width $die_height $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+check_starting_utilization $cell_area $macro_area $core_area $utilization $utilization_tolerance
 
 # TRACKS
 make_cell_tracks $track_layers

@@ -14,10 +14,11 @@ foreach {corner sram_corner slice_corner} {slow slow_1p08V_125C slow typical typ
 }
 
 # FLOORPLAN
+# Fixed at RTL freeze, as in the slice.
 set utilization 0.56
-set aspect 2.0                       ;# width over height
-set core_margin_x 3.84               ;# eight sites
-set core_margin_y 3.78               ;# one row
+set utilization_tolerance 0.01
+set die_area {0 0 3659.04 1829.52}   ;# 2:1, height on the 15.12 um grid
+set core_area {3.84 3.78 3655.20 1825.74}
 set macro_grid_y 15.12               ;# rows and reserved Metal5 tracks both repeat here
 set macro_halo 20.0
 set slice_channel 20.0               ;# at least, rounded up to the site grid

@@ -11,6 +11,20 @@ proc standard_cell_area {block} {
   return [expr {double($area) / $dbu / $dbu}]
 }
 
+# Starting utilization of a fixed outline: the scan-inserted cell area and
+# the macro outlines over the core area.
+proc check_starting_utilization {cell_area macro_area core_box target tolerance} {
+  lassign $core_box left bottom right top
+  set core_area [expr {($right - $left) * ($top - $bottom)}]
+  set utilization [expr {($cell_area + $macro_area) / $core_area}]
+  utl::info FLW 3 [format "Cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, %.0f um2, starting utilization %.2f%%." \
+    $cell_area $macro_area [expr {$right - $left}] [expr {$top - $bottom}] $core_area [expr {100 * $utilization}]]
+  if {abs($utilization - $target) > $tolerance} {
+    utl::error FLW 35 [format "Starting utilization %.2f%% lies more than %.1f points from the target %.1f%%; the outline fixed at RTL freeze no longer fits the netlist." \
+      [expr {100 * $utilization}] [expr {100 * $tolerance}] [expr {100 * $target}]]
+  }
+}
+
 # Masters that get one site of padding on each side: scan flops and cells
 # with four or more inputs.
 proc padded_masters {} {
