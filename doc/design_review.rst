@@ -151,3 +151,66 @@ Second review
      - The offered word is held, the row finishes through ``disp_eol``, the frame's
        later rows are not sent, and the next word carries ``disp_sof``.
      - bench run ``pixel_reset``
+
+Top clock distribution review
+-----------------------------
+
+The designed ``clk_core`` distribution of the top (root at the mouth of the merge
+channel, a Metal4 spine between slices 1 and 2, Metal5 branches along the merge and
+broadcast channels) was reviewed from the requirements and the plan before it was
+built. The distribution is not built yet, so no row below is covered by a run so far.
+The last column names the figure or run that is to cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - The 32 capture registers of a two-port macro run 681 um along its pin edge (TP1,
+       x = 1,111.6 to 1,792.5 um) under four to seven leaf nets. With one buffer stage
+       of about 0.10 ns at fast and 0.20 ns of allowed skew, a capture register under a
+       sibling net 0.15 ns earlier leaves the macro's clock 0.05 ns late while the skew
+       target is met.
+     - high
+     - Each SRAM's own buffer is fed from one level above the common ancestor of all
+       its capture registers, and the tap still moves up until the lead over the
+       earliest capture register is at least 0.10 ns at slow and 0.05 ns at fast on
+       global routes.
+     - SRAM clock order figures on extracted delays at both corners, every macro, with
+       the earliest capture register named. Not yet run on the new distribution.
+   * - CR-2
+     - The last route with the trunks unfixed left the worst trunk path of the top's
+       ``clk_pix`` at 90.8% and of the slice at 91.0% on Metal4 and Metal5. Holding only
+       the ``clk_core`` spine and branches leaves those nets as they are.
+     - medium
+     - After the last route, every trunk net of every clock at both levels under 95%
+       is routed again alone on Metal4 and Metal5, the lower layers blocked outside its
+       pin windows, and DRC and LVS judge the result. The slice is rebuilt first.
+     - trunk share per clock at both levels, and the routing, DRC and LVS checks of
+       both sign-off runs. Not yet run.
+   * - CR-3
+     - Port budgets count from the mean ``clk_core`` arrival (2.457 ns at slow and
+       1.033 ns at fast in release 1.0). A mean insertion of 2.0 ns moves the capture of
+       ``disp_ready`` about 0.6 ns earlier at slow, which a chip timed to release 1.0
+       loses from its setup, and the ``disp_*`` outputs change about 0.25 ns earlier
+       at fast.
+     - medium
+     - The integration notes and the hand-off SDC give the new insertion delays and
+       port reference means at both corners, listed as changes from release 1.0.
+     - the integration notes' clock table from the release run, and the SDC written by
+       ``make handoff`` from it. Not yet run.
+   * - CR-4
+     - TP1 ends at x = 1,794.77 um and TP2 starts at 1,835.04 um, both from y = 15.12
+       to 234.89 um, so their 20 um halos leave 0.27 um, less than a site, beside the
+       ``clk_core`` pin up to y = 254.89 um.
+     - low
+     - The root buffer stands at the mouth of the merge channel (about x = 1,815 um,
+       y = 256 um), and the pin net runs to it on Metal4 through the gap, counted in
+       the trunk share and in the pin's load.
+     - floorplan check of the root's place, and the trunk share of the pin net. Not yet
+       run.

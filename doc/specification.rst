@@ -471,6 +471,13 @@ wires and one TopMetal1 supply pair each. The pass state macros are wider than a
 slice, so they repeat at 725.76 um (their width and a 40 um gap) and are centred as a
 group under the slice row.
 
+The north-east corner of the core, east of the row stores and north of the output
+logic, is about 0.6 mm2 without cells. No unit connects there: the single-port rows
+end where the twelve macros end, and the post stage and output FIFO are pulled to the
+disparity pins and the east slice. The corner is the free area that the 56% starting
+utilization leaves, gathered where nothing draws cells, and placing logic there would
+only lengthen its wires.
+
 Manufacturability rules
 -----------------------
 
@@ -531,6 +538,13 @@ The slice is taken from placement to GDS by ``make backend-dse_slice``:
   nothing. Fill cells without decap (decap breaks M1.b) follow;
 - the GDS streamed with KLayout, and the abstract LEF and one Liberty a corner, each
   written in a session of its own from constraints without a driving cell.
+
+The slice's constraints hold the library's slew limit (2.507 ns at slow), not the
+top's 1.0 ns. That serves because the slice holds no SRAM, and every slice port has a
+buffer of its own, so the slews that its views depend on stay small: in the routed
+slice of run ``signoff-5``, extracted at slow, the worst slew at a port's input buffer
+is 0.141 ns (``ctl_advance``) and the worst at an output buffer 0.312 ns
+(``chain_out_valid``). The worst slew inside is 1.078 ns, at an antenna diode's pin.
 
 The last repair before detailed routing uses a hold margin of 0.11 ns, because
 fast-corner hold on ``chain_in_*`` came out 0.06 ns worse after extraction than at
@@ -630,7 +644,10 @@ the starting utilizations on the new netlists, with ties shared by register:
      - 55.72% (target 56%)
 
 Both are derived above (Slice floorplan, Top floorplan), and both lie within the
-specification's die area goals (483,749 um2 and 6,917,415 um2). A later RTL change
+specification's die area goals (462,945 um2 and 6,694,287 um2, the declared outlines).
+Each level's setup gives its die and core as these numbers, so a netlist change of a
+few cells no longer moves the outline. The floorplan stops with an error (FLW-0035)
+when the netlist's starting utilization lies more than one point from the target. A later RTL change
 needs a reason from a report, a review or a failing test, and is recorded with it.
 
 Release 1.0
