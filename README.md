@@ -26,7 +26,7 @@ least 1,452 pixel clocks, below the sensor's nominal 1,500.
 | core clock, slow corner with 5% OCV, 0.25 ns uncertainty | 8.474 ns | slice setup +2.908 ns, hold +0.099 ns; top setup +0.500 ns, hold +0.071 ns, both modes | signoff-5, 47572c4 |
 | row time, full width | at most 4,700 core cycles | 4,615 | signoff-5, 47572c4 |
 | placed cells, both levels | about 72,000 | 85,732 (4 x 16,045 in the slices and 21,552 at the top, fill left out) | signoff-5, 47572c4 |
-| die area | slice at most 483,749 um2, top at most 6,917,415 um2 | 462,944 um2; 6,694,287 um2 | signoff-5, 47572c4 |
+| die area | slice at most 462,945 um2, top at most 6,694,287 um2 (the declared outlines) | 462,944 um2; 6,694,287 um2 | signoff-5, 47572c4 |
 | starting utilization | slice 62%, top 56% | slice 61.7%, top 55.7% | signoff-5, 47572c4 |
 | outline | slice square, top 2:1 | 680.40 um square; 3,659.04 x 1,829.52 um | signoff-5, 47572c4 |
 | static IR drop | 1.5% a level | slice 0.089%, top 0.175% (VSS), fed at the next level's straps | signoff-5, 47572c4 |
@@ -106,6 +106,13 @@ record), both levels to GDS with the three manufacturability rules holding, both
 release sign-off runs, the project's scripts, the hand-off views (`make handoff`) and
 the integration notes. Release 1.0 is declared on commit 47572c4, whose `make
 signoff` is run `signoff-5`; later commits add run records and notes only.
+
+Release 1.1 is not declared. Since release 1.0 the locked limits hold the declared
+outlines, each level's setup fixes its die and core as numbers (the floorplan stops
+when starting utilization strays over a point from the target), and the design
+review carries CR-1 to CR-4 for the designed `clk_core` distribution. That
+distribution, the trunk re-route at 95% and the release run are not built or run yet,
+so every figure above is still release 1.0's.
 
 Open, with nothing failing: the top's `clk_core` tree is the tree builder's, with
 0.987 ns of register skew at slow; a designed trunk from the clock pin, which should
