@@ -32,6 +32,9 @@ set clock_buffer_distance 250        ;# um
 # TRUNK
 set clock_trunk_layers Metal4-Metal5
 set clock_trunk_share 0.90
+# The last route's trunk nets under this share on the trunk layers are
+# routed again alone (flow/stages/finish_trunks.tcl).
+set trunk_reroute_share 0.95
 # Wider than the slice's window, because a Metal4 strap pair spans 4 um and
 # with 2 um each side of a pin 8 of the 229 trunk nets, 3 of them clk_pix's,
 # kept violations after the trunk pass.

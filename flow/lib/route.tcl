@@ -461,3 +461,89 @@ proc repair_routed_antennas {max_rounds args} {
   }
   return $rounds
 }
+
+# TRUNKS ROUTED AGAIN ALONE
+# Share of a net's routed length that lies on the trunk layers, or -1 for a
+# net without a wire.
+proc trunk_layer_share {net trunk_layers} {
+  set length 0
+  set on_layers 0
+  dict for {layer value} [wire_layer_lengths $net] {
+    incr length $value
+    if {$layer in $trunk_layers} {
+      incr on_layers $value
+    }
+  }
+  if {!$length} {
+    return -1
+  }
+  return [expr {double($on_layers) / $length}]
+}
+
+# Trunk nets of the ports whose routed share on the trunk layers is below
+# share, as {net share} pairs.
+proc low_trunk_nets {ports trunk_layers share} {
+  set low {}
+  foreach net [clock_trunk_nets $ports] {
+    set net_share [trunk_layer_share $net $trunk_layers]
+    if {$net_share >= 0 && $net_share < $share} {
+      lappend low [list $net $net_share]
+    }
+  }
+  return $low
+}
+
+# Routes the nets again alone, on the trunk layers, with the layers below
+# blocked outside a window around each of their pins, as the route stage
+# routes the trunks first. The other nets keep their wires and lose their
+# guides meanwhile, so the router routes these nets only. A net keeps its
+# new wire only where the router blames it for no violation, the antenna
+# check passes and its share on the trunk layers has grown; otherwise its
+# earlier wire is written back as it was. Returns the nets that kept new
+# wires and those given back their earlier ones.
+proc reroute_trunk_nets {entries trunk_layers window report} {
+  set layers [split $trunk_layers -]
+  set nets {}
+  set saved {}
+  foreach entry $entries {
+    lassign $entry net share
+    lappend nets $net
+    dict set saved $net [list $share [wire_steps $net]]
+    odb::dbWire_destroy [$net getWire]
+  }
+  # The other nets' wires are fixed meanwhile, so that the obstructions
+  # over them count as no violation to repair.
+  set others {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL" && ![dict exists $saved $net]} {
+      fix_wire $net
+      lappend others $net
+    }
+  }
+  set held [hold_guides $nets]
+  set obstructions [block_outside_trunk_layers $nets $trunk_layers {*}$window]
+  file delete $report
+  detailed_route -output_drc $report -droute_end_iter 5 -verbose 1
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  restore_guides $held
+  foreach net $others {
+    unfix_wire $net
+  }
+
+  set blamed [drc_report_nets $report]
+  set kept {}
+  set restored {}
+  foreach net $nets {
+    lassign [dict get $saved $net] old_share steps
+    set new_share [expr {[$net getWire] eq "NULL" ? -1 : [trunk_layer_share $net $layers]}]
+    if {$new_share > $old_share && [$net getName] ni $blamed && ![check_antennas -net [$net getName]]} {
+      lappend kept [list [$net getName] $old_share $new_share]
+      continue
+    }
+    write_wire_steps $net $steps ROUTED
+    lappend restored [list [$net getName] $old_share $new_share]
+  }
+  return [list $kept $restored]
+}

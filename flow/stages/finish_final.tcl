@@ -30,29 +30,8 @@ if {![design_is_routed]} {
   utl::error FLW 42 "Some nets are not routed."
 }
 
-# FILL
-# Plain fill cells only, because the kit's decap cells break M1.b beside
-# routed Metal1.
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-check_supply_pins
-check_power_grid -net VDD
-check_power_grid -net VSS
-if {[check_antennas]} {
-  utl::error FLW 50 "The routed block breaks antenna rules."
-}
-
-# FINAL DATABASE
-# Written before extraction, which drops the detailed router's patches.
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells $fill_cells $build/final.v
-
-# FINAL TIMING
-extract_corners $build/final
-read_corner_parasitics $build/final
-report_corner_timing final $build/reports/final.txt
-report_wire_layers $build/reports/final_layers.txt
-report_design_area
+# Trunk hops that this route moved below the trunk layers are routed
+# again in a session of its own (flow/stages/finish_trunks.tcl), because the
+# router reads obstructions once a session.
+write_db $build/6_final_route.odb
+exec openroad -exit -no_init -no_splash -threads [thread_count] flow/stages/finish_trunks.tcl >@ stdout 2>@ stderr

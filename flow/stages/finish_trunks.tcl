@@ -1,0 +1,73 @@
+source flow/lib/kit.tcl
+source flow/lib/placement.tcl
+source flow/lib/grid.tcl
+source flow/lib/clock.tcl
+source flow/lib/route.tcl
+set build $::env(BUILD)
+source flow/$::env(BLOCK)/setup.tcl
+source flow/$::env(BLOCK)/clock.tcl
+
+read_db $build/6_final_route.odb
+read_corners {slow fast}
+set_wire_model
+set_wire_rc -clock -layers [split $clock_trunk_layers -]
+set_dont_use $dont_use_cells
+read_constraints_after_tree constraints/$::env(BLOCK)/func.sdc scan_en
+
+# TRUNKS ROUTED AGAIN ALONE
+# The last route, with the trunks unfixed, reroutes the nets of the
+# violations that it finds, clock nets among them, and takes the guides as
+# a cost only, so it moves short trunk hops to Metal2 and Metal3. Each trunk
+# net that it leaves under trunk_reroute_share on the trunk layers is
+# routed again alone on them, with the layers below blocked outside its pin
+# windows, and keeps its new wire only if the router blames it for no
+# violation and its antenna check passes. Sign-off's DRC and LVS judge the
+# result.
+set trunk_layers [split $clock_trunk_layers -]
+set low [low_trunk_nets $clock_ports $trunk_layers $trunk_reroute_share]
+foreach entry $low {
+  lassign $entry net share
+  utl::info FLW 110 [format "%s: %.1f%% on %s after the last route." [$net getName] [expr {100 * $share}] $clock_trunk_layers]
+}
+if {[llength $low]} {
+  lassign [reroute_trunk_nets $low $clock_trunk_layers $clock_trunk_pin_window $build/reports/finish_trunk_drc.rpt] kept restored
+  foreach entry $kept {
+    utl::info FLW 111 [format "%s: routed again, %.1f%% to %.1f%%." {*}[lreplace $entry 1 2 \
+      [expr {100 * [lindex $entry 1]}] [expr {100 * [lindex $entry 2]}]]]
+  }
+  foreach entry $restored {
+    utl::warn FLW 112 [format "%s: the new wire (%.1f%%) was given up, and its wire of %.1f%% written back." \
+      [lindex $entry 0] [expr {100 * [lindex $entry 2]}] [expr {100 * [lindex $entry 1]}]]
+  }
+  utl::info FLW 113 "Routed [llength $low] trunk nets again alone; [llength $kept] kept their new wires."
+}
+if {![design_is_routed]} {
+  utl::error FLW 42 "Some nets are not routed."
+}
+
+# FILL
+# Plain fill cells only, because the kit's decap cells break M1.b beside
+# routed Metal1.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supply_pins
+check_power_grid -net VDD
+check_power_grid -net VSS
+if {[check_antennas]} {
+  utl::error FLW 50 "The routed block breaks antenna rules."
+}
+
+# FINAL DATABASE
+# Written before extraction, which drops the detailed router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells $fill_cells $build/final.v
+
+# FINAL TIMING
+extract_corners $build/final
+read_corner_parasitics $build/final
+report_corner_timing final $build/reports/final.txt
+report_wire_layers $build/reports/final_layers.txt
+report_design_area
