@@ -17,7 +17,8 @@ proc figure {name value unit} {
 
 # INPUTS
 # SPEF=estimate times a database that has no extraction yet on placement
-# estimates instead. SDC may name another mode's constraints.
+# estimates instead, and SPEF=global on a global route made here with the
+# route stage's layer adjustments. SDC may name another mode's constraints.
 foreach name {DB CORNER SPEF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL input: $name is not given"
@@ -31,7 +32,7 @@ if {[info exists ::env(SDC)]} {
   set sdc $::env(SDC)
 }
 set inputs [list $::env(DB) $sdc]
-if {$spef ne "estimate"} {
+if {$spef ni {estimate global}} {
   lappend inputs $spef
 }
 if {[info exists macro_liberty($corner)]} {
@@ -53,6 +54,15 @@ if {$spef eq "estimate"} {
   set_wire_rc -clock -layers [split $clock_trunk_layers -]
   estimate_parasitics -placement
   puts "parasitics: placement estimates"
+} elseif {$spef eq "global"} {
+  source flow/lib/route.tcl
+  set_wire_model
+  set_wire_rc -clock -layers [split $clock_trunk_layers -]
+  set_routing_layers -clock $clock_trunk_layers
+  set_layer_adjustments {Metal2 0.65 Metal3 0.5} 0.15
+  global_route
+  estimate_parasitics -global_routing
+  puts "parasitics: global route estimates"
 } else {
   read_spef $spef
   puts "parasitics: $spef"
@@ -93,31 +103,6 @@ proc summary {times} {
 
 proc ns {value} {
   return [format %.3f $value]
-}
-
-# The clock tree path arc of a partition's clock pin in its timing view.
-proc view_latency {cell pin type} {
-  global macro_liberty corner
-  foreach file $macro_liberty($corner) {
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    if {![regexp -indices "cell\\s*\\(\\s*\"?$cell\"?\\s*\\)" $text cell_start]} {
-      continue
-    }
-    if {![regexp -indices -start [lindex $cell_start 1] "pin\\s*\\(\\s*\"?$pin\"?\\s*\\)" $text pin_start]} {
-      continue
-    }
-    set text [string range $text [lindex $pin_start 1] end]
-    if {[regexp -indices {pin\s*\(} $text next_pin]} {
-      set text [string range $text 0 [lindex $next_pin 0]]
-    }
-    set arc "timing_type\\s*:\\s*$type\\s*;\\s*cell_rise\\s*\\(\\s*scalar\\s*\\)\\s*\\x7b\\s*values\\s*\\(\\s*\"(\[-+0-9.eE\]+)\""
-    if {[regexp $arc $text -> value]} {
-      return $value
-    }
-  }
-  return ""
 }
 
 # Which clock each clock port carries.
@@ -212,7 +197,7 @@ foreach port $clock_ports {
     set slice_insertions {}
     dict for {inst entry} $slice_times {
       lassign $entry cell pin time
-      set latency [view_latency $cell $pin max_clock_tree_path]
+      set latency [view_latency $macro_liberty($corner) $cell $pin max_clock_tree_path]
       if {$latency eq ""} {
         fail $clock "the $corner view of $cell has no max_clock_tree_path on $pin"
         continue

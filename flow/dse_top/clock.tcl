@@ -1,3 +1,6 @@
+# Macro queries (find_macros, outline) for the core clock distribution.
+source flow/lib/macros.tcl
+
 set clock_port clk_core
 set clock_ports {clk_core clk_pix hclk}
 
@@ -28,6 +31,229 @@ set clock_cluster_size 8
 # up to 100 um across, it took 10 to 11 and 2.3 to 3.3 ns.
 set clock_cluster_diameter 100       ;# um
 set clock_buffer_distance 250        ;# um
+
+# CORE CLOCK DISTRIBUTION
+# clk_core is distributed by a designed trunk, and the tree builder makes
+# only the leaves (see the specification's top back end). The root buffer
+# stands at the mouth of the merge channel above the gap between the two
+# middle pass state macros, where the clock pin is, since their halos leave
+# no site beside the pin. A Metal4 spine runs north from it through the
+# channel between slice 1 and slice 2 into the broadcast channel. Two
+# Metal5 branches leave the spine, one along the merge channel and one
+# along the broadcast channel, each driven from its middle. A branch is a
+# binary tree of buffers on one line: each buffer drives two buffers at
+# equal distances west and east of it, so every tap of a branch lies at the
+# same wire length and the same number of stages from the spine. Each
+# register and clock gate is hung on the tap of its part of the die: the
+# merge branch takes those south of the slice row between the ends of the
+# slice row and of the pass state macros, the broadcast branch the rest. The slices' clock pins and the SRAMs' are
+# taken off here and tapped once the leaves exist (after_clock_tree).
+set trunk_clock_port clk_core
+set trunk_buffer sg13g2_buf_16
+set branch_levels 3                  ;# stages below a branch's driver, so 8 taps a branch
+set root_clearance 2.0               ;# um north of the pass state macros' halos
+
+proc outline_sorted_by_x {insts} {
+  return [lmap pair [lsort -real -index 0 [lmap inst $insts {list [lindex [outline $inst] 0] $inst}]] {lindex $pair 1}]
+}
+
+# Places of the root, the spine and the branches, in um, found from the
+# placed macros: root {x y}, spine_x, merge {y west east}, broadcast {y west
+# east}, slice_row {west south east north}, and merge_span {west east}, the
+# part of the die south of the slices that the merge branch serves.
+proc distribution_geometry {} {
+  global state_sram line_sram macro_halo root_clearance
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set states [outline_sorted_by_x [find_macros $state_sram]]
+  set slices [outline_sorted_by_x [find_macros dse_slice]]
+  set lines [find_macros $line_sram]
+  set middle [expr {[llength $states] / 2}]
+  set gap_west [lindex [outline [lindex $states [expr {$middle - 1}]]] 2]
+  set gap_east [lindex [outline [lindex $states $middle]] 0]
+  set states_north [tcl::mathfunc::max {*}[lmap inst $states {lindex [outline $inst] 3}]]
+  lassign [outline [lindex $slices 0]] row_west row_south
+  lassign [outline [lindex $slices end]] - - row_east row_north
+  set spine_west [lindex [outline [lindex $slices [expr {[llength $slices] / 2 - 1}]]] 2]
+  set spine_east [lindex [outline [lindex $slices [expr {[llength $slices] / 2}]]] 0]
+  set lines_south [tcl::mathfunc::min {*}[lmap inst $lines {lindex [outline $inst] 1}]]
+  set merge_y [expr {($states_north + $row_south) / 2}]
+  set broadcast_y [expr {($row_north + $lines_south) / 2}]
+  return [dict create \
+    root [list [expr {($gap_west + $gap_east) / 2}] [expr {$states_north + $macro_halo + $root_clearance}]] \
+    spine_x [expr {($spine_west + $spine_east) / 2}] \
+    merge [list $merge_y $row_west $row_east] \
+    broadcast [list $broadcast_y [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core xMax]]] \
+    slice_row [list $row_west $row_south $row_east $row_north] \
+    merge_span [list [expr {min($row_west, [lindex [outline [lindex $states 0]] 0])}] \
+      [expr {max($row_east, [lindex [outline [lindex $states end]] 2])}]]]
+}
+
+proc place_buffer {name master x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A branch's buffers, driver first, as {level index x net}, with the driver
+# fed from input. Level 0 is the driver in the middle; the 2^levels buffers
+# of the last level are the taps.
+proc build_branch {name input y west east} {
+  global trunk_buffer branch_levels
+  set width [expr {$east - $west}]
+  set driver [place_buffer clock_${name}_0_0 $trunk_buffer [expr {$west + $width / 2}] $y]
+  [$driver findITerm A] connect $input
+  set net [clock_net clock_${name}_0_0]
+  [$driver findITerm X] connect $net
+  set parents [list [list [expr {$west + $width / 2}] $net]]
+  set buffers [list [list 0 0 [expr {$west + $width / 2}] $net]]
+  for {set level 1} {$level <= $branch_levels} {incr level} {
+    set step [expr {$width / pow(2, $level + 1)}]
+    set children {}
+    set index 0
+    foreach parent $parents {
+      lassign $parent parent_x parent_net
+      foreach x [list [expr {$parent_x - $step}] [expr {$parent_x + $step}]] {
+        set buffer [place_buffer clock_${name}_${level}_$index $trunk_buffer $x $y]
+        [$buffer findITerm A] connect $parent_net
+        set net [clock_net clock_${name}_${level}_$index]
+        [$buffer findITerm X] connect $net
+        lappend children [list $x $net]
+        lappend buffers [list $level $index $x $net]
+        incr index
+      }
+    }
+    set parents $children
+  }
+  return $buffers
+}
+
+# Builds the trunk and hangs the registers and clock gates on its taps.
+# Sets clock_tree_nets, the nets that the tree builder makes leaves for,
+# and slice_clock_pins, the slices' clock pins that were taken off.
+proc build_core_distribution {} {
+  global trunk_clock_port trunk_buffer branch_levels clock_ports clock_tree_nets \
+    slice_clock_pins distribution partition_masters
+  set block [ord::get_db_block]
+  set distribution [distribution_geometry]
+  set port_net [[$block findBTerm $trunk_clock_port] getNet]
+  lassign [dict get $distribution root] root_x root_y
+  set spine_x [dict get $distribution spine_x]
+  lassign [dict get $distribution slice_row] row_west row_south row_east row_north
+  lassign [dict get $distribution merge_span] span_west span_east
+
+  # Sinks of the port net, the slices' clock pins apart.
+  set sinks {}
+  set slice_clock_pins {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] in $partition_masters} {
+      lappend slice_clock_pins $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  foreach iterm [concat $sinks $slice_clock_pins] {
+    $iterm disconnect
+  }
+
+  # Root and spine.
+  set root [place_buffer clock_root $trunk_buffer $root_x $root_y]
+  [$root findITerm A] connect $port_net
+  set spine [clock_net clock_spine]
+  [$root findITerm X] connect $spine
+  lassign [dict get $distribution merge] merge_y merge_west merge_east
+  lassign [dict get $distribution broadcast] broadcast_y broadcast_west broadcast_east
+  set branches [dict create \
+    merge [build_branch merge $spine $merge_y $merge_west $merge_east] \
+    broadcast [build_branch broadcast $spine $broadcast_y $broadcast_west $broadcast_east]]
+
+  # Taps: each sink goes to the branch of its part of the die and to the
+  # tap nearest along it, which serves an equal share of the branch.
+  set tap_count [expr {1 << $branch_levels}]
+  set counts {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    if {$y < $row_south && $x >= $span_west && $x <= $span_east} {
+      set branch merge
+      set west $merge_west
+      set east $merge_east
+    } else {
+      set branch broadcast
+      set west $broadcast_west
+      set east $broadcast_east
+    }
+    set index [expr {min($tap_count - 1, max(0, int(($x - $west) / ($east - $west) * $tap_count)))}]
+    set tap [lsearch -inline -index 1 [lsearch -all -inline -index 0 [dict get $branches $branch] $branch_levels] $index]
+    $iterm connect [lindex $tap 3]
+    dict incr counts "$branch $index"
+  }
+  set clock_tree_nets {}
+  foreach branch {merge broadcast} {
+    foreach buffer [dict get $branches $branch] {
+      lassign $buffer level index x net
+      if {$level == $branch_levels} {
+        set loads [expr {[dict exists $counts "$branch $index"] ? [dict get $counts "$branch $index"] : 0}]
+        utl::info FLW 114 [format "Tap %s %d at x %.1f um: %d sinks." $branch $index $x $loads]
+        if {$loads} {
+          lappend clock_tree_nets [$net getName]
+        } else {
+          # A tap over a part of the die without registers goes.
+          odb::dbInst_destroy [[driver_of_net $net] getInst]
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+  }
+
+  # The trunk's buffers are legalized where they were put and then fixed,
+  # so that the tree builder and the later legalizations keep the branches'
+  # equal wire lengths.
+  set_cell_padding
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+
+  # Gated nets of the core clock get leaves too, and the other clocks
+  # their whole trees.
+  foreach entry [clock_network $trunk_clock_port] {
+    set net [lindex $entry 0]
+    set driver [driver_of_net $net]
+    if {$driver ne "NULL" && [[$driver getInst] findITerm GCLK] ne "NULL"} {
+      lappend clock_tree_nets [$net getName]
+    }
+  }
+  foreach port $clock_ports {
+    if {$port eq $trunk_clock_port} {
+      continue
+    }
+    foreach entry [clock_network $port] {
+      set net [lindex $entry 0]
+      set driver [driver_of_net $net]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm GCLK] ne "NULL"} {
+        lappend clock_tree_nets [$net getName]
+      }
+    }
+  }
+  utl::info FLW 115 [format "Built the %s trunk: root at (%.1f, %.1f) um, spine at x %.1f um, merge branch at y %.1f um from x %.1f to %.1f um, broadcast branch at y %.1f um from x %.1f to %.1f um, %d sinks on %d taps, %d slice clock pins taken off." \
+    $trunk_clock_port $root_x $root_y $spine_x $merge_y $merge_west $merge_east $broadcast_y $broadcast_west $broadcast_east \
+    [llength $sinks] [expr {2 * $tap_count}] [llength $slice_clock_pins]]
+}
 
 # TRUNK
 set clock_trunk_layers Metal4-Metal5
@@ -165,6 +391,7 @@ proc before_clock_tree {} {
     utl::error FLW 60 "No SRAM clock pin was found to take off the tree."
   }
   utl::info FLW 60 "Took the clock pins of [dict size $detached_sram_clocks] SRAMs off the tree."
+  build_core_distribution
 }
 
 proc matches_any {name patterns} {
@@ -342,6 +569,8 @@ proc split_wide_clock_nets {} {
 proc after_clock_tree {} {
   global detached_sram_clocks sram_clock_buffer sram_clock_lead
   split_wide_clock_nets
+  balance_core_taps
+  tap_slices
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $sram_clock_buffer]
   set taps {}
@@ -359,10 +588,22 @@ proc after_clock_tree {} {
       lassign [$flop getLocation] flop_x flop_y
       list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] $flop
     }]] 0 1]
-    set ancestors [tree_ancestors [[$nearest findITerm CLK] getNet] $root]
-    if {[llength $ancestors] < 2} {
-      utl::error FLW 61 "[$nearest getName] is not clocked through buffers from [$root getName], the clock of [$inst getName]."
+    # The tap starts one level above the lowest net common to the
+    # branches of all capture registers.
+    set branches {}
+    foreach flop $flops {
+      set branch [tree_ancestors [[$flop findITerm CLK] getNet] $root]
+      if {[llength $branch] < 2} {
+        utl::error FLW 61 "[$flop getName] is not clocked through buffers from [$root getName], the clock of [$inst getName]."
+      }
+      lappend branches $branch
     }
+    set ancestors [tree_ancestors [[$nearest findITerm CLK] getNet] $root]
+    set common 0
+    while {[llength [lsearch -all -exact -not [lmap branch $branches {expr {[lindex $ancestors $common] in $branch}}] 1]]} {
+      incr common
+    }
+    set start [expr {min($common + 1, [llength $ancestors] - 1)}]
     set buffer [odb::dbInst_create $block $master sram_clock_buffer_[incr count]]
     set clock [odb::dbNet_create $block sram_clock_$count]
     $clock setSigType CLOCK
@@ -372,8 +613,8 @@ proc after_clock_tree {} {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [lindex $ancestors 1]
-    dict set taps $inst [list $buffer $ancestors 1 $flops [lmap entry $pins {[[lindex $entry 0] getMTerm] getName}]]
+    [$buffer findITerm A] connect [lindex $ancestors $start]
+    dict set taps $inst [list $buffer $ancestors $start $flops [lmap entry $pins {[[lindex $entry 0] getMTerm] getName}]]
   }
 
   # Each round moves the late taps one level up.
@@ -414,6 +655,284 @@ proc after_clock_tree {} {
   }
   utl::info FLW 63 "Gave [dict size $taps] SRAMs a clock buffer on the register tree."
   align_port_registers
+}
+
+# BALANCE OF THE TAPS
+# The tree builder makes each tap's leaves for its own registers, so a tap
+# with few registers gets fewer stages than one with hundreds, and the
+# registers behind a clock gate get the gate and the gated net's stages
+# more. The taps are therefore balanced on the built tree, at the slow
+# corner on placement estimates. The target is the latest mean arrival of
+# the registers that a tap clocks without a gate. A tap whose registers
+# come earlier gets buffers between it and its leaves, one at a time, while
+# that brings them nearer the target. Each clock gate gets a buffer of its
+# own beside it, fed from the net above it, up to the root, that puts the
+# mean arrival of its registers nearest the target.
+set tap_pad_buffer sg13g2_buf_8
+set gate_clock_buffer sg13g2_buf_8
+
+# Register clock pins below a net through tree cells, and the clock gates
+# met on the way.
+proc registers_below {net} {
+  set registers {}
+  set gates {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![drives_net $inst]} {
+        continue
+      }
+      if {[is_tree_cell $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[$inst findITerm GCLK] ne "NULL"} {
+        lappend gates $inst
+      } elseif {[$inst findITerm Q] ne "NULL"} {
+        lappend registers [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return [list $registers $gates]
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# The gated registers of a clock gate.
+proc gated_registers {gate} {
+  return [lindex [registers_below [[$gate findITerm GCLK] getNet]] 0]
+}
+
+proc balance_core_taps {} {
+  global trunk_clock_port branch_levels tap_pad_buffer gate_clock_buffer
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $trunk_clock_port] getNet]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  set taps {}
+  set gates {}
+  foreach net [$block getNets] {
+    if {[regexp "^clock_(merge|broadcast)_${branch_levels}_\[0-9\]+\$" [$net getName]]} {
+      lassign [registers_below $net] registers tap_gates
+      lappend taps [list $net $registers]
+      lappend gates {*}$tap_gates
+    }
+  }
+  set target [tcl::mathfunc::max {*}[lmap tap $taps {
+    expr {[llength [lindex $tap 1]] ? [mean_arrival [lindex $tap 1]] : 0.0}
+  }]]
+  utl::info FLW 120 [format "Balancing %d taps and %d clock gates of %s to %.3f ns at slow (estimated)." \
+    [llength $taps] [llength $gates] $trunk_clock_port $target]
+
+  # Pads at the taps.
+  set count 0
+  foreach tap $taps {
+    lassign $tap net registers
+    if {![llength $registers]} {
+      continue
+    }
+    set before [mean_arrival $registers]
+    set mean $before
+    set pads 0
+    set driver [[driver_of_net $net] getInst]
+    lassign [$driver getLocation] x y
+    while {1} {
+      set loads [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }]
+      set name [$net getName]_pad_[incr pads]
+      insert_buffer -buffer_cell $tap_pad_buffer -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${name}_buffer -net_name $name
+      # The tool may number the names, so the new buffer is found as the
+      # tap net's one load.
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          set pad [$iterm getInst]
+        }
+      }
+      estimate_parasitics -placement
+      set after [mean_arrival $registers]
+      if {abs($after - $target) < abs($mean - $target)} {
+        set mean $after
+        incr count
+        continue
+      }
+      # The last pad went past the target by more than it helped: it goes.
+      set pad_net [[$pad findITerm X] getNet]
+      foreach iterm [$pad_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+      estimate_parasitics -placement
+      incr pads -1
+      break
+    }
+    utl::info FLW 121 [format "%s: %d registers at %.3f ns, %d pads, now %.3f ns." [$net getName] [llength $registers] $before $pads \
+      [mean_arrival $registers]]
+  }
+
+  # Clock gates fed from above.
+  set gate_count 0
+  foreach gate $gates {
+    set registers [gated_registers $gate]
+    if {![llength $registers]} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set ancestors [lrange [tree_ancestors [$clock_pin getNet] $port_net] 0 end-1]
+    if {![llength $ancestors]} {
+      utl::error FLW 122 "[$gate getName] is not clocked through buffers from $trunk_clock_port."
+    }
+    set before [mean_arrival $registers]
+    set buffer [place_buffer gate_clock_buffer_[incr gate_count] $gate_clock_buffer \
+      {*}[lmap value [$gate getLocation] {ord::dbu_to_microns $value}]]
+    set net [clock_net gate_clock_$gate_count]
+    [$buffer findITerm X] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    set best ""
+    foreach level [lsearch -all $ancestors *] {
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect [lindex $ancestors $level]
+      estimate_parasitics -placement
+      set off [expr {[mean_arrival $registers] - $target}]
+      if {$best eq "" || abs($off) < abs([lindex $best 1])} {
+        set best [list $level $off]
+      }
+      # Higher nets come only earlier.
+      if {$off < 0} {
+        break
+      }
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex $ancestors [lindex $best 0]]
+    estimate_parasitics -placement
+    utl::info FLW 123 [format "%s: %d gated registers at %.3f ns, now %.3f ns, fed from %s." [$gate getName] \
+      [llength $registers] $before [mean_arrival $registers] [[lindex $ancestors [lindex $best 0]] getName]]
+  }
+  # Leaf buffers that fed only a clock gate now drive nothing, and go.
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set found 1
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 124 "Added $count pad buffers at the taps and $gate_count clock gate buffers, and removed $removed idle tree buffers."
+}
+
+# SLICE CLOCK TAPS
+# Each slice's clock pin gets a buffer of its own beside it, fed from the
+# merge branch above the tap nearest to it. The slice's registers are
+# clocked the latency of its timing view (clock tree path arc) after its
+# pin, so the buffer is fed from the branch net that puts the pin's
+# estimated arrival at the slow corner plus that latency nearest to the
+# mean arrival of the top's registers. The fast corner scales alike (the
+# view's latency and the top's tree both from slow to fast by about 2.3),
+# and flat timing judges both.
+set slice_clock_buffer sg13g2_buf_8
+
+proc mean_register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set time [get_property $pin arrival_max_rise]
+    if {[string is double -strict $time] && abs($time) < 1e6} {
+      set total [expr {$total + $time}]
+      incr count
+    }
+  }
+  if {!$count} {
+    utl::error FLW 116 "No register of $clock has a clock arrival."
+  }
+  return [expr {$total / $count}]
+}
+
+proc tap_slices {} {
+  global slice_clock_pins slice_clock_buffer distribution branch_levels trunk_clock_port macro_liberty macro_halo
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $trunk_clock_port] getNet]
+  lassign [dict get $distribution merge] merge_y merge_west merge_east
+  set tap_count [expr {1 << $branch_levels}]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set mean [mean_register_arrival $trunk_clock_port]
+  set count 0
+  foreach iterm $slice_clock_pins {
+    set inst [$iterm getInst]
+    set pin_name [[$iterm getMTerm] getName]
+    set latency [view_latency $macro_liberty(slow) [[$inst getMaster] getName] $pin_name max_clock_tree_path]
+    if {![string is double -strict $latency]} {
+      utl::error FLW 117 "The slow view of [[$inst getMaster] getName] has no clock tree path arc at $pin_name."
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[$box yMin]}]
+    set index [expr {min($tap_count - 1, max(0, int(([ord::dbu_to_microns $x] - $merge_west) / ($merge_east - $merge_west) * $tap_count)))}]
+    set tap [$block findNet clock_merge_${branch_levels}_$index]
+    set ancestors [lrange [tree_ancestors $tap $port_net] 0 end-1]
+    set buffer [place_buffer slice_clock_buffer_[incr count] $slice_clock_buffer [ord::dbu_to_microns $x] \
+      [expr {[ord::dbu_to_microns $y] - $macro_halo - 2.0}]]
+    set net [clock_net slice_clock_$count]
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    set best ""
+    foreach level [lsort -integer -decreasing [lsearch -all $ancestors *]] {
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect [lindex $ancestors $level]
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins [$inst getName]/$pin_name] arrival_max_rise]
+      set off [expr {$arrival + $latency - $mean}]
+      utl::info FLW 118 [format "%s fed from %s: pin %.3f ns, registers %.3f ns, top mean %.3f ns." \
+        [$inst getName] [[lindex $ancestors $level] getName] $arrival [expr {$arrival + $latency}] $mean]
+      if {$best eq "" || abs($off) < abs([lindex $best 1])} {
+        set best [list $level $off]
+      }
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex $ancestors [lindex $best 0]]
+    utl::info FLW 119 [format "%s: clock buffer fed from %s, registers %+.3f ns from the top mean at slow (estimated)." \
+      [$inst getName] [[lindex $ancestors [lindex $best 0]] getName] [lindex $best 1]]
+  }
+  estimate_parasitics -placement
 }
 
 # SRAM CLOCK ORDER AT GLOBAL ROUTING

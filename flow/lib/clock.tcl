@@ -352,3 +352,28 @@ proc downsize_clock_buffers {ports sizes slew_limit} {
   }
   utl::info FLW 34 "Clock buffers by size: [join [lmap size $sizes {expr {[dict exists $counts $size] ? "$size [dict get $counts $size]" : [continue]}}] {, }]."
 }
+
+# The clock tree path arc of a partition's clock pin in its timing view,
+# read from the first of the Liberty files that has the cell, or "".
+proc view_latency {files cell pin type} {
+  foreach file $files {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp -indices "cell\\s*\\(\\s*\"?$cell\"?\\s*\\)" $text cell_start]} {
+      continue
+    }
+    if {![regexp -indices -start [lindex $cell_start 1] "pin\\s*\\(\\s*\"?$pin\"?\\s*\\)" $text pin_start]} {
+      continue
+    }
+    set text [string range $text [lindex $pin_start 1] end]
+    if {[regexp -indices {pin\s*\(} $text next_pin]} {
+      set text [string range $text 0 [lindex $next_pin 0]]
+    }
+    set arc "timing_type\\s*:\\s*$type\\s*;\\s*cell_rise\\s*\\(\\s*scalar\\s*\\)\\s*\\x7b\\s*values\\s*\\(\\s*\"(\[-+0-9.eE\]+)\""
+    if {[regexp $arc $text -> value]} {
+      return $value
+    }
+  }
+  return ""
+}

@@ -23,15 +23,22 @@ set_wire_rc -clock -layers [split $clock_trunk_layers -]
 
 # CLOCK TREE
 # A block's clock file may prepare the tree and finish it, with
-# before_clock_tree and after_clock_tree.
+# before_clock_tree and after_clock_tree. Where it builds a trunk of its
+# own, it names in clock_tree_nets the nets that the tree builder makes
+# trees below, and the builder leaves the rest as it is.
 if {[info procs before_clock_tree] ne ""} {
   before_clock_tree
+}
+set tree_nets {}
+if {[info exists clock_tree_nets]} {
+  # Names keep their escapes, so they are passed as plain words.
+  set tree_nets [list -clk_nets [join $clock_tree_nets " "]]
 }
 set_cell_padding
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance -repair_clock_nets
+  -distance_between_buffers $clock_buffer_distance -repair_clock_nets {*}$tree_nets
 foreach port $clock_ports {
   buffer_inner_sinks $port [lindex $clock_buffers 0]
 }
