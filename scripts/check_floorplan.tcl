@@ -40,6 +40,10 @@ switch $::env(BLOCK) {
       RM_IHPSG13_1P_512x32_c2_bm_bist south
       RM_IHPSG13_2P_512x32_c2_bm_bist north
     }
+    # From the tree stage on, the core clock's pin net drives one root
+    # buffer at the mouth of the merge channel: port, x, y and the distance
+    # allowed from that place, in um.
+    set clock_root {clk_core 1815.0 256.0 10.0}
   }
   default {
     puts "FAIL input: no targets for block $::env(BLOCK)"
@@ -503,6 +507,41 @@ if {$::env(BLOCK) eq "dse_top"} {
     }
   }
   puts "[llength $macros] macros checked"
+}
+
+# CLOCK ROOT
+# Checked where the block has a designed root and the database a clock tree.
+set tree_built 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set tree_built 1
+    break
+  }
+}
+if {[info exists clock_root] && !$tree_built} {
+  puts "note clock_root: not checked, the database holds no clock tree yet"
+} elseif {[info exists clock_root]} {
+  lassign $clock_root port root_x root_y allowed
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail clock_root "no net on the port $port"
+  } else {
+    set loads [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
+    set buffers [lsearch -all -inline -regexp [lmap inst $loads {[$inst getMaster] getName}] {^sg13g2_buf_}]
+    if {[llength $loads] != 1 || [llength $buffers] != 1} {
+      fail clock_root "$port drives [llength $loads] pins, not one root buffer"
+    } else {
+      set box [[lindex $loads 0] getBBox]
+      set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+      figure clock_root_offset [format %.1f $distance] um
+      if {$distance > $allowed} {
+        fail clock_root [format "the root buffer %s stands at (%.1f, %.1f) um, %.1f um from the plan's (%.1f, %.1f)" \
+          [[lindex $loads 0] getName] $x $y $distance $root_x $root_y]
+      }
+    }
+  }
 }
 
 # SCAN FLOPS AND PADDING
