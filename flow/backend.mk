@@ -111,6 +111,12 @@ $$($(2))/$(1).lef $$($(2)_LIBERTY): $$($(2))/views.stamp ;
 signoff-$(1): $$($(2))/final.gds $$($(2))/final.odb $$($(2))/synth.v
 	signoff run signoff/$(1).toml -j $$(BACKEND_THREADS)
 
+# The clock distribution alone: clock nets and the tree's buffers.
+.PHONY: clock-image-$(1)
+clock-image-$(1): $$($(2))/clock.png
+$$($(2))/clock.png: $$($(2))/final.odb flow/stages/clock_image.tcl
+	DB=$$($(2))/final.odb IMAGE=$$@ $$(OPENROAD) -gui -log $$($(2))/logs/clock_image.log flow/stages/clock_image.tcl > /dev/null
+
 # The layout figures that signoff does not measure.
 .PHONY: figures-$(1)
 figures-$(1): $$($(2)_FINAL)
