@@ -192,17 +192,25 @@ foreach port $clock_ports {
     figure ${name}_sram_insertion_max [ns $most] ns
   }
 
-  # A partition's own tree adds the latency of its timing view.
+  # A partition's own tree adds the latency of its timing view. Its
+  # registers lie between the view's least and greatest latency (the
+  # min and max clock tree path arcs), which count in the spread over
+  # every register of the clock.
+  set all_least [tcl::mathfunc::min {*}[dict get $times register]]
+  set all_most [tcl::mathfunc::max {*}[dict get $times register]]
   if {[dict size $slice_times]} {
     set slice_insertions {}
     dict for {inst entry} $slice_times {
       lassign $entry cell pin time
       set latency [view_latency $macro_liberty($corner) $cell $pin max_clock_tree_path]
-      if {$latency eq ""} {
-        fail $clock "the $corner view of $cell has no max_clock_tree_path on $pin"
+      set least_latency [view_latency $macro_liberty($corner) $cell $pin min_clock_tree_path]
+      if {$latency eq "" || $least_latency eq ""} {
+        fail $clock "the $corner view of $cell lacks a min or max clock tree path arc on $pin"
         continue
       }
       set insertion [expr {$time + $latency}]
+      set all_least [expr {min($all_least, $time + $least_latency)}]
+      set all_most [expr {max($all_most, $insertion)}]
       lappend slice_insertions $insertion
       puts [format "%s/%s: pin %.3f ns, view latency %.3f ns, insertion %.3f ns" $inst $pin $time $latency $insertion]
       figure ${name}_slice_offset_$inst [ns [expr {$insertion - [dict get $register_means $clock]}]] ns
@@ -214,6 +222,9 @@ foreach port $clock_ports {
       figure ${name}_slice_insertion_max [ns $most] ns
     }
   }
+  figure ${name}_all_register_insertion_min [ns $all_least] ns
+  figure ${name}_all_register_insertion_max [ns $all_most] ns
+  figure ${name}_all_register_spread [ns [expr {$all_most - $all_least}]] ns
 
   # SRAMS AHEAD OF THEIR CAPTURE REGISTERS
   # Read data reaches its registers through the capture enable's mux, which
@@ -275,6 +286,8 @@ foreach port $clock_ports {
       continue
     }
     set offset [expr {$sram_time - $earliest}]
+    puts [format "sram %s: clock %.3f ns, earliest of %d capture registers %.3f ns (%s), lead %.3f ns" \
+      [string map {\\ {}} $inst_name] $sram_time [dict size $captures] $earliest [string map {\\ {}} $earliest_name] [expr {-$offset}]]
     figure ${name}_sram_offset_$inst_name [ns $offset] ns
     if {$offset > 0.0} {
       fail sram [format "%s is clocked %.3f ns after %s, one of the %d registers that capture its read data" \
