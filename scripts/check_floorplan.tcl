@@ -526,10 +526,17 @@ if {[info exists clock_root] && !$tree_built} {
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     fail clock_root "no net on the port $port"
   } else {
-    set loads [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
+    # Antenna diodes, which have no output, are no loads here.
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      set outputs [lsearch -all [lmap mterm [[[$iterm getInst] getMaster] getMTerms] {$mterm getIoType}] OUTPUT]
+      if {[llength $outputs]} {
+        lappend loads [$iterm getInst]
+      }
+    }
     set buffers [lsearch -all -inline -regexp [lmap inst $loads {[$inst getMaster] getName}] {^sg13g2_buf_}]
     if {[llength $loads] != 1 || [llength $buffers] != 1} {
-      fail clock_root "$port drives [llength $loads] pins, not one root buffer"
+      fail clock_root "$port drives [llength $loads] cells ([join [lmap inst $loads {$inst getName}] {, }]), not one root buffer"
     } else {
       set box [[lindex $loads 0] getBBox]
       set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]

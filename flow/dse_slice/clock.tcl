@@ -37,8 +37,10 @@ set clock_resize_slew 0.150          ;# ns
 set clock_trunk_layers Metal4-Metal5
 set clock_trunk_share 0.90
 # The last route's trunk nets under this share on the trunk layers are
-# routed again alone (flow/stages/finish_trunks.tcl).
+# routed again alone (flow/stages/finish_trunks.tcl), in one pass for each
+# pin window here (um each side in x and y), narrowest first.
 set trunk_reroute_share 0.95
+set trunk_reroute_windows {{1.0 0.5} {2.0 1.0}}
 # The trunks are routed with the other layers blocked but for this window
 # each side of a trunk pin, in x and y. A pin under the middle of a 1.6 um
 # Metal4 strap needs about 1.2 um of Metal3 to reach a free Metal4 track.

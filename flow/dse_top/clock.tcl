@@ -104,13 +104,15 @@ proc clock_net {name} {
 
 # A branch's buffers, driver first, as {level index x net}, with the driver
 # fed from input. Level 0 is the driver in the middle; the 2^levels buffers
-# of the last level are the taps.
+# of the last level are the taps. Each output net is named after its buffer
+# with _net added, because Verilog allows no net and instance of one name
+# in a module.
 proc build_branch {name input y west east} {
   global trunk_buffer branch_levels
   set width [expr {$east - $west}]
   set driver [place_buffer clock_${name}_0_0 $trunk_buffer [expr {$west + $width / 2}] $y]
   [$driver findITerm A] connect $input
-  set net [clock_net clock_${name}_0_0]
+  set net [clock_net clock_${name}_0_0_net]
   [$driver findITerm X] connect $net
   set parents [list [list [expr {$west + $width / 2}] $net]]
   set buffers [list [list 0 0 [expr {$west + $width / 2}] $net]]
@@ -123,7 +125,7 @@ proc build_branch {name input y west east} {
       foreach x [list [expr {$parent_x - $step}] [expr {$parent_x + $step}]] {
         set buffer [place_buffer clock_${name}_${level}_$index $trunk_buffer $x $y]
         [$buffer findITerm A] connect $parent_net
-        set net [clock_net clock_${name}_${level}_$index]
+        set net [clock_net clock_${name}_${level}_${index}_net]
         [$buffer findITerm X] connect $net
         lappend children [list $x $net]
         lappend buffers [list $level $index $x $net]
@@ -259,8 +261,10 @@ proc build_core_distribution {} {
 set clock_trunk_layers Metal4-Metal5
 set clock_trunk_share 0.90
 # The last route's trunk nets under this share on the trunk layers are
-# routed again alone (flow/stages/finish_trunks.tcl).
+# routed again alone (flow/stages/finish_trunks.tcl), in one pass for each
+# pin window here (um each side in x and y), narrowest first.
 set trunk_reroute_share 0.95
+set trunk_reroute_windows {{1.0 0.5} {2.0 1.0} {4.0 1.0}}
 # Wider than the slice's window, because a Metal4 strap pair spans 4 um and
 # with 2 um each side of a pin 8 of the 229 trunk nets, 3 of them clk_pix's,
 # kept violations after the trunk pass.
@@ -270,6 +274,12 @@ set clock_trunk_pin_window {4.0 1.0}  ;# um
 set hold_margin 0.05                 ;# ns, as in the slice
 set route_hold_margin 0.11
 set setup_margin 0.0
+# The top's worst setup path, a logic path inside the census region that
+# no clock choice moves, came out at +0.496 ns on extracted parasitics with
+# the designed clk_core distribution, against +0.500 ns in release 1.0. The
+# post-route repair keeps this margin on extracted parasitics, so that the
+# few paths under it are mended before the last routes.
+set finish_setup_margin 0.60
 # Scan hops between sparse flops run up to 700 um at the top. Estimated at
 # global routing they met the limits, and extracted at the slow corner,
 # whose capacitance is 12% above nominal, 43 pins broke the 300 fF limit
@@ -724,7 +734,7 @@ proc balance_core_taps {} {
   set taps {}
   set gates {}
   foreach net [$block getNets] {
-    if {[regexp "^clock_(merge|broadcast)_${branch_levels}_\[0-9\]+\$" [$net getName]]} {
+    if {[regexp "^clock_(merge|broadcast)_${branch_levels}_\[0-9\]+_net\$" [$net getName]]} {
       lassign [registers_below $net] registers tap_gates
       lappend taps [list $net $registers]
       lappend gates {*}$tap_gates
@@ -903,7 +913,7 @@ proc tap_slices {} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {[$box yMin]}]
     set index [expr {min($tap_count - 1, max(0, int(([ord::dbu_to_microns $x] - $merge_west) / ($merge_east - $merge_west) * $tap_count)))}]
-    set tap [$block findNet clock_merge_${branch_levels}_$index]
+    set tap [$block findNet clock_merge_${branch_levels}_${index}_net]
     set ancestors [lrange [tree_ancestors $tap $port_net] 0 end-1]
     set buffer [place_buffer slice_clock_buffer_[incr count] $slice_clock_buffer [ord::dbu_to_microns $x] \
       [expr {[ord::dbu_to_microns $y] - $macro_halo - 2.0}]]

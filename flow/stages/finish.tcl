@@ -161,7 +161,12 @@ if {[info exists finish_repair_options]} {
   repair_design
 }
 buffer_slew_violations slow sg13g2_buf_4
-repair_timing -setup -setup_margin $setup_margin
+# A block may keep a setup margin of its own here, on extracted parasitics.
+if {[info exists finish_setup_margin]} {
+  repair_timing -setup -setup_margin $finish_setup_margin
+} else {
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # Cells that the repair left alone are locked while the new ones are
