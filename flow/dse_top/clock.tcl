@@ -280,6 +280,10 @@ set setup_margin 0.0
 # post-route repair keeps this margin on extracted parasitics, so that the
 # few paths under it are mended before the last routes.
 set finish_setup_margin 0.60
+# Hold at fast came out at +0.068 ns, at a row store's data input, whose
+# hold time is 0.29 ns, against +0.071 ns in release 1.0. The post-route
+# repair keeps 0.10 ns on extracted parasitics.
+set finish_hold_margin 0.10
 # Scan hops between sparse flops run up to 700 um at the top. Estimated at
 # global routing they met the limits, and extracted at the slow corner,
 # whose capacitance is 12% above nominal, 43 pins broke the 300 fF limit

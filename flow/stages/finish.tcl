@@ -161,13 +161,18 @@ if {[info exists finish_repair_options]} {
   repair_design
 }
 buffer_slew_violations slow sg13g2_buf_4
-# A block may keep a setup margin of its own here, on extracted parasitics.
+# A block may keep setup and hold margins of its own here, on extracted
+# parasitics.
 if {[info exists finish_setup_margin]} {
   repair_timing -setup -setup_margin $finish_setup_margin
 } else {
   repair_timing -setup -setup_margin $setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin
+if {[info exists finish_hold_margin]} {
+  repair_timing -hold -hold_margin $finish_hold_margin
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 
 # Cells that the repair left alone are locked while the new ones are
 # legalized, so that no routed neighbour moves.
