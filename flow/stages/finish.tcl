@@ -173,6 +173,15 @@ if {[info exists finish_hold_margin]} {
 } else {
   repair_timing -hold -hold_margin $hold_margin
 }
+# Hold repair adds small buffers, and at the top at commit ee0397e one of
+# them left a pass state macro's A_ADDR[8] at 0.70 ns against its 0.595 ns,
+# so slew is repaired once more after it.
+if {[info exists finish_repair_options]} {
+  repair_design {*}$finish_repair_options
+} else {
+  repair_design
+}
+buffer_slew_violations slow sg13g2_buf_4
 
 # Cells that the repair left alone are locked while the new ones are
 # legalized, so that no routed neighbour moves.

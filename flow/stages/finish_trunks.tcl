@@ -62,29 +62,11 @@ if {$pass + 1 < [llength $trunk_reroute_windows]} {
   exit
 }
 
-# FILL
-# Plain fill cells only, because the kit's decap cells break M1.b beside
-# routed Metal1.
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-check_supply_pins
-check_power_grid -net VDD
-check_power_grid -net VSS
-if {[check_antennas]} {
-  utl::error FLW 50 "The routed block breaks antenna rules."
-}
-
-# FINAL DATABASE
-# Written before extraction, which drops the detailed router's patches.
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells $fill_cells $build/final.v
-
-# FINAL TIMING
-extract_corners $build/final
-read_corner_parasitics $build/final
-report_corner_timing final $build/reports/final.txt
-report_wire_layers $build/reports/final_layers.txt
-report_design_area
+# The rerouted nets were routed against fixed wires, which the router does
+# not check in full: on the top at commit ee0397e sign-off found eight
+# shorts between them and the pads' nets beside them. The last session
+# therefore routes the whole block once more with every wire ROUTED, which
+# repairs what it then finds, and places the fill
+# (flow/stages/finish_fill.tcl).
+write_db $build/6_trunks_done.odb
+exec openroad -exit -no_init -no_splash -threads [thread_count] flow/stages/finish_fill.tcl >@ stdout 2>@ stderr
