@@ -158,8 +158,8 @@ Top clock distribution review
 The designed ``clk_core`` distribution of the top (root at the mouth of the merge
 channel, a Metal4 spine between slices 1 and 2, Metal5 branches along the merge and
 broadcast channels) was reviewed from the requirements and the plan before it was
-built. The distribution is not built yet, so no row below is covered by a run so far.
-The last column names the figure or run that is to cover it.
+built. The last column names the figure or run that covers each row and what it gave
+in run ``top-r10`` (the layouts that release 1.1 rebuilds).
 
 .. list-table::
    :header-rows: 1
@@ -177,12 +177,13 @@ The last column names the figure or run that is to cover it.
        sibling net 0.15 ns earlier leaves the macro's clock 0.05 ns late while the skew
        target is met.
      - high
-     - Each SRAM's own buffer is fed from one level above the common ancestor of all
-       its capture registers, and the tap still moves up until the lead over the
-       earliest capture register is at least 0.10 ns at slow and 0.05 ns at fast on
-       global routes.
-     - SRAM clock order figures on extracted delays at both corners, every macro, with
-       the earliest capture register named. Not yet run on the new distribution.
+     - Each SRAM's own buffer is fed from one level above the lowest net common to the
+       branches of all its capture registers (``after_clock_tree`` in the top's clock
+       file), and the tap still moves up until the lead over the earliest capture
+       register is at least 0.10 ns at slow and 0.05 ns at fast on global routes.
+     - The figures script on extracted delays at both corners, every macro, with the
+       earliest capture register named. In ``top-r10`` every SRAM leads: least lead
+       0.179 ns at slow and 0.080 ns at fast. Covered.
    * - CR-2
      - The last route with the trunks unfixed left the worst trunk path of the top's
        ``clk_pix`` at 90.8% and of the slice at 91.0% on Metal4 and Metal5. Holding only
@@ -190,9 +191,12 @@ The last column names the figure or run that is to cover it.
      - medium
      - After the last route, every trunk net of every clock at both levels under 95%
        is routed again alone on Metal4 and Metal5, the lower layers blocked outside its
-       pin windows, and DRC and LVS judge the result. The slice is rebuilt first.
-     - trunk share per clock at both levels, and the routing, DRC and LVS checks of
-       both sign-off runs. Not yet run.
+       pin windows, in passes of widening windows, and DRC and LVS judge the result.
+       The slice is rebuilt first.
+     - The trunk script per clock at both levels, and the routing, DRC and LVS checks
+       of both sign-off runs. Worst paths: slice 98.1%, top ``clk_core`` 99.2%,
+       ``hclk`` 97.8%, ``clk_pix`` 94.5%, which misses 95% at one net (listed in
+       ``signoff/pending``). DRC and LVS pass at both levels.
    * - CR-3
      - Port budgets count from the mean ``clk_core`` arrival (2.457 ns at slow and
        1.033 ns at fast in release 1.0). A mean insertion of 2.0 ns moves the capture of
@@ -202,15 +206,17 @@ The last column names the figure or run that is to cover it.
      - medium
      - The integration notes and the hand-off SDC give the new insertion delays and
        port reference means at both corners, listed as changes from release 1.0.
-     - the integration notes' clock table from the release run, and the SDC written by
-       ``make handoff`` from it. Not yet run.
+     - The integration notes' clock table and its list of changes, from the figures of
+       ``top-r10``, and the SDC written by ``make handoff`` from that layout.
    * - CR-4
      - TP1 ends at x = 1,794.77 um and TP2 starts at 1,835.04 um, both from y = 15.12
        to 234.89 um, so their 20 um halos leave 0.27 um, less than a site, beside the
        ``clk_core`` pin up to y = 254.89 um.
      - low
-     - The root buffer stands at the mouth of the merge channel (about x = 1,815 um,
-       y = 256 um), and the pin net runs to it on Metal4 through the gap, counted in
-       the trunk share and in the pin's load.
-     - floorplan check of the root's place, and the trunk share of the pin net. Not yet
-       run.
+     - The root buffer stands at the mouth of the merge channel, at (1,814.9, 256.9)
+       um, and the pin net runs to it on Metal4 through the gap, counted in the trunk
+       share and in the pin's load.
+     - The floorplan check (``clock_root``): the pin net drives one buffer, 8.8 um from
+       (1,815, 256) um, within the 10 um allowed; seen to fail with the root moved
+       100 um east. The pin net, a trunk net in the trunk script, is 269.7 um long,
+       99.9% of it on Metal4 and Metal5. Covered.

@@ -279,60 +279,74 @@ Clocks
 The three clock pins are asynchronous to each other, and the block synchronizes every
 crossing, so no clock needs a phase relation to another. Port budgets count from the
 mean clock arrival at the registers of the port's domain, so the chip must account for
-the insertion delays below. They are taken from the figures reports of ``signoff-5``
-(``make figures-dse_top``, ``make figures-dse_slice``) on the extracted parasitics of
-each corner. A slice's insertion is the arrival at its clock pin plus the clock
-latency in its Liberty view (1.235 ns slow, 0.537 ns fast).
+the insertion delays below. Release 1.0's figures are those of ``signoff-5`` (commit
+47572c4), the figures reports of ``make figures-dse_top`` and ``make
+figures-dse_slice`` on the extracted parasitics of each corner. Main now builds the
+designed ``clk_core`` distribution of the specification (Top clock distribution); its
+figures below are those of run ``top-r11`` at commit 767854e, which is no release. A
+slice's insertion is the arrival at its clock pin plus the clock latency of its
+Liberty view (1.235 ns slow and 0.537 ns fast in release 1.0; 1.226 and 0.535 ns in
+``top-r11``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 27 27
+   :widths: 30 10 30 30
 
    * - clock pin and sinks
      - sinks
-     - slow, min / mean / max (ns)
-     - fast, min / mean / max (ns)
+     - slow, min / mean / max (ns): release 1.0; ``top-r11``
+     - fast, min / mean / max (ns): release 1.0; ``top-r11``
    * - ``clk_core`` to the top's registers
      - 2,856
-     - 2.378 / 2.604 / 3.366
-     - 0.995 / 1.099 / 1.426
+     - 2.378 / 2.604 / 3.366; 1.927 / 2.038 / 2.214
+     - 0.995 / 1.099 / 1.426; 0.875 / 0.922 / 0.995
    * - ``clk_core`` to the SRAM clock pins
      - 20
-     - 2.198 / 2.442 / 2.700
-     - 0.907 / 1.016 / 1.088
-   * - ``clk_core`` to the slices' registers
+     - 2.198 / 2.442 / 2.700; 0.847 / 1.439 / 1.953
+     - 0.907 / 1.016 / 1.088; 0.368 / 0.654 / 0.902
+   * - ``clk_core`` to the slices' clock pins
+     - 4
+     - ; 0.687 / 0.706 / 0.727
+     - ; 0.315 / 0.328 / 0.343
+   * - ``clk_core`` to the slices' registers (pin and view latency)
      - 4 slices
-     - 2.713 / 2.812 / 3.048
-     - 1.176 / 1.222 / 1.335
+     - 2.713 / 2.812 / 3.048; 1.913 / 1.933 / 1.953
+     - 1.176 / 1.222 / 1.335; 0.850 / 0.863 / 0.878
    * - ``clk_pix`` to its registers
      - 162
-     - 0.607 / 0.612 / 0.622
-     - 0.256 / 0.262 / 0.272
+     - 0.607 / 0.612 / 0.622; 0.601 / 0.608 / 0.615
+     - 0.256 / 0.262 / 0.272; 0.256 / 0.262 / 0.268
    * - ``hclk`` to its registers
      - 109
-     - 0.597 / 0.611 / 0.636
-     - 0.243 / 0.264 / 0.277
+     - 0.597 / 0.611 / 0.636; 0.595 / 0.610 / 0.642
+     - 0.243 / 0.264 / 0.277; 0.252 / 0.262 / 0.278
    * - slice ``clk_core`` pin to the slice's registers
      - 2,698
-     - 1.295 / 1.372 / 1.422
-     - 0.547 / 0.577 / 0.600
+     - 1.295 / 1.372 / 1.422; 1.296 / 1.371 / 1.413
+     - 0.547 / 0.577 / 0.600; 0.548 / 0.577 / 0.599
 
 Port budgets count from the mean clock arrival that the sign-off runs compute for
-each domain. At the slow and fast corners it is 2.457 and 1.033 ns for ``clk_core``,
-0.570 and 0.242 ns for ``clk_pix`` and 0.569 and 0.244 ns for ``hclk``, and 1.288
-and 0.540 ns at the slice's clock pin, in the sign-off runs of ``signoff-5``.
+each domain. In ``signoff-5`` it is 2.457 and 1.033 ns for ``clk_core`` at the slow
+and fast corners, 0.570 and 0.242 ns for ``clk_pix`` and 0.569 and 0.244 ns for
+``hclk``, and 1.288 and 0.540 ns at the slice's clock pin.
 
-The specification requires every SRAM clock pin to be clocked no later than the
-registers that capture its read data. In ``signoff-5`` every one of the 16 SRAMs leads
-its capture registers, by 0.092 to 0.719 ns at the slow corner and by 0.027 to 0.259
-ns at the fast corner (figures report). The least lead, 0.027 ns at fast, is thin. The route stage sets each SRAM's clock tap
-from the delays of the built tree on global routes, at both corners, before detailed
-routing.
+What changes from release 1.0 with the designed distribution, once it is released:
 
-The clock tree of ``clk_core`` at the top is the tree builder's, with the SRAMs'
-clocks on taps of the register tree. Its register insertion spreads over 0.987 ns at
-the slow corner and 0.431 ns at the fast corner. A designed trunk from the clock pin,
-which should narrow both, has not been built.
+- The ``clk_core`` mean register arrival at the top falls by about 0.57 ns at slow
+  (2.604 to 2.038 ns, figures script) and 0.18 ns at fast (1.099 to 0.922 ns). A chip
+  timed to release 1.0's figures must time ``disp_ready`` again: its capture comes
+  about 0.57 ns earlier at slow, which the chip loses from its setup. The ``disp_*``
+  outputs and the core clock's ``scan_out`` pins change about 0.18 ns earlier at fast,
+  which the chip loses from its hold.
+- ``clk_pix`` and ``hclk`` keep their trees; their arrivals move by less than 0.01 ns.
+- The hand-off SDC (``make handoff``) writes the budgets from the mean arrivals of the
+  layout it is made from, so the SDC of a release carries its own figures.
+
+Every SRAM clock pin is clocked ahead of the registers that capture its read data. In
+``signoff-5`` the leads were 0.092 to 0.719 ns at slow and 0.027 to 0.259 ns at fast;
+in ``top-r11`` they are 0.181 to 1.167 ns at slow and 0.078 to 0.533 ns at fast. The
+largest leads belong to the pass state macros, whose capture registers span two
+taps of the merge branch, so their buffers are fed high on it.
 
 Port budgets
 ------------

@@ -535,7 +535,28 @@ The slice is taken from placement to GDS by ``make backend-dse_slice``:
 - a last detailed route over the whole block in a session of its own, with the trunk
   wires unfixed, because the router does not check other nets against fixed wires in
   full: on one top it put a pin's via on a trunk via's Metal2 landing and reported
-  nothing. Fill cells without decap (decap breaks M1.b) follow;
+  nothing. That route repairs the violations that it then finds by ripping up and
+  rerouting the nets around them, clock nets among them, and it reroutes them on any
+  layer, since it takes guides as a cost only: in release 1.0 it left the slice's
+  worst trunk path at 91.0% on Metal4 and Metal5. The router has no layer range for
+  one net, so the cause cannot be removed inside it. Each trunk net that this route
+  leaves under 95% on the trunk layers is therefore routed again alone, in a session
+  of its own, on the trunk layers with the lower ones blocked outside its pin
+  windows, while the other nets' wires are held fixed. A net keeps its new wire only
+  where the router blames it for no violation, its antenna check passes and its
+  share has grown; otherwise its earlier wire is written back. This runs in passes
+  of widening windows, 1.0 by 0.5 um each side of a pin first, so that most nets
+  drop to their pins by stacked vias, then the route stage's window (2.0 by 1.0 um
+  at the slice, 2.0 by 1.0 and then 4.0 by 1.0 um at the top) for the nets whose
+  pins lie under a Metal4 strap. The router checks the rerouted nets against the
+  fixed wires only in part, as in release 1.0: on the top the sign-off run of
+  ``top-r10`` found eight shorts and four spacing violations between rerouted tap
+  nets, and on the slice a route with every wire unfixed found 52 spacing violations
+  of rerouted nets, 32 of them on Metal1 beside the supply rails. A last route with
+  every wire unfixed therefore follows in a session of its own, and repairs them; it
+  moves trunk hops down again (the slice's worst trunk path went from 98.1% back to
+  91.0% in ``slice-s7``), so the re-route does not yet hold the 95% it reaches. Fill
+  cells without decap (decap breaks M1.b) follow;
 - the GDS streamed with KLayout, and the abstract LEF and one Liberty a corner, each
   written in a session of its own from constraints without a driving cell.
 
@@ -564,20 +585,21 @@ slice's abstract, its Liberty at each corner and its GDS. What differs:
   except ``scan_in[12]``, which stands on the west edge beside the first flop of
   chain 12 in the census region. From the south edge its 2.9 mm wire took the top's
   worst setup path, which flat timing read at -0.026 ns.
-- Clock tree. The registers spread over about 3.2 x 1.3 mm, so buffers stand 250 um
-  apart and leaf clusters may be 100 um across. The tree builder reads the slices'
-  clock latency from the clock tree path arcs of their views and balances their clock
-  pins against the top's registers. A clock net left with more than eight loads is
-  split into groups behind buffers of their own.
+- Clock tree. ``clk_core`` is distributed by a designed trunk (see Top clock
+  distribution), below which the tree builder makes the leaves. ``clk_pix`` and
+  ``hclk`` are the tree builder's alone. Buffers stand up to 250 um apart and leaf
+  clusters may be 100 um across. A clock net left with more than eight loads is split
+  into groups behind buffers of their own.
 - SRAM read data. Before global placement, each SRAM's capture registers (found by
   query, through the enable logic) are fixed with that logic in the two rows beside
   the macro's pin edge, in pin order, so that read data is registered at the pins.
   They are released to the legalizer once global placement is done, because the
   repairs may resize them.
 - SRAM clocks. The SRAMs' clock pins are taken off before the tree is built. After
-  it, each SRAM gets a buffer beside its clock pins, fed one or more levels above the
-  leaf of its nearest capture register, so that its clock arrives at least 0.1 ns
-  (estimated) ahead of every register capturing its read data. The route stage
+  it, each SRAM gets a buffer beside its clock pins, fed from one level above the
+  lowest tree net common to all its capture registers, and moved further up until
+  its clock arrives at least 0.1 ns (estimated) ahead of every register capturing
+  its read data. The route stage
   routes the block globally once more, times both corners on those routes, and moves
   a tap further up while its lead is under 0.10 ns at slow or 0.05 ns at fast.
 - Scan enables. The flops of chains 14 and 15 get scan enable buffers of their own
@@ -617,6 +639,121 @@ The top's whole sign-off runs are ``top-s1``, ``top-s2`` and ``signoff-1`` to
 ``signoff-5`` in the run records. ``signoff-5``, ``make signoff`` from an empty
 ``build/`` with release runs at both levels, gives SIGNOFF PASS at both levels with
 ``signoff/pending`` empty.
+
+Top clock distribution
+----------------------
+
+Release 1.1 gives ``clk_core`` at the top a designed distribution in place of the tree
+builder's tree, which in release 1.0 clocked the top's registers from 2.378 to 3.366 ns
+at slow. The RTL, the pins, the outline and the macro places are those of release 1.0.
+``flow/dse_top/clock.tcl`` builds it in the tree stage from the placed macros, found by
+query, and the tree stage's log gives every place and choice below.
+
+- Root. The clock pin stands in the south middle, between the second and third pass
+  state macros, whose 20 um halos leave no site beside it (0.27 um between them up to
+  y = 254.89 um). The root buffer (``sg13g2_buf_16``) therefore stands at the mouth
+  of the merge channel, midway across the gap and 2 um north of the halos, at
+  (1,814.9, 256.9) um. The pin net runs north to it through the gap and is a trunk
+  net.
+- Spine. The root drives one net north through the channel between slice 1 and slice
+  2 (x = 1,815.2 um) to the two branch drivers: the merge branch's at y = 329.1 um,
+  the middle of the merge channel, and the broadcast branch's at y = 1,209.6 um, the
+  middle of the broadcast channel.
+- Branches. Each branch is a binary tree of ``sg13g2_buf_16`` on one horizontal line:
+  the driver in the middle drives two buffers a quarter of the branch's length west
+  and east of it, each of those two more an eighth away, and each of those two taps a
+  sixteenth away, so every tap lies at the same wire length and the same number of
+  stages from the spine. The merge branch spans the slice row, x = 423.8 to 3,206.6
+  um, and the broadcast branch the core, x = 3.8 to 3,655.2 um. A tap with no
+  register in its part of the die goes (broadcast tap 6, at x = 2,970.6 um, over the
+  north-east corner), leaving 15 taps. Branch wires are routed with the trunks, on
+  Metal4 and Metal5, off the reserved Metal5 tracks.
+- Taps. Every register and clock gate of ``clk_core`` hangs on the tap of its part of
+  the die: the merge branch takes those south of the slice row between the outer ends
+  of the slice row and the pass state macros, the broadcast branch the rest, each the
+  tap whose sixteenth of the branch holds it. The trunk's buffers are legalized where
+  they stand and then fixed, so that the tree builder keeps their places.
+- Leaves. The tree builder makes the leaves below each tap and below each clock gate,
+  within the library's fanout of 8, from the tap's own registers only. A tap with 5
+  registers then gets fewer stages than one with 546, so the taps are balanced on the
+  built tree at slow: the target is the latest mean arrival of a tap's ungated
+  registers, and each earlier tap gets ``sg13g2_buf_8`` pads between it and its
+  leaves, one at a time, while a pad brings its registers nearer the target. Each
+  clock gate gets a buffer of its own beside it, fed from the net above it (up to the
+  spine) that puts its gated registers' mean nearest the target.
+- Slices. A slice's clock pin gets a buffer (``sg13g2_buf_8``) 22 um south of it, fed
+  from the merge branch net above it whose estimated arrival at slow, plus the clock
+  tree path arc of the slice's slow view (1.227 ns in the views of release 1.1, 1.235
+  ns in release 1.0's), lies nearest the top registers' mean. All four take the spine.
+  The fast view's arc (0.537 ns in release 1.0) scales with the top's tree by about the
+  same factor, so the slices' registers fall inside the top's window at both corners,
+  and flat timing judges them.
+- SRAMs. Each SRAM's own buffer is fed from one level above the lowest net common to
+  the branches of all its capture registers, and moves up while its lead over the
+  earliest one is under 0.10 ns at slow (placement estimates), and again at global
+  routing while it is under 0.10 ns at slow or 0.05 ns at fast.
+
+The slices' timing views of release 1.1 give a clock tree path arc of 1.078 to 1.227
+ns at slow and 0.466 to 0.535 ns at fast.
+
+The wire delays follow from the flow's wire model (Metal4 0.631 ohm and 0.166 fF per
+um, Metal5 0.684 ohm and 0.086 fF per um) and the ``sg13g2_buf_16`` input (15.9 fF at
+slow). A buffer that drives two children at distance L sees, at each child, about
+r L (c L / 2 + C_in):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - stage
+     - wire to each child (um)
+     - wire delay (ps)
+     - taps' spread on it (ps)
+   * - spine, root to broadcast driver, Metal4
+     - 967
+     - 59
+     - 0
+   * - merge branch, levels 0, 1, 2
+     - 696, 348, 174
+     - 22, 7, 3
+     - 0
+   * - broadcast branch, levels 0, 1, 2
+     - 913, 456, 228
+     - 34, 11, 4
+     - 0
+
+So the taps of one branch see the same wire delay, and the broadcast branch's taps
+come about 0.06 + 0.02 = 0.08 ns after the merge branch's at slow from the wires alone.
+Cell delays dominate: the tree stage's estimate at slow puts the root's output at 0.31
+ns and the taps' outputs at 1.00 to 1.03 ns on the merge branch and 1.10 to 1.13 ns
+on the broadcast branch, four stages later, so the branches differ by 0.1 ns, of
+which the wires give 0.08 ns. The leaves add 0.25 ns below a
+tap with 17 registers and 0.35 ns below one with 546, and a clock gate with its gated
+net 0.45 to 0.85 ns, which the pads (0.10 ns each at slow, 49 in all) and the gates' own buffers take up.
+The expected insertion is therefore about 1.7 to 1.8 ns at slow, with a skew of the
+pads' step (about 0.1 ns) and the leaves' own spread (up to 0.1 ns), about 0.2 ns. On
+placement estimates the tree stage gave the figures below; extraction adds about 0.2
+ns at slow (see Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``clk_core`` at the tree stage (estimated)
+     - slow
+     - fast
+   * - top registers, first to last
+     - 1.753 to 1.960 ns
+     - 0.777 to 0.932 ns
+   * - top registers, mean
+     - 1.838 ns
+     - 0.849 ns
+   * - top register skew
+     - 0.206 ns
+     - 0.155 ns
+   * - slices' registers (pin arrival and view arc)
+     - 1.816 to 1.840 ns
+     - 0.809 to 0.832 ns
 
 RTL freeze
 ----------

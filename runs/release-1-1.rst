@@ -1,0 +1,190 @@
+The designed clk_core distribution, the trunk re-route and release 1.1 (clock-t1 to signoff-6)
+===============================================================================================
+
+Release 1.0 signed off with the tree builder's ``clk_core`` tree at the top: register
+insertion 2.378 to 3.366 ns at slow (0.987 ns of skew, 0.431 ns at fast), a least SRAM
+clock lead of 0.027 ns at fast, flat hold +0.026 ns, and worst trunk paths of 90.8%
+(top ``clk_pix``) and 91.0% (slice) since the finish stage's last route. These runs
+build the designed distribution of the specification (Top clock distribution) and the
+trunk re-route, with the RTL, pins, outline and macro places of release 1.0.
+
+Trunk re-route on the slice (slice-s6)
+--------------------------------------
+
+Cause. The finish stage's last route, with the trunk wires unfixed, repairs what it
+finds by ripping up and rerouting the nets around each violation, clock nets among
+them, and takes the guides as a cost only. On the slice it took the worst trunk path
+from 96.9% (``6_route.odb``, trunks fixed) to 91.0%; 23 trunk nets fell under 95%,
+six of them short gate outputs at 0%. The router has no layer range for one net.
+
+Fix (commits 015cc05 and d6b998b). In a session of its own after that route
+(``flow/stages/finish_trunks.tcl``), each trunk net under 95% is routed again alone
+with the lower layers blocked outside its pin windows and every other net's wire held
+fixed, and keeps the new wire only where the router blames it for nothing, its
+antenna check passes and its share grew. A first try left the other nets routed but
+not fixed: the obstructions over their wires gave 223,128 violations in the first
+pass, and the run was stopped. With one pass at the route stage's window (2.0 by
+1.0 um) 18 of the 23 nets kept new wires and the worst path rose to 98.0%; passes of
+1.0 by 0.5 um and then 2.0 by 1.0 um gave 98.1%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``dse_slice``
+     - release 1.0 (``signoff-5``)
+     - ``slice-s6`` (ee0397e)
+   * - worst trunk path, total share
+     - 91.0%, 97.0%
+     - 98.1%, 98.7%
+   * - clock latency at the pin, view arcs, slow
+     - 1.235 ns (max)
+     - 1.078 to 1.227 ns
+   * - clock latency at the pin, view arcs, fast
+     - 0.537 ns (max)
+     - 0.466 to 0.535 ns
+   * - setup at slow, hold at fast (sign-off)
+     - +2.908 ns, +0.099 ns
+     - +2.908 ns, +0.099 ns
+   * - power on the workload, of it the clock network
+     - 24.09 mW, 7.08 mW (29.4%)
+     - 24.08 mW, 7.08 mW (29.4%)
+   * - wire length
+     - 550,285 um
+     - 550,312 um (+27 um)
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+
+``slice-s6`` is ``make signoff-run-dse_slice`` (a ``--record`` run) and the slice's
+scripts on the layout that the release run rebuilds: SIGNOFF PASS, 28 passed, and the
+four-state checks, scan shift, figures and trunk share pass.
+
+The distribution at the tree stage (clock-t1, clock-t2)
+-------------------------------------------------------
+
+Both on the placed top of the same netlist, judged with the figures script on
+placement estimates (``SPEF=estimate``).
+
+- ``clock-t1``: root, spine, branches and taps, with the tree builder's leaves below
+  every tap and every clock gate, nothing balanced. Mean insertion 1.989 ns at slow,
+  but 0.910 ns of skew: a tap with 5 registers had its leaves 0.25 ns below it and one
+  with 546 had 0.65 ns, and the 683 registers behind the ten clock gates came 0.2 to
+  0.4 ns after the rest. The tree builder had also moved two tap buffers up to 600 um
+  towards their registers, and one pass state macro's capture registers straddled
+  both branches, so its SRAM tap went up to the pin net.
+- ``clock-t2`` (commit 7bf817e): the trunk's buffers legalized and fixed before the
+  tree, the merge branch serving the whole span of the pass state macros, 49 pads of
+  0.10 ns at the taps and a buffer for each clock gate fed from the branch net that
+  puts its registers nearest the latest tap. Estimated skew 0.206 ns at slow and 0.155
+  ns at fast, mean 1.838 ns at slow, slices' registers 1.816 to 1.840 ns.
+
+The first top through routing (top-r9)
+--------------------------------------
+
+``make final-dse_top`` at 7bf817e and d08504d, then the top's sign-off run and scripts.
+Three findings, each mended before ``top-r10``:
+
+- The routed netlist did not compile (``'clock_broadcast_0_0' has already been
+  declared``): each trunk net had its buffer's name, which Verilog forbids, and flat
+  timing read 27 drivers without parasitics. Fix (d6b998b): the nets take ``_net``.
+- ``clk_pix``'s worst trunk path was 94.3%, through ``clock_split_1313918``, whose
+  re-route in the route stage's 4.0 um window stayed at 87.4%. With a 1.0 um window it
+  reached 95.1% but kept a violation beside a Metal4 strap. Fix (d6b998b): passes of
+  1.0, 2.0 and 4.0 um, which on that database gave 96.3%.
+- Setup at slow came out +0.496 ns and hold at fast +0.068 ns, under release 1.0's
+  +0.500 and +0.071 ns. The setup path is a logic path inside the census region
+  (``pixel_sol`` to itself), the hold path a row store's ``A_DIN`` (hold time 0.29 ns).
+  Fix (d6b998b, ee0397e): the post-route repair keeps 0.60 ns of setup and 0.10 ns of
+  hold margin at the top.
+
+The top with the fixes (top-r10)
+--------------------------------
+
+``make final-dse_top`` at ee0397e, then ``make signoff-run-dse_top`` and the top's
+scripts. The flow's final report read setup +0.763 ns at slow and hold +0.097 ns at
+fast. The sign-off run (not a release run) gave SIGNOFF FAIL:
+
+- ``routing``: eight shorts and four spacing violations, all between tap nets and the
+  nets of the pads beside them (for example ``clock_merge_3_0_net`` to
+  ``clock_merge_3_0_net_pad_513954`` on Metal3 at (599.995, 337.260) um). They were
+  laid by the trunk passes, which route against fixed wires; the router checks those
+  only in part, as it did in release 1.0 (see A short under a fixed clock trunk).
+- ``electrical``: ``A_ADDR[8]`` of a pass state macro at 0.703 ns against its 0.595 ns
+  limit at slow, driven by a ``sg13g2_buf_1`` that the post-route repair had put there.
+- ``drc`` and ``lvs`` could not run: the GDS had not been streamed, because
+  ``signoff-run-dse_top`` does not build it (``make signoff`` does, through
+  ``backend-dse_top``).
+
+Every other check passed, with setup +0.825 ns at slow, hold +0.114 ns at fast, 140.50
+mW on the workload (the top's clock network 16.35 mW, against 15.85 mW in release
+1.0), 392,876 um2 of cells and 2,100,005 um of wire. Flat timing passed: functional
+setup +0.635 ns at slow and hold +0.082 ns at fast. The figures and trunk scripts
+passed (``clk_pix`` worst trunk path 94.5%).
+
+Fix (commit 767854e): after the trunk passes, a last route over the whole block with
+every wire unfixed, in a session of its own (``flow/stages/finish_fill.tcl``), and slew
+repaired again after the post-route hold repair.
+
+The flow at 767854e (slice-s7, top-r11)
+---------------------------------------
+
+Both levels rebuilt with the last route after the trunk passes. The slice's sign-off
+run (``make signoff-run-dse_slice``, a ``--record`` run) gave SIGNOFF PASS, 28 passed,
+and its scripts passed. That last route found 52 spacing violations of rerouted trunk
+nets, 32 of them on Metal1 beside the supply rails, which the trunk passes' router had
+not reported, and rerouted the nets to mend them: the slice's worst trunk path fell
+back from 98.1% to 91.0%. So the trunk passes gain nothing once their wires are checked
+in full; keeping their gain needs either a router that checks fixed wires in full or
+a way to give back, net by net, the last route's wire to each trunk net that a full
+check blames, which is not built.
+
+The release 1.1 targets, measured on ``top-r11`` and ``slice-s7`` (figures and trunk
+scripts, flat timing; extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - figure
+     - release 1.0 (``signoff-5``)
+     - ``top-r11``, ``slice-s7``
+     - release 1.1 target
+   * - top ``clk_core`` register skew, slow / fast
+     - 0.987 / 0.431 ns
+     - 0.287 / 0.120 ns
+     - at most 0.40 / 0.20 ns, met
+   * - top ``clk_core`` mean register insertion, slow
+     - 2.604 ns
+     - 2.038 ns
+     - at most 2.0 ns, missed
+   * - every ``clk_core`` register, top and slices, slow
+     - 2.378 to 3.366 ns
+     - 1.927 to 2.214 ns (0.287 ns); 1.764 to 2.214 ns (0.450 ns) with the slices'
+       earliest registers taken from their views' least latency
+     - at most 0.50 ns, met
+   * - least SRAM clock lead, fast / slow
+     - 0.027 / 0.092 ns
+     - 0.078 / 0.181 ns
+     - at least 0.05 / 0.05 ns, met
+   * - flat timing hold at fast, functional
+     - +0.026 ns
+     - +0.085 ns
+     - at least +0.05 ns, met
+   * - flat timing setup at slow, functional
+     - +0.414 ns
+     - +0.496 ns
+     - 
+   * - worst trunk path on Metal4/Metal5
+     - slice 91.0%; top ``clk_core`` 95.9%, ``clk_pix`` 90.8%, ``hclk`` 98.0%
+     - slice 91.0%; top ``clk_core`` 98.5%, ``clk_pix`` 93.4%, ``hclk`` 97.8%
+     - at least 95%, missed at the slice and for ``clk_pix``
+
+Pictures of ``top-r11`` (commit 767854e): the clock distribution alone (``make
+clock-image-dse_top``: clock nets, with the tree's buffers highlighted, over the
+macros), showing the spine between slices 1 and 2 and the two branches along the
+merge and broadcast channels, and the routed top.
+
+.. image:: top-r11_dse_top_clock.png
+
+.. image:: top-r11_dse_top_route.png

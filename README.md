@@ -105,19 +105,22 @@ ports, coverage and mutants (every survivor caught or shown equivalent in the be
 record), both levels to GDS with the three manufacturability rules holding, both
 release sign-off runs, the project's scripts, the hand-off views (`make handoff`) and
 the integration notes. Release 1.0 is declared on commit 47572c4, whose `make
-signoff` is run `signoff-5`; later commits add run records and notes only.
+signoff` is run `signoff-5`, and builds from that commit; main has moved on since
+(below).
 
-Release 1.1 is not declared. Since release 1.0 the locked limits hold the declared
-outlines, each level's setup fixes its die and core as numbers (the floorplan stops
-when starting utilization strays over a point from the target), and the design
-review carries CR-1 to CR-4 for the designed `clk_core` distribution. That
-distribution, the trunk re-route at 95% and the release run are not built or run yet,
-so every figure above is still release 1.0's.
+Release 1.1 is not declared. Its flow is on main: the top's `clk_core` distribution
+is designed (see the specification, Top clock distribution), and at both levels every
+trunk net that the last route leaves under 95% on Metal4/Metal5 is routed again alone
+(specification, Slice back end). The runs so far are in the run records (The designed
+clk_core distribution, the trunk re-route and release 1.1): on the layouts of
+`top-r11` and `slice-s7`, at commit 767854e, the run record gives each release 1.1
+target beside its release 1.0 figure, and `signoff/pending` lists the three targets
+missed so far (mean `clk_core` insertion, `clk_pix` trunk share, top power). The release run of `make signoff` from a clean
+checkout has not been made, so every figure in the table above is still release
+1.0's.
 
-Open, with nothing failing: the top's `clk_core` tree is the tree builder's, with
-0.987 ns of register skew at slow; a designed trunk from the clock pin, which should
-narrow it, has not been built. Margins are thin in places: fast-corner hold at the top
-(+0.071 ns in sign-off, +0.026 ns in flat timing), the least SRAM clock lead at fast
-(0.027 ns), and the trunk share of `clk_pix` at the top (worst path 90.8%) and of the
-slice (91.0%) since the finish stage's last route. The run records in `runs/` give
-the causes.
+Open, with nothing failing in release 1.0: margins are thin in places there: fast-corner
+hold at the top (+0.071 ns in sign-off, +0.026 ns in flat timing), the least SRAM clock
+lead at fast (0.027 ns), and the trunk share of `clk_pix` at the top (worst path
+90.8%) and of the slice (91.0%). The designed distribution and the trunk re-route
+address all four.
