@@ -362,6 +362,76 @@ commit named. An empty cell means the run does not give the figure.
      - 0
      - 0
      - 394,806
+   * - clock-t1
+     - 
+     - ``dse_top`` at 26
+     - tree stage, designed trunk, unbalanced (skew 0.910 ns, estimated)
+     - 
+     - 
+     - 
+     - not routed
+     - not run
+     - 
+   * - clock-t2
+     - 7bf817e
+     - ``dse_top`` at 26
+     - tree stage, taps padded (skew 0.206 ns, estimated)
+     - 
+     - 
+     - 
+     - not routed
+     - not run
+     - 
+   * - slice-s6
+     - ee0397e
+     - ``dse_slice`` at 26
+     - sign-off run (PASS), trunk passes, worst trunk path 98.1%
+     - +2.908
+     - 0
+     - +0.099 (fast)
+     - 0
+     - 0
+     - 298,790
+   * - top-r9
+     - d08504d
+     - ``dse_top`` at 26
+     - routed; netlist did not compile (net and instance names)
+     - +0.496
+     - 0
+     - +0.068 (fast)
+     - 0
+     - not run
+     - 
+   * - top-r10
+     - ee0397e
+     - ``dse_top`` at 26
+     - sign-off run (FAIL: shorts, one slew)
+     - +0.825
+     - 0
+     - +0.114 (fast)
+     - 0
+     - not run
+     - 392,876
+   * - slice-s7
+     - 767854e
+     - ``dse_slice`` at 26
+     - sign-off run (PASS), worst trunk path 91.0%
+     - +2.908
+     - 0
+     - +0.099 (fast)
+     - 0
+     - 0
+     - 298,790
+   * - top-r11
+     - 767854e
+     - ``dse_top`` at 26
+     - sign-off run, see the record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - bench-m4
      - 2e3fdb5
      - RTL at 26
@@ -449,3 +519,4 @@ Records
 - ``slice-s5``, ``top-r4`` and ``signoff-1``: Both levels through make signoff
 - ``top-r5``, ``signoff-2`` and ``top-r6``: Port register taps and a slew limit at the top
 - ``signoff-3``, ``top-r7``, ``signoff-4``, ``top-r8`` and ``signoff-5``: A short under a fixed clock trunk, and release 1.0
+- ``clock-t1``, ``clock-t2``, ``slice-s6``, ``top-r9``, ``top-r10``, ``slice-s7`` and ``top-r11``: The designed clk_core distribution, the trunk re-route and release 1.1
