@@ -73,6 +73,7 @@ Other targets:
 | `make flat-timing` | flat timing of the top with the slices' netlists and parasitics, slow and fast, both modes |
 | `make figures-dse_slice`, `make figures-dse_top` | the layout figures that `signoff` does not measure, with skew and insertion delay |
 | `make trunk-dse_slice`, `make trunk-dse_top` | the clock trunk share on Metal4 and Metal5, each clock |
+| `make clock-image-dse_slice`, `make clock-image-dse_top` | a picture of the level's clock distribution alone, clock nets and tree buffers |
 | `make reserved-gds-dse_slice`, `make reserved-gds-dse_top` | Metal5 shapes on the reserved tracks, read from the final GDS with every cell merged |
 | `make slice-model-check` | the top timed with the slice's Liberty against flat timing, pin by pin at the slice boundary, slow and fast, both modes |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of both levels in `build/handoff/` |
