@@ -425,13 +425,13 @@ commit named. An empty cell means the run does not give the figure.
    * - top-r11
      - 767854e
      - ``dse_top`` at 26
-     - sign-off run, see the record
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - sign-off run (PASS), designed ``clk_core`` distribution
+     - +0.673
+     - 0
+     - +0.107 (fast)
+     - 0
+     - 0
+     - 393,050
    * - bench-m4
      - 2e3fdb5
      - RTL at 26

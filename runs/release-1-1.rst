@@ -139,6 +139,14 @@ in full; keeping their gain needs either a router that checks fixed wires in ful
 a way to give back, net by net, the last route's wire to each trunk net that a full
 check blames, which is not built.
 
+The top's sign-off run (``make signoff-run-dse_top``, a ``--record`` run, with the GDS
+streamed first) gave SIGNOFF PASS, 30 passed, with setup +0.673 ns at slow, hold
++0.107 ns at fast, 140.47 mW on the workload (the top's clock network 16.33 mW),
+393,050 um2 of cells, 2,101,990 um of wire, a static drop of 0.095% and no DRC
+violation; DRC took 26 minutes. Flat timing, scan shift, the figures and the trunk
+script passed. ``runs/signoff.csv`` is renewed from these two ``--record`` runs, so
+that a release run of this flow compares against them.
+
 The release 1.1 targets, measured on ``top-r11`` and ``slice-s7`` (figures and trunk
 scripts, flat timing; extracted parasitics):
 
@@ -179,6 +187,27 @@ scripts, flat timing; extracted parasitics):
      - slice 91.0%; top ``clk_core`` 95.9%, ``clk_pix`` 90.8%, ``hclk`` 98.0%
      - slice 91.0%; top ``clk_core`` 98.5%, ``clk_pix`` 93.4%, ``hclk`` 97.8%
      - at least 95%, missed at the slice and for ``clk_pix``
+   * - top setup at slow, sign-off
+     - +0.500 ns
+     - +0.673 ns
+     - not less, met
+   * - top hold at fast, sign-off
+     - +0.071 ns
+     - +0.107 ns
+     - 
+   * - top power on the workload, typical
+     - 140.07 mW (clock network 15.85 mW)
+     - 140.47 mW (clock network 16.33 mW)
+     - not more, missed by 0.40 mW
+   * - slice power, of it the clock network
+     - 24.09 mW, 7.08 mW
+     - 24.08 mW, 7.08 mW
+     - 
+
+Release 1.1 is not declared: the release run of ``make signoff`` from a clean checkout
+has not been made, and four targets are missed (``signoff/pending``). Of release 1.0's
+signed-off figures, top power (+0.40 mW) and the slice's wire length (+19 um) are
+worse in these runs.
 
 Pictures of ``top-r11`` (commit 767854e): the clock distribution alone (``make
 clock-image-dse_top``: clock nets, with the tree's buffers highlighted, over the

@@ -114,9 +114,13 @@ is designed (see the specification, Top clock distribution), and at both levels 
 trunk net that the last route leaves under 95% on Metal4/Metal5 is routed again alone
 (specification, Slice back end). The runs so far are in the run records (The designed
 clk_core distribution, the trunk re-route and release 1.1): on the layouts of
-`top-r11` and `slice-s7`, at commit 767854e, the run record gives each release 1.1
-target beside its release 1.0 figure, and `signoff/pending` lists the three targets
-missed so far (mean `clk_core` insertion, `clk_pix` trunk share, top power). The release run of `make signoff` from a clean
+`top-r11` and `slice-s7`, at commit 767854e, both levels give SIGNOFF PASS in
+`--record` sign-off runs (not release runs), the run record gives each release 1.1
+target beside its release 1.0 figure, and `signoff/pending` lists the four targets
+missed so far: mean `clk_core` insertion 2.038 ns (at most 2.0), the worst trunk path
+of `clk_pix` at 93.4% and of the slice at 91.0% (at least 95%), and top power 140.47
+mW (at most 140.07). Skew (0.287/0.120 ns), SRAM leads (0.181/0.078 ns), flat hold
+(+0.085 ns) and top setup (+0.673 ns) meet theirs. The release run of `make signoff` from a clean
 checkout has not been made, so every figure in the table above is still release
 1.0's.
 
