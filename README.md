@@ -127,5 +127,5 @@ checkout has not been made, so every figure in the table above is still release
 Open, with nothing failing in release 1.0: margins are thin in places there: fast-corner
 hold at the top (+0.071 ns in sign-off, +0.026 ns in flat timing), the least SRAM clock
 lead at fast (0.027 ns), and the trunk share of `clk_pix` at the top (worst path
-90.8%) and of the slice (91.0%). The designed distribution and the trunk re-route
-address all four.
+90.8%) and of the slice (91.0%). In the runs of the designed distribution the first
+three have grown (+0.107 and +0.085 ns, 0.078 ns) and the trunk shares have not.
