@@ -217,3 +217,9 @@ merge and broadcast channels, and the routed top.
 .. image:: top-r11_dse_top_clock.png
 
 .. image:: top-r11_dse_top_route.png
+
+On the same layouts ``make slice-model-check`` passed (largest difference at
+``u_slice0/ctl_pass_start``, 0.073 ns in functional mode; the slice's Liberty against
+flat timing), and ``make handoff`` wrote the hand-off views, its SDC referring the
+``clk_core`` budgets to ``u_broadcast.launch_ref_census[10]``, the register nearest the
+mean arrival.
