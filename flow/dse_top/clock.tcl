@@ -31,6 +31,77 @@ set clock_cluster_size 8
 # up to 100 um across, it took 10 to 11 and 2.3 to 3.3 ns.
 set clock_cluster_diameter 100       ;# um
 set clock_buffer_distance 250        ;# um
+# As in the slice, each tree buffer is then made as small as keeps the
+# registers within the built tree's arrival window, and here also within
+# clock_resize_rise of its own arrival as built, so that the mean insertion
+# does not grow. The designed trunk's buffers are FIRM and keep their size.
+set clock_resize_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_resize_slew 0.150          ;# ns
+set clock_resize_rise 0.015          ;# ns
+
+# The sizing runs one tree level at a time and checks each level's changes
+# as it makes them. On the top at the first run of this rule one
+# sg13g2_buf_2 above the leaves of the core's merge gate came out driving
+# four sg13g2_buf_8 at 0.44 ns of slew, and its 31 registers 0.25 ns after
+# the built tree's latest. The top therefore checks every changed buffer
+# once more on the final sizes, and gives its size back to each that breaks
+# a bound, until none does.
+# Scripts that read this file without flow/lib/clock.tcl leave it alone.
+if {[info procs downsize_clock_buffers] ne "" && [info procs downsize_clock_buffers_by_level] eq ""} {
+  rename downsize_clock_buffers downsize_clock_buffers_by_level
+}
+proc downsize_clock_buffers {ports sizes slew_limit {max_rise ""}} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set cache {}
+  set registers {}
+  set buffers {}
+  foreach port $ports {
+    foreach entry [clock_network $port] {
+      set net [lindex $entry 0]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[is_tree_cell $inst] && [[$inst getMaster] getName] in $sizes && [$inst getPlacementStatus] ne "FIRM"} {
+        lappend buffers [list $inst $net [lindex [clock_subtree $net cache registers] 0] [[$inst getMaster] getName]]
+      }
+    }
+  }
+  set register_pins [dict keys $registers]
+  lassign [arrival_range $register_pins] earliest latest
+  set built {}
+  foreach pin $register_pins {
+    dict set built $pin [get_property $pin arrival_max_rise]
+  }
+  downsize_clock_buffers_by_level $ports $sizes $slew_limit $max_rise
+  set changed [lmap entry $buffers {expr {[[[lindex $entry 0] getMaster] getName] ne [lindex $entry 3] ? $entry : [continue]}}]
+  set given_back 0
+  while {1} {
+    estimate_parasitics -placement
+    set breaking {}
+    foreach entry $changed {
+      lassign $entry inst net pins original
+      lassign [arrival_range $pins] early late
+      if {$late > $latest || $early < $earliest || [worst_load_slew $net] > $slew_limit || ![within_rise $pins $built $max_rise]} {
+        lappend breaking $entry
+      }
+    }
+    if {![llength $breaking]} {
+      break
+    }
+    foreach entry $breaking {
+      lassign $entry inst net pins original
+      resize_cell $inst $original
+      incr given_back
+    }
+    set changed [lmap entry $changed {expr {$entry in $breaking ? [continue] : $entry}}]
+  }
+  lassign [arrival_range $register_pins] now_earliest now_latest
+  utl::info FLW 35 [format "Gave %d downsized clock buffers their built size back; registers clocked %.3f to %.3f ns, against %.3f to %.3f ns as built." \
+    $given_back $now_earliest $now_latest $earliest $latest]
+}
 
 # CORE CLOCK DISTRIBUTION
 # clk_core is distributed by a designed trunk, and the tree builder makes

@@ -220,6 +220,20 @@ proc input_net {inst} {
   return NULL
 }
 
+# Whether no pin's arrival lies more than max_rise after its arrival in
+# built; an empty max_rise bounds nothing.
+proc within_rise {pins built max_rise} {
+  if {$max_rise eq ""} {
+    return 1
+  }
+  foreach pin $pins {
+    if {[get_property $pin arrival_max_rise] > [dict get $built $pin] + $max_rise} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # The tree builder sizes every buffer for the strongest case. Each buffer
 # is made as small as the sizes list allows, one tree level at a time from
 # the leaves up, while the latest register below it stays no later than
@@ -229,7 +243,7 @@ proc input_net {inst} {
 # tree's earliest, the changed buffers on the same branch go back. Skew
 # and insertion delay therefore stay within those of the built tree.
 # Estimates come from placement and the loaded corner.
-proc downsize_clock_buffers {ports sizes slew_limit} {
+proc downsize_clock_buffers {ports sizes slew_limit {max_rise ""}} {
   set_propagated_clock [all_clocks]
   set cache {}
   set registers {}
@@ -245,7 +259,8 @@ proc downsize_clock_buffers {ports sizes slew_limit} {
         continue
       }
       set inst [$driver getInst]
-      if {[is_tree_cell $inst] && [[$inst getMaster] getName] in $sizes} {
+      # A FIRM buffer belongs to a designed trunk and keeps its size.
+      if {[is_tree_cell $inst] && [[$inst getMaster] getName] in $sizes && [$inst getPlacementStatus] ne "FIRM"} {
         dict lappend levels $height [list $inst $net $pins]
       }
     }
@@ -262,6 +277,10 @@ proc downsize_clock_buffers {ports sizes slew_limit} {
   set register_pins [dict keys $registers]
   estimate_parasitics -placement
   lassign [arrival_range $register_pins] earliest latest
+  set built {}
+  foreach pin $register_pins {
+    dict set built $pin [get_property $pin arrival_max_rise]
+  }
 
   set total 0
   foreach level [lsort -integer [dict keys $levels]] {
@@ -284,7 +303,7 @@ proc downsize_clock_buffers {ports sizes slew_limit} {
       set kept {}
       foreach entry $trial {
         lassign $entry inst net pins original
-        if {[lindex [arrival_range $pins] 1] <= $latest && [worst_load_slew $net] <= $slew_limit} {
+        if {[lindex [arrival_range $pins] 1] <= $latest && [worst_load_slew $net] <= $slew_limit && [within_rise $pins $built $max_rise]} {
           lappend kept $entry
         } else {
           resize_cell $inst $original
@@ -299,7 +318,7 @@ proc downsize_clock_buffers {ports sizes slew_limit} {
         set kept_on {}
         foreach entry $kept {
           lassign $entry inst net pins original
-          if {[lindex [arrival_range $pins] 1] > $latest || [worst_load_slew $net] > $slew_limit} {
+          if {[lindex [arrival_range $pins] 1] > $latest || [worst_load_slew $net] > $slew_limit || ![within_rise $pins $built $max_rise]} {
             dict set revert $inst 1
           }
           dict lappend kept_on [input_net $inst] $inst

@@ -226,6 +226,79 @@ proc block_outside_trunk_layers {nets trunk_layers margin_x margin_y} {
   return $obstructions
 }
 
+# TRUNKS HELD AS SPECIAL WIRES
+# The detailed router does not check the nets that it routes against fixed
+# wires in full: on the top at commit 08ad55b it put a pin's Via1 on the
+# Metal2 landing of a fixed trunk's Via2 and reported nothing. It checks
+# them in full against special wires. While the other nets are routed, each
+# trunk net's wire is therefore turned into special wires, shape by shape,
+# and written back from its saved steps afterwards, in the same session and
+# before any later routing in it. A special net must have no guides, or the
+# router stops (DRT-0218), and no preferred access points of an earlier
+# route, or the router crashed while writing its own back into the
+# database. The legalizer takes a special wire over a cell for a blocked
+# site (DPL-0010), so no placement change may be legalized while trunks are
+# held.
+proc wire_to_special {net} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set iterator [odb::dbWirePathItr]
+  $iterator begin [$net getWire]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        if {[$shape getTechVia] ne "NULL"} {
+          odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getVia] $x $y NONE
+        }
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  $net setSpecial
+}
+
+# Turns the routed ones of nets into special wires. Returns what
+# release_special_wires needs to give them back.
+proc hold_as_special {nets} {
+  set held {}
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set held $net [list [wire_steps $net] $guides]
+    wire_to_special $net
+    $net clearGuides
+    foreach iterm [$net getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  return $held
+}
+
+# Writes back the held nets' wires with every path given status, and
+# their guides.
+proc release_special_wires {held status} {
+  dict for {net entry} $held {
+    lassign $entry steps guides
+    $net destroySWires
+    $net clearSpecial
+    write_wire_steps $net $steps $status
+    restore_guides $guides
+  }
+}
+
 # Names of the nets that a detailed-route violation report blames.
 proc drc_report_nets {report} {
   set names {}
@@ -511,15 +584,18 @@ proc reroute_trunk_nets {entries trunk_layers window report} {
     dict set saved $net [list $share [wire_steps $net]]
     odb::dbWire_destroy [$net getWire]
   }
-  # The other nets' wires are fixed meanwhile, so that the obstructions
-  # over them count as no violation to repair.
+  # The other nets lie as special wires meanwhile (TRUNKS HELD AS SPECIAL
+  # WIRES), so that the router checks the rerouted nets against them in
+  # full and leaves them as they are. Fixed instead, they were checked only
+  # in part: on the top at commit ee0397e sign-off found eight shorts
+  # between rerouted trunks and the nets beside them.
   set others {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL" && ![dict exists $saved $net]} {
-      fix_wire $net
       lappend others $net
     }
   }
+  set held_others [hold_as_special $others]
   set held [hold_guides $nets]
   set obstructions [block_outside_trunk_layers $nets $trunk_layers {*}$window]
   file delete $report
@@ -528,9 +604,7 @@ proc reroute_trunk_nets {entries trunk_layers window report} {
     odb::dbObstruction_destroy $obstruction
   }
   restore_guides $held
-  foreach net $others {
-    unfix_wire $net
-  }
+  release_special_wires $held_others ROUTED
 
   set blamed [drc_report_nets $report]
   set kept {}

@@ -34,11 +34,16 @@ if {[info exists clock_tree_nets]} {
   # Names keep their escapes, so they are passed as plain words.
   set tree_nets [list -clk_nets [join $clock_tree_nets " "]]
 }
+# The tree's nets keep the default routing rule. The detailed router keeps
+# other nets at the default spacing from the trunks while they lie as
+# special wires (flow/lib/route.tcl), so a trunk with the builder's
+# doubled spacing would end up too near its neighbours once it is a
+# routed net again.
 set_cell_padding
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance -repair_clock_nets {*}$tree_nets
+  -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none {*}$tree_nets
 foreach port $clock_ports {
   buffer_inner_sinks $port [lindex $clock_buffers 0]
 }
@@ -56,7 +61,8 @@ detailed_placement
 # the legal placement, where a smaller cell stays legal, so that the
 # arrivals it is judged on are those that the next stages see.
 if {[info exists clock_resize_buffers]} {
-  downsize_clock_buffers $clock_ports $clock_resize_buffers $clock_resize_slew
+  downsize_clock_buffers $clock_ports $clock_resize_buffers $clock_resize_slew \
+    [expr {[info exists clock_resize_rise] ? $clock_resize_rise : ""}]
 }
 check_placement -verbose
 

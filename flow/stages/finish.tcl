@@ -229,24 +229,24 @@ foreach inst [$block getInsts] {
 global_route -end_incremental
 utl::info FLW 52 "Post-route repair changed $changed cells."
 if {$changed} {
+  # The trunks that kept their wires lie as special wires meanwhile, as in
+  # the route stage. Antennas are repaired after the last route
+  # (flow/stages/finish_final.tcl), since no session with trunks held may
+  # legalize diodes.
+  set held [hold_as_special [clock_trunk_nets $clock_ports]]
   detailed_route -verbose 1
-  # Each antenna repair needs another detailed route, as in the route stage.
-  repair_routed_antennas 3
+  release_special_wires $held FIXED
   utl::info FLW 41 "Detailed routing left [detailed_route_num_drvs] violations."
   if {![design_is_routed]} {
     utl::error FLW 42 "Some nets are not routed."
   }
 }
 
-# TRUNKS ROUTED AGAIN
-# The detailed router does not check other nets against fixed wires in
-# full. On the top at commit 08ad55b it put a pin's Via1 on the Metal2
-# landing of a fixed trunk's Via2 and reported no violation, and a check
-# with every net routed found the short. In the block's last routing the
-# trunk wires are therefore made ROUTED, and the router runs once more over
-# the whole block and repairs what it then sees. The router reads the
-# design once a session and keeps the trunks fixed within it, so this
-# routing, the fill and the final database are made in a session of their
-# own (flow/stages/finish_final.tcl).
+# CHECK ROUTE
+# In the block's last routing the trunk wires are made ROUTED, and the
+# router runs once more over the whole block and repairs what it then
+# sees. The router reads the design once a session and keeps the trunks
+# special within it, so this routing, the fill and the final database are
+# made in sessions of their own (flow/stages/finish_final.tcl).
 write_db $build/6_eco.odb
 exec openroad -exit -no_init -no_splash -threads [thread_count] flow/stages/finish_final.tcl >@ stdout 2>@ stderr

@@ -14,12 +14,17 @@ set_wire_rc -clock -layers [split $clock_trunk_layers -]
 set_dont_use $dont_use_cells
 read_constraints_after_tree constraints/$::env(BLOCK)/func.sdc scan_en
 
-# TRUNKS ROUTED AGAIN
+# CHECK ROUTE
 # See the finish stage. Run so in a session of its own on the final
-# database of that top, the router found 217 violations in its first pass,
+# database of the top at commit 08ad55b, whose other nets had been routed
+# against fixed trunks, the router found 217 violations in its first pass,
 # the short among them, and cleared them in four passes in two minutes,
 # rerouting 28 nets, most of them clock nets; the trunk share of clk_pix
-# fell from 96.2% to 94.5%. The trunks stay ROUTED in the final database.
+# fell from 96.2% to 94.5%. Since the other nets are routed against the
+# trunks held as special wires, this route finds only what the other nets
+# break among themselves: on the slice at commit f62c202, 37 violations,
+# mended without a change to any trunk. The trunks stay ROUTED in the
+# final database.
 foreach net [clock_trunk_nets $clock_ports] {
   unfix_wire $net
 }

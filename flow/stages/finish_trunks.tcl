@@ -22,14 +22,12 @@ set_dont_use $dont_use_cells
 read_constraints_after_tree constraints/$::env(BLOCK)/func.sdc scan_en
 
 # TRUNKS ROUTED AGAIN ALONE
-# The last route, with the trunks unfixed, reroutes the nets of the
-# violations that it finds, clock nets among them, and takes the guides as
-# a cost only, so it moves short trunk hops to Metal2 and Metal3. Each trunk
-# net that it leaves under trunk_reroute_share on the trunk layers is
-# routed again alone on them, with the layers below blocked outside its pin
-# windows, and keeps its new wire only if the router blames it for no
-# violation and its antenna check passes. Sign-off's DRC and LVS judge the
-# result. The first pass keeps the lower layers to a narrow window around
+# A trunk net that the route stage or the post-route repair leaves under
+# trunk_reroute_share on the trunk layers is routed again alone on them,
+# with the layers below blocked outside its pin windows and every other net
+# held as special wires, and keeps its new wire only if the router blames
+# it for no violation and its antenna check passes. Sign-off's DRC and LVS
+# judge the result. The first pass keeps the lower layers to a narrow window around
 # each pin, so that most nets drop to their pins by stacked vias; a pin
 # under a Metal4 strap needs more room, so the nets still under the share
 # are routed again in a later pass with the route stage's window.
@@ -62,11 +60,8 @@ if {$pass + 1 < [llength $trunk_reroute_windows]} {
   exit
 }
 
-# The rerouted nets were routed against fixed wires, which the router does
-# not check in full: on the top at commit ee0397e sign-off found eight
-# shorts between them and the pads' nets beside them. The last session
-# therefore routes the whole block once more with every wire ROUTED, which
-# repairs what it then finds, and places the fill
-# (flow/stages/finish_fill.tcl).
+# The last session routes the whole block once more with every wire
+# ROUTED, which checks the passes' wires against everything and repairs what
+# it then finds, and places the fill (flow/stages/finish_fill.tcl).
 write_db $build/6_trunks_done.odb
 exec openroad -exit -no_init -no_splash -threads [thread_count] flow/stages/finish_fill.tcl >@ stdout 2>@ stderr

@@ -105,9 +105,10 @@ foreach net $trunk_nets {
 }
 utl::info FLW 81 "Routed and fixed [expr {[llength $trunk_nets] - [llength $left]}] of [llength $trunk_nets]\
   clock trunk nets ahead of the others.[expr {[llength $left] ? " Left to the detailed route: [join $left {, }]." : ""}]"
-write_db $build/6_trunks.odb
+write_db $build/6_trunk_pass.odb
 
-# DETAILED ROUTE
+# TRUNK CHECK
 # The detailed router reads the design once a session, obstructions and
-# layers included, so the other nets are routed in a session of their own.
-exec openroad -exit -no_init -no_splash -threads [thread_count] flow/stages/route_detail.tcl >@ stdout 2>@ stderr
+# layers included, so the trunks are checked and the other nets routed in
+# sessions of their own (flow/stages/route_trunk_check.tcl).
+exec openroad -exit -no_init -no_splash -threads [thread_count] flow/stages/route_trunk_check.tcl >@ stdout 2>@ stderr

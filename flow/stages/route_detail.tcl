@@ -14,24 +14,18 @@ set_dont_use $dont_use_cells
 read_constraints_after_tree constraints/$::env(BLOCK)/func.sdc scan_en
 
 # DETAILED ROUTE
+# The trunks lie as special wires meanwhile (TRUNKS HELD AS SPECIAL WIRES
+# in flow/lib/route.tcl), so that the other nets keep clear of them.
 set drc_report $build/reports/route_drc.rpt
+set held [hold_as_special [clock_trunk_nets $clock_ports]]
 detailed_route -output_drc $drc_report -verbose 1
-
-# Each antenna repair after detailed routing needs another detailed route.
-repair_routed_antennas 3 -output_drc $drc_report
-check_antennas -report_file $build/reports/route_antennas.txt
-
-# Trunk nets that the trunk pass left to this route are fixed now too, so
-# that the routing runs of the next stage keep every trunk.
-foreach net [clock_trunk_nets $clock_ports] {
-  fix_wire $net
-}
-
+release_special_wires $held FIXED
 utl::info FLW 41 "Detailed routing left [detailed_route_num_drvs] violations."
-if {![design_is_routed]} {
-  utl::error FLW 42 "Some nets are not routed."
-}
-report_wire_layers $build/reports/route_layers.txt
-report_design_area
-write_db $build/6_route.odb
-extract_corners $build/routed
+write_db $build/6_route_main.odb
+
+# ANTENNAS
+# The diodes must be legalized, which no session with trunks held as
+# special wires allows, and the router reads the design once a session, so
+# the antenna rounds run in a session of their own with the trunks fixed.
+exec openroad -exit -no_init -no_splash -threads [thread_count] flow/stages/route_antennas.tcl >@ stdout 2>@ stderr
+exit
