@@ -530,33 +530,43 @@ The slice is taken from placement to GDS by ``make backend-dse_slice``:
   then routed alone on Metal4 and Metal5, with the lower layers blocked except in a
   small window at each trunk pin, and their wires are fixed, because the detailed
   router takes guides as a cost and its repair passes moved trunk hops to Metal2 and
-  Metal3. The other nets follow in a second session, on Metal1 to Metal5, and a
-  post-route repair kept only as a safety net, since a reroute moves clock trunks;
-- a last detailed route over the whole block in a session of its own, with the trunk
-  wires unfixed, because the router does not check other nets against fixed wires in
-  full: on one top it put a pin's via on a trunk via's Metal2 landing and reported
-  nothing. That route repairs the violations that it then finds by ripping up and
-  rerouting the nets around them, clock nets among them, and it reroutes them on any
-  layer, since it takes guides as a cost only: in release 1.0 it left the slice's
-  worst trunk path at 91.0% on Metal4 and Metal5. The router has no layer range for
-  one net, so the cause cannot be removed inside it. Each trunk net that this route
-  leaves under 95% on the trunk layers is therefore routed again alone, in a session
-  of its own, on the trunk layers with the lower ones blocked outside its pin
-  windows, while the other nets' wires are held fixed. A net keeps its new wire only
-  where the router blames it for no violation, its antenna check passes and its
-  share has grown; otherwise its earlier wire is written back. This runs in passes
-  of widening windows, 1.0 by 0.5 um each side of a pin first, so that most nets
-  drop to their pins by stacked vias, then the route stage's window (2.0 by 1.0 um
-  at the slice, 2.0 by 1.0 and then 4.0 by 1.0 um at the top) for the nets whose
-  pins lie under a Metal4 strap. The router checks the rerouted nets against the
-  fixed wires only in part, as in release 1.0: on the top the sign-off run of
-  ``top-r10`` found eight shorts and four spacing violations between rerouted tap
-  nets, and on the slice a route with every wire unfixed found 52 spacing violations
-  of rerouted nets, 32 of them on Metal1 beside the supply rails. A last route with
-  every wire unfixed therefore follows in a session of its own, and repairs them; it
-  moves trunk hops down again (the slice's worst trunk path went from 98.1% back to
-  91.0% in ``slice-s7``), so the re-route does not yet hold the 95% it reaches. Fill
-  cells without decap (decap breaks M1.b) follow;
+  Metal3. A second session routes them again alone with the same windows, as a
+  check, and mends what it finds near the pins: with the tree builder's
+  non-default rule on the trunks (doubled spacing), the trunk wires of the slice
+  at commit f62c202 showed 95 Metal1 spacing violations there in such a session,
+  which the session that routed them had not reported; with the default rule,
+  run ``slice-s8`` found none. The tree is therefore built with the default rule;
+- the other nets in a session of their own, on Metal1 to Metal5, while the trunks
+  lie as special wires. The router checks the nets that it routes against fixed
+  wires only in part (on one top it put a pin's via on a trunk via's Metal2 landing
+  and reported nothing) but against special wires in full. Each trunk net's wire is
+  therefore turned into special wires, shape by shape, before the route and written
+  back from its saved steps afterwards; its guides and its pins' access points are
+  cleared meanwhile, since the router stops on a special net's guides (DRT-0218) and
+  crashed while writing back access points that an earlier route had left. A
+  special wire carries no non-default rule, which is the second reason for the
+  default rule: with the doubled spacing, a check of the slice found 282
+  violations between trunks and nets routed at the default spacing beside them.
+  The legalizer takes a special wire over a cell for a blocked site, so the antenna
+  rounds, which legalize their diodes, follow in a session of their own with the
+  trunks fixed. The post-route repair's route holds the trunks the same way, and
+  leaves its antennas to the last route;
+- a last detailed route over the whole block in a session of its own, with every
+  wire unfixed, which checks each net against all the others and repairs what it
+  finds. In release 1.0 and up to run ``slice-s7``, when the other nets had been
+  routed against fixed trunks, it ripped up and rerouted trunk nets on any layer
+  and left the slice's worst trunk path at 91.0% on Metal4 and Metal5; run on the
+  slice routed against special trunks, it found 37 violations between other nets
+  and mended them without changing a trunk. A trunk net still under 95% on the
+  trunk layers after it is routed again alone, in a session of its own, on the
+  trunk layers with the lower ones blocked outside its pin windows and every other
+  net held as special wires; it keeps its new wire only where the router blames it
+  for no violation, its antenna check passes and its share has grown. This runs in
+  passes of widening windows, 1.0 by 0.5 um each side of a pin first, so that most
+  nets drop to their pins by stacked vias, then the route stage's window (2.0 by
+  1.0 um at the slice, 2.0 by 1.0 and then 4.0 by 1.0 um at the top). A last
+  route with every wire unfixed checks the passes' wires in a session of its own.
+  Fill cells without decap (decap breaks M1.b) follow;
 - the GDS streamed with KLayout, and the abstract LEF and one Liberty a corner, each
   written in a session of its own from constraints without a driving cell.
 
@@ -681,6 +691,19 @@ query, and the tree stage's log gives every place and choice below.
   leaves, one at a time, while a pad brings its registers nearer the target. Each
   clock gate gets a buffer of its own beside it, fed from the net above it (up to the
   spine) that puts its gated registers' mean nearest the target.
+- Buffer sizes. The tree builder gives the leaves its largest buffers: in ``top-r11``
+  379 ``sg13g2_buf_16`` and 302 ``sg13g2_buf_8``, which drew 13.8 of the top's 16.8 mW
+  of clock network power (OpenSTA, typical corner, default activity). Once the tree,
+  the pads and the taps stand, each buffer below the trunk therefore takes the
+  smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` that keeps the registers
+  within the built tree's arrival window, the slew at its loads under 150 ps at slow,
+  and no register more than 0.015 ns later than as built; the trunk's own buffers keep
+  their size. On the placed top of ``top-r11``'s netlist, at slow on placement
+  estimates, this sized 334 buffers down and took the clock network from 16.7 to 12.2
+  mW (typical) while the mean register insertion went from 1.838 to 1.822 ns. Without
+  the 0.015 ns bound, as in the slice, 658 buffers went down and the clock network to
+  8.9 mW, but the mean rose to 1.902 ns, since every register may then come as late
+  as the latest.
 - Slices. A slice's clock pin gets a buffer (``sg13g2_buf_8``) 22 um south of it, fed
   from the merge branch net above it whose estimated arrival at slow, plus the clock
   tree path arc of the slice's slow view (1.227 ns in the views of release 1.1, 1.235

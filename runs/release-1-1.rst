@@ -147,6 +147,88 @@ violation; DRC took 26 minutes. Flat timing, scan shift, the figures and the tru
 script passed. ``runs/signoff.csv`` is renewed from these two ``--record`` runs, so
 that a release run of this flow compares against them.
 
+Trunks held as special wires (experiments sp2 to sp8, slice-s8)
+----------------------------------------------------------------
+
+Experiments on the slice's databases of ``slice-s7`` (commit f62c202), each a script
+in a scratch folder, then the slice rebuilt as ``slice-s8``.
+
+Cause. Other nets are routed against the trunks while the trunks are fixed wires, which
+the router checks only in part; the last route then finds the violations and reroutes
+trunk nets on any layer. The router checks the nets that it routes against special
+wires in full. Findings, in order:
+
+- With every trunk net's wire turned into special wires (shape by shape, from the
+  wire's path shapes) during the main route, the router crashed after routing, in
+  ``updateDbAccessPoints`` (sp2, signal 11), and stopped on a special net's guides
+  (DRT-0218). With the guides and the pins' preferred access points cleared first it
+  routed to 0 violations (sp4).
+- A route with every wire unfixed, in a fresh session, then found 349 violations,
+  nearly all Metal1 spacing between trunk nets and the rails or the cells beside their
+  pins (sp4). The same check on the trunk pass's own wires, before any other net was
+  routed, found 95 (check4): the trunk pass's session had reported none. Routed again
+  alone with the same windows in a fresh session, the trunks were clean and kept a
+  worst trunk path of 96.0% (sp6); routed again without the windows, 74.7% (sp5).
+- Holding those checked trunks as special wires through the main route (0
+  violations), a fresh check then found 282 violations between trunks and other nets
+  (sp6), each on a trunk net with the tree builder's non-default rule (doubled
+  spacing), which a special wire does not carry. With the rule taken off the 26 nets
+  that had it, the check found 37 violations between other nets only, mended them
+  and changed no trunk: worst trunk path 97.1% (sp7).
+- With every other net held as special wires, a trunk pass of the finish stage ran
+  through without a crash (sp8).
+- The legalizer reads a special wire over a cell as a blocked site (DPL-0010), so the
+  antenna rounds, which legalize diodes, cannot run while trunks are held: on the
+  first ``slice-s8`` build the route stage stopped there, and leaving the Metal1
+  shapes out of the special wires made it worse (553 cells against 15).
+
+Fix. The tree is built with the default rule (``clock_tree_synthesis -apply_ndr
+none``). After the trunk pass, a session of its own routes the trunks again alone with
+the same windows as a check. The main route and the post-route repair's route hold the
+trunks as special wires (``hold_as_special`` and ``release_special_wires`` in
+``flow/lib/route.tcl``); the route stage's antenna rounds run in a session of their own
+with the trunks fixed, and the post-route repair leaves its antennas to the last
+route. The finish stage's trunk passes hold every other net as special wires. In
+``slice-s8`` the trunk check found no violation (no net carries the rule now), the main
+route and the post-route repair's route (6 changed cells) ended with 0 violations, the
+last route with every wire unfixed found 12 and mended them in three iterations, the trunk
+passes rerouted 20 and then 14 nets (11 and 6 kept their new wires), and the route
+after them found none.
+
+``slice-s8`` is ``make backend-dse_slice``, ``make signoff-run-dse_slice`` (a
+``--record`` run) and ``make signoff-scripts-dse_slice``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``dse_slice``
+     - ``slice-s7`` (767854e)
+     - ``slice-s8``
+   * - worst trunk path, total share
+     - 91.0%, 97.8%
+     - 98.6%, 98.8%
+   * - clock latency at the pin, view arcs, slow
+     - 1.078 to 1.227 ns
+     - 1.071 to 1.254 ns
+   * - clock latency at the pin, view arcs, fast
+     - 0.466 to 0.535 ns
+     - 0.460 to 0.546 ns
+   * - setup at slow, hold at fast (sign-off)
+     - +2.908 ns, +0.099 ns
+     - +2.888 ns, +0.113 ns
+   * - power on the workload, of it the clock network
+     - 24.08 mW, 7.08 mW
+     - 24.09 mW, 7.09 mW
+   * - cells, wire length
+     - 298,790 um2, 550,304 um
+     - 298,855 um2, 551,138 um
+   * - DRC, LVS, antennas, static drop
+     - clean
+     - clean; drop 0.090% (VDD)
+
+The sign-off run gave SIGNOFF PASS, 28 passed.
+
 The release 1.1 targets, measured on ``top-r11`` and ``slice-s7`` (figures and trunk
 scripts, flat timing; extracted parasitics):
 
