@@ -189,14 +189,16 @@ in run ``top-r10`` (the layouts that release 1.1 rebuilds).
        ``clk_pix`` at 90.8% and of the slice at 91.0% on Metal4 and Metal5. Holding only
        the ``clk_core`` spine and branches leaves those nets as they are.
      - medium
-     - After the last route, every trunk net of every clock at both levels under 95%
-       is routed again alone on Metal4 and Metal5, the lower layers blocked outside its
-       pin windows, in passes of widening windows, and DRC and LVS judge the result.
-       The slice is rebuilt first.
+     - The other nets are routed while the trunks lie as special wires, which the
+       router checks in full, so the last route finds nothing to move on a trunk; the
+       tree carries the default routing rule, since a special wire carries none. After
+       the last route, every trunk net of every clock at both levels still under 95% is
+       routed again alone on Metal4 and Metal5, the lower layers blocked outside its pin
+       windows and every other net held as special wires, and DRC and LVS judge the
+       result. The slice is rebuilt first.
      - The trunk script per clock at both levels, and the routing, DRC and LVS checks
-       of both sign-off runs. Worst paths: slice 98.1%, top ``clk_core`` 99.2%,
-       ``hclk`` 97.8%, ``clk_pix`` 94.5%, which misses 95% at one net (listed in
-       ``signoff/pending``). DRC and LVS pass at both levels.
+       of both sign-off runs: ``slice-s8`` (worst path 98.6%, 91.0% in ``slice-s7``)
+       and ``top-r12`` (``clk_core`` 99.2%, ``clk_pix`` 97.7%, ``hclk`` 98.1%; 93.4% for ``clk_pix`` in ``top-r11``). DRC and LVS pass at both levels.
    * - CR-3
      - Port budgets count from the mean ``clk_core`` arrival (2.457 ns at slow and
        1.033 ns at fast in release 1.0). A mean insertion of 2.0 ns moves the capture of

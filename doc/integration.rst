@@ -283,10 +283,10 @@ the insertion delays below. Release 1.0's figures are those of ``signoff-5`` (co
 47572c4), the figures reports of ``make figures-dse_top`` and ``make
 figures-dse_slice`` on the extracted parasitics of each corner. Main now builds the
 designed ``clk_core`` distribution of the specification (Top clock distribution); its
-figures below are those of run ``top-r11`` at commit 767854e, which is no release. A
-slice's insertion is the arrival at its clock pin plus the clock latency of its
-Liberty view (1.235 ns slow and 0.537 ns fast in release 1.0; 1.226 and 0.535 ns in
-``top-r11``).
+figures below are those of run ``top-r12`` with ``slice-s8`` at commit 44ae602, the
+layout of release 1.1's run ``signoff-6``. A slice's insertion is the arrival at its
+clock pin plus the clock latency of its Liberty view (1.235 ns slow and 0.537 ns fast
+in release 1.0; 1.254 and 0.546 ns in ``slice-s8``).
 
 .. list-table::
    :header-rows: 1
@@ -294,36 +294,36 @@ Liberty view (1.235 ns slow and 0.537 ns fast in release 1.0; 1.226 and 0.535 ns
 
    * - clock pin and sinks
      - sinks
-     - slow, min / mean / max (ns): release 1.0; ``top-r11``
-     - fast, min / mean / max (ns): release 1.0; ``top-r11``
+     - slow, min / mean / max (ns): release 1.0; ``top-r12``
+     - fast, min / mean / max (ns): release 1.0; ``top-r12``
    * - ``clk_core`` to the top's registers
      - 2,856
-     - 2.378 / 2.604 / 3.366; 1.927 / 2.038 / 2.214
-     - 0.995 / 1.099 / 1.426; 0.875 / 0.922 / 0.995
+     - 2.378 / 2.604 / 3.366; 1.856 / 2.006 / 2.227
+     - 0.995 / 1.099 / 1.426; 0.830 / 0.892 / 0.977
    * - ``clk_core`` to the SRAM clock pins
      - 20
-     - 2.198 / 2.442 / 2.700; 0.847 / 1.439 / 1.953
-     - 0.907 / 1.016 / 1.088; 0.368 / 0.654 / 0.902
+     - 2.198 / 2.442 / 2.700; 0.819 / 1.419 / 1.945
+     - 0.907 / 1.016 / 1.088; 0.359 / 0.637 / 0.883
    * - ``clk_core`` to the slices' clock pins
      - 4
-     - ; 0.687 / 0.706 / 0.727
-     - ; 0.315 / 0.328 / 0.343
+     - ; 0.634 / 0.646 / 0.659
+     - ; 0.286 / 0.294 / 0.303
    * - ``clk_core`` to the slices' registers (pin and view latency)
      - 4 slices
-     - 2.713 / 2.812 / 3.048; 1.913 / 1.933 / 1.953
-     - 1.176 / 1.222 / 1.335; 0.850 / 0.863 / 0.878
+     - 2.713 / 2.812 / 3.048; 1.888 / 1.900 / 1.913
+     - 1.176 / 1.222 / 1.335; 0.832 / 0.840 / 0.849
    * - ``clk_pix`` to its registers
      - 162
-     - 0.607 / 0.612 / 0.622; 0.601 / 0.608 / 0.615
-     - 0.256 / 0.262 / 0.272; 0.256 / 0.262 / 0.268
+     - 0.607 / 0.612 / 0.622; 0.619 / 0.627 / 0.635
+     - 0.256 / 0.262 / 0.272; 0.257 / 0.263 / 0.269
    * - ``hclk`` to its registers
      - 109
-     - 0.597 / 0.611 / 0.636; 0.595 / 0.610 / 0.642
-     - 0.243 / 0.264 / 0.277; 0.252 / 0.262 / 0.278
+     - 0.597 / 0.611 / 0.636; 0.601 / 0.615 / 0.640
+     - 0.243 / 0.264 / 0.277; 0.253 / 0.261 / 0.271
    * - slice ``clk_core`` pin to the slice's registers
      - 2,698
-     - 1.295 / 1.372 / 1.422; 1.296 / 1.371 / 1.413
-     - 0.547 / 0.577 / 0.600; 0.548 / 0.577 / 0.599
+     - 1.295 / 1.372 / 1.422; 1.342 / 1.415 / 1.467
+     - 0.547 / 0.577 / 0.600; 0.565 / 0.593 / 0.617
 
 Port budgets count from the mean clock arrival that the sign-off runs compute for
 each domain. In ``signoff-5`` it is 2.457 and 1.033 ns for ``clk_core`` at the slow
@@ -332,19 +332,23 @@ and fast corners, 0.570 and 0.242 ns for ``clk_pix`` and 0.569 and 0.244 ns for
 
 What changes from release 1.0 with the designed distribution, once it is released:
 
-- The ``clk_core`` mean register arrival at the top falls by about 0.57 ns at slow
-  (2.604 to 2.038 ns, figures script) and 0.18 ns at fast (1.099 to 0.922 ns). A chip
+- The ``clk_core`` mean register arrival at the top falls by about 0.60 ns at slow
+  (2.604 to 2.006 ns, figures script) and 0.21 ns at fast (1.099 to 0.892 ns). A chip
   timed to release 1.0's figures must time ``disp_ready`` again: its capture comes
-  about 0.57 ns earlier at slow, which the chip loses from its setup. The ``disp_*``
-  outputs and the core clock's ``scan_out`` pins change about 0.18 ns earlier at fast,
+  about 0.60 ns earlier at slow, which the chip loses from its setup. The ``disp_*``
+  outputs and the core clock's ``scan_out`` pins change about 0.21 ns earlier at fast,
   which the chip loses from its hold.
-- ``clk_pix`` and ``hclk`` keep their trees; their arrivals move by less than 0.01 ns.
+- ``clk_pix`` and ``hclk`` keep their trees; their arrivals move by less than 0.02 ns.
+- The slice's clock latency in its Liberty view rises from 1.235 to 1.254 ns at slow
+  and from 0.537 to 0.546 ns at fast, since its trunks now carry the default routing
+  rule and are routed first; a chip that times the slices from their views reads the
+  new ones.
 - The hand-off SDC (``make handoff``) writes the budgets from the mean arrivals of the
   layout it is made from, so the SDC of a release carries its own figures.
 
 Every SRAM clock pin is clocked ahead of the registers that capture its read data. In
 ``signoff-5`` the leads were 0.092 to 0.719 ns at slow and 0.027 to 0.259 ns at fast;
-in ``top-r11`` they are 0.181 to 1.167 ns at slow and 0.078 to 0.533 ns at fast. The
+in ``top-r12`` the least are 0.161 ns at slow and 0.051 ns at fast. The
 largest leads belong to the pass state macros, whose capture registers span two
 taps of the merge branch, so their buffers are fed high on it.
 

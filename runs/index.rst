@@ -432,6 +432,26 @@ commit named. An empty cell means the run does not give the figure.
      - 0
      - 0
      - 393,050
+   * - slice-s8
+     - 44ae602
+     - ``dse_slice`` at 26
+     - sign-off run (PASS), trunks held as special wires, worst trunk path 98.6%
+     - +2.888
+     - 0
+     - +0.113 (fast)
+     - 0
+     - 0
+     - 298,855
+   * - top-r12
+     - 44ae602
+     - ``dse_top`` at 26
+     - sign-off run (PASS), trunks held, tree buffers sized; 137.51 mW
+     - +0.698
+     - 0
+     - +0.114 (fast)
+     - 0
+     - 0
+     - 385,164
    * - bench-m4
      - 2e3fdb5
      - RTL at 26
@@ -519,4 +539,4 @@ Records
 - ``slice-s5``, ``top-r4`` and ``signoff-1``: Both levels through make signoff
 - ``top-r5``, ``signoff-2`` and ``top-r6``: Port register taps and a slew limit at the top
 - ``signoff-3``, ``top-r7``, ``signoff-4``, ``top-r8`` and ``signoff-5``: A short under a fixed clock trunk, and release 1.0
-- ``clock-t1``, ``clock-t2``, ``slice-s6``, ``top-r9``, ``top-r10``, ``slice-s7`` and ``top-r11``: The designed clk_core distribution, the trunk re-route and release 1.1
+- ``clock-t1``, ``clock-t2``, ``slice-s6``, ``top-r9``, ``top-r10``, ``slice-s7``, ``top-r11``, ``slice-s8``, ``top-r12`` and ``signoff-6``: The designed clk_core distribution, the trunk re-route and release 1.1

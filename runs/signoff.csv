@@ -13,16 +13,16 @@ dse_slice,synth_cells,14630
 dse_slice,timed_endpoints,14016
 dse_slice,wire_length_um,551138
 dse_top,bench_row_cycles,4615
-dse_top,cell_area_um2,393050
+dse_top,cell_area_um2,385164
 dse_top,core_area_um2,6.65263e+06
 dse_top,die_area_um2,6.69429e+06
 dse_top,excepted_endpoints,288
 dse_top,exceptions,26
-dse_top,hold_slack_ns,0.107342
+dse_top,hold_slack_ns,0.113985
 dse_top,max_delays_ns,8.474
 dse_top,period_ns,8.474
-dse_top,power_mw,140.471
-dse_top,setup_slack_ns,0.672534
+dse_top,power_mw,137.509
+dse_top,setup_slack_ns,0.698257
 dse_top,synth_cells,14700
 dse_top,timed_endpoints,18180
-dse_top,wire_length_um,2.10199e+06
+dse_top,wire_length_um,2.08163e+06
