@@ -646,9 +646,9 @@ slice's abstract, its Liberty at each corner and its GDS. What differs:
   for their outlines.
 
 The top's whole sign-off runs are ``top-s1``, ``top-s2`` and ``signoff-1`` to
-``signoff-5`` in the run records. ``signoff-5``, ``make signoff`` from an empty
-``build/`` with release runs at both levels, gives SIGNOFF PASS at both levels with
-``signoff/pending`` empty.
+``signoff-5`` and ``signoff-6`` in the run records. ``signoff-5`` (release 1.0) and
+``signoff-6`` (release 1.1), each ``make signoff`` from an empty ``build/`` with release
+runs at both levels, give SIGNOFF PASS at both levels.
 
 Top clock distribution
 ----------------------
@@ -706,7 +706,7 @@ query, and the tree stage's log gives every place and choice below.
   as the latest.
 - Slices. A slice's clock pin gets a buffer (``sg13g2_buf_8``) 22 um south of it, fed
   from the merge branch net above it whose estimated arrival at slow, plus the clock
-  tree path arc of the slice's slow view (1.227 ns in the views of release 1.1, 1.235
+  tree path arc of the slice's slow view (1.254 ns in the views of release 1.1, 1.235
   ns in release 1.0's), lies nearest the top registers' mean. All four take the spine.
   The fast view's arc (0.537 ns in release 1.0) scales with the top's tree by about the
   same factor, so the slices' registers fall inside the top's window at both corners,
@@ -716,8 +716,8 @@ query, and the tree stage's log gives every place and choice below.
   earliest one is under 0.10 ns at slow (placement estimates), and again at global
   routing while it is under 0.10 ns at slow or 0.05 ns at fast.
 
-The slices' timing views of release 1.1 give a clock tree path arc of 1.078 to 1.227
-ns at slow and 0.466 to 0.535 ns at fast.
+The slices' timing views of release 1.1 (run ``signoff-6``) give a clock tree path arc
+of 1.071 to 1.254 ns at slow and 0.460 to 0.546 ns at fast.
 
 The wire delays follow from the flow's wire model (Metal4 0.631 ohm and 0.166 fF per
 um, Metal5 0.684 ohm and 0.086 fF per um) and the ``sg13g2_buf_16`` input (15.9 fF at

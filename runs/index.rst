@@ -452,6 +452,16 @@ commit named. An empty cell means the run does not give the figure.
      - 0
      - 0
      - 385,164
+   * - signoff-6
+     - 773f00b
+     - both levels at 26
+     - make signoff, clean checkout, release runs (PASS at both levels): release 1.1
+     - +0.698
+     - 0
+     - +0.114 (fast)
+     - 0
+     - 0
+     - 385,164
    * - bench-m4
      - 2e3fdb5
      - RTL at 26

@@ -8,38 +8,45 @@ hardened slice partitions `dse_slice` in a row and 16 SRAM macros, with pixels
 arriving on a 37.125 MHz stream, disparities leaving on a valid/ready port and
 configuration on AHB-Lite.
 
-![Routed top, run signoff-5 at commit 47572c4](runs/signoff-5_dse_top_route.png)
+![Routed top, run top-r12 at commit 44ae602, the layout of release 1.1](runs/top-r12_dse_top_route.png)
 
-**Release 1.0 is commit 47572c4.** In run `signoff-5`, `make signoff` from a clean
-checkout with an empty `build/` at that commit, both `dse_slice` and `dse_top` give
-SIGNOFF PASS in release runs (`signoff run --release`: every check, the locked limits
-and the recorded figures), with `signoff/pending` empty, and every project script
-passes. The RTL is frozen at 26 disparities a slice (see the specification, RTL
-freeze), with a 680.40 um square slice and a 3,659.04 x 1,829.52 um top. A row takes
-five strip passes and 4,615 core cycles, so the engine keeps pace with lines of at
-least 1,452 pixel clocks, below the sensor's nominal 1,500.
+**Release 1.1 is commit 773f00b; release 1.0 is commit 47572c4.** Release 1.1 gives
+the top's `clk_core` a designed distribution (specification, Top clock
+distribution) and keeps the clock trunks on Metal4/Metal5 through routing
+(specification, Slice back end). In run `signoff-6`, `make signoff` from a clean
+checkout with an empty `build/`, both `dse_slice` and `dse_top` give SIGNOFF PASS in
+release runs (`signoff run --release`: every check, the locked limits and the
+recorded figures), and every project script passes. Release 1.0 is run `signoff-5`
+and still builds from its commit. The RTL is frozen at 26 disparities a slice (see
+the specification, RTL freeze), with a 680.40 um square slice and a 3,659.04 x
+1,829.52 um top. A row takes five strip passes and 4,615 core cycles, so the engine
+keeps pace with lines of at least 1,452 pixel clocks, below the sensor's nominal
+1,500.
 
 ## Targets
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV, 0.25 ns uncertainty | 8.474 ns | slice setup +2.908 ns, hold +0.099 ns; top setup +0.500 ns, hold +0.071 ns, both modes | signoff-5, 47572c4 |
-| row time, full width | at most 4,700 core cycles | 4,615 | signoff-5, 47572c4 |
+| core clock, slow corner with 5% OCV, 0.25 ns uncertainty | 8.474 ns | slice setup +2.888 ns, hold +0.113 ns; top setup +0.698 ns, hold +0.114 ns, both modes (release 1.0: +2.908/+0.099 and +0.500/+0.071 ns) | signoff-6, 773f00b |
+| row time, full width | at most 4,700 core cycles | 4,615 | signoff-6, 773f00b |
 | placed cells, both levels | about 72,000 | 85,732 (4 x 16,045 in the slices and 21,552 at the top, fill left out) | signoff-5, 47572c4 |
 | die area | slice at most 462,945 um2, top at most 6,694,287 um2 (the declared outlines) | 462,944 um2; 6,694,287 um2 | signoff-5, 47572c4 |
 | starting utilization | slice 62%, top 56% | slice 61.7%, top 55.7% | signoff-5, 47572c4 |
 | outline | slice square, top 2:1 | 680.40 um square; 3,659.04 x 1,829.52 um | signoff-5, 47572c4 |
-| static IR drop | 1.5% a level | slice 0.089%, top 0.175% (VSS), fed at the next level's straps | signoff-5, 47572c4 |
+| static IR drop | 1.5% a level | slice 0.090%, top 0.095%, fed at the next level's straps | signoff-6, 773f00b |
 | padding, Metal5 reservation, pin sides, macro orientation, channels | as the specification | met at both levels on the routed databases (figures script); no Metal5 shape on a reserved track in either GDS | signoff-5, 47572c4 |
-| clock trunks on Metal4/Metal5 | at least 90% of every trunk path | slice 97.0%, worst path 91.0%; top `clk_core` 98.6% (95.9%), `clk_pix` 90.3% (90.8%), `hclk` 97.9% (98.0%) | signoff-5, 47572c4 |
-| SRAM clock ahead of its capture registers | every SRAM, both corners | every SRAM, leads of 0.092 to 0.719 ns at slow and 0.027 to 0.259 ns at fast | signoff-5, 47572c4 |
-| DRC, LVS, antennas | clean | clean at both levels, the top with the slices and SRAMs as black boxes | signoff-5, 47572c4 |
+| clock trunks on Metal4/Metal5 | at least 90% of every trunk path (release 1.1: at least 95%) | worst paths: slice 98.6%; top `clk_core` 99.2%, `clk_pix` 97.7%, `hclk` 98.1% | signoff-6, 773f00b |
+| SRAM clock ahead of its capture registers | every SRAM, both corners (release 1.1: at least 0.05 ns) | every SRAM, least lead 0.161 ns at slow and 0.051 ns at fast | signoff-6, 773f00b |
+| DRC, LVS, antennas | clean | clean at both levels, the top with the slices and SRAMs as black boxes | signoff-6, 773f00b |
 | slew, capacitance, fanout | within limits | met at both levels; the top's worst slew is 0.526 ns at an SRAM data pin (limit 0.595 ns), and its constraints hold every other pin to 1.0 ns | signoff-5, 47572c4 |
-| scan shift through every chain | pass | slice 3 chains and top 16 chains pass | signoff-5, 47572c4 |
-| flat timing across the hierarchy | met | met in both modes at both corners: functional setup +0.414 ns at slow, hold +0.026 ns at fast; chain-hop hold at least +0.399 ns at fast | signoff-5, 47572c4 |
-| slice timing model against flat timing | within its stated tolerances | every slice pin within them (largest 0.296 of 0.45 ns, slow setup) | signoff-5, 47572c4 |
+| scan shift through every chain | pass | slice 3 chains and top 16 chains pass | signoff-6, 773f00b |
+| flat timing across the hierarchy | met (release 1.1: hold at least +0.05 ns) | met in both modes at both corners: functional setup +0.528 ns at slow, hold +0.077 ns at fast; chain-hop hold at least +0.427 ns at fast | signoff-6, 773f00b |
+| slice timing model against flat timing | within its stated tolerances | every slice pin within them (largest 0.289 of 0.45 ns, slow setup) | signoff-6, 773f00b |
 | bench, coverage, mutants, gate-level runs | pass | pass at both levels, 24 of 24 gate-level runs each; every surviving mutant shown equivalent; 20 random power-on starts on RTL and netlists, 480 of 480 runs | signoff-5, 47572c4; seeds-2, 8167ab7 |
-| power on the workload, typical corner | | slice 24.09 mW; top 140.07 mW, estimate | signoff-5, 47572c4 |
+| power on the workload, typical corner | top not more than release 1.0's 140.07 mW | slice 24.09 mW; top 137.51 mW (clock network 13.41 mW, 15.85 in release 1.0), estimate | signoff-6, 773f00b |
+| top `clk_core` skew, slow / fast | at most 0.40 / 0.20 ns (release 1.1) | 0.371 / 0.147 ns (release 1.0: 0.987 / 0.431) | signoff-6, 773f00b |
+| top `clk_core` mean register insertion, slow | at most 2.0 ns (release 1.1) | 2.006 ns, missed (release 1.0: 2.604); in `signoff/pending` | signoff-6, 773f00b |
+| every `clk_core` register, top and slices, slow | within 0.50 ns (release 1.1) | 1.731 to 2.227 ns (0.496 ns) | signoff-6, 773f00b |
 
 Figures come from the runs named, recorded in `runs/`.
 
@@ -109,23 +116,20 @@ the integration notes. Release 1.0 is declared on commit 47572c4, whose `make
 signoff` is run `signoff-5`, and builds from that commit; main has moved on since
 (below).
 
-Release 1.1 is not declared. Its flow is on main: the top's `clk_core` distribution
-is designed (see the specification, Top clock distribution), and at both levels every
-trunk net that the last route leaves under 95% on Metal4/Metal5 is routed again alone
-(specification, Slice back end). The runs so far are in the run records (The designed
-clk_core distribution, the trunk re-route and release 1.1): on the layouts of
-`top-r11` and `slice-s7`, at commit 767854e, both levels give SIGNOFF PASS in
-`--record` sign-off runs (not release runs), the run record gives each release 1.1
-target beside its release 1.0 figure, and `signoff/pending` lists the four targets
-missed so far: mean `clk_core` insertion 2.038 ns (at most 2.0), the worst trunk path
-of `clk_pix` at 93.4% and of the slice at 91.0% (at least 95%), and top power 140.47
-mW (at most 140.07). Skew (0.287/0.120 ns), SRAM leads (0.181/0.078 ns), flat hold
-(+0.085 ns) and top setup (+0.673 ns) meet theirs. The release run of `make signoff` from a clean
-checkout has not been made, so every figure in the table above is still release
-1.0's.
+Release 1.1 is declared on commit 773f00b, whose `make signoff` is run `signoff-6`
+(the run record, The designed clk_core distribution, the trunk re-route and release
+1.1). Its targets are met but one: the mean `clk_core` register insertion at slow is
+2.006 ns against at most 2.0 ns, listed in `signoff/pending` with its attempts. Every
+signed-off figure of the top is better than release 1.0's. The slice's moved with its
+new trunk routing: setup 0.020 ns less (+2.888 ns), 65 um2 more cells, 853 um more
+wire and 0.004 mW more power, each within sign-off's 2% record tolerance; read
+strictly, the rule that release 1.1 be no worse than release 1.0 in any signed-off
+figure is not met by these four, and they are given here so that the release can be
+judged with them. The integration notes give the new clock figures and what a chip
+timed to release 1.0 must redo.
 
-Open, with nothing failing in release 1.0: margins are thin in places there: fast-corner
-hold at the top (+0.071 ns in sign-off, +0.026 ns in flat timing), the least SRAM clock
-lead at fast (0.027 ns), and the trunk share of `clk_pix` at the top (worst path
-90.8%) and of the slice (91.0%). In the runs of the designed distribution the first
-three have grown (+0.107 and +0.085 ns, 0.078 ns) and the trunk shares have not.
+Release 1.0's thin margins (fast-corner hold at the top +0.071 ns in sign-off and
++0.026 ns in flat timing, the least SRAM clock lead at fast 0.027 ns, worst trunk paths
+of 90.8% and 91.0%) are +0.114 ns, +0.077 ns, 0.051 ns, and 97.7% and 98.6% in release
+1.1. The least SRAM lead and the spread of every `clk_core` register (0.496 of 0.50 ns)
+now sit nearest their bounds.
