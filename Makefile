@@ -71,6 +71,8 @@ ci: model-check xcheck bench-check
 	$(MAKE) check-floorplan-dse_slice
 	$(MAKE) early-dse_slice
 	$(MAKE) early-top-synth
+	$(MAKE) bench-check-eco
+	$(MAKE) early-dse_top_eco1
 
 # SLICE
 SLICE := build/dse_slice
@@ -209,6 +211,7 @@ early-dse_top: $(TOP)/2_place.odb
 	signoff run signoff/dse_top.toml --early $(TOP)/2_place.odb
 
 include flow/backend.mk
+include flow/eco.mk
 
 # LONG BENCH RUNS
 # Outside CI. The bench is built with Verilator as the sign-off bench is, with

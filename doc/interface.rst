@@ -264,7 +264,7 @@ writes.
    * - 0x01C
      - ``DROP_COUNT``
      - RO
-     - [15:0] rows dropped, wraps at 65,536
+     - [15:0] rows dropped since the last read, holds at 65,535; cleared by a read
      - 0
 
 The slave answers every transfer with zero wait states, except writes to ``WIDTH``
@@ -287,6 +287,46 @@ When a drop and a write of 1 to ``ROW_DROPPED`` reach the register in the same
 ``hclk`` cycle, the bit stays set. ``FRAME_ACTIVE`` is high from the start of a frame
 until its last row has been written to the output buffer, delayed by up to four
 ``hclk`` cycles.
+
+Drop count
+----------
+
+Each dropped row adds one to ``DROP_COUNT`` up to 65,535, where the count holds until
+it is read. ``ROW_DROPPED`` is set by every drop, the drops past 65,535 included.
+
+A read of ``DROP_COUNT`` that the slave accepts returns the count and clears it at the
+end of the read's data phase. A transfer is accepted when ``hsel``, ``hready`` and
+``htrans[1]`` are high in its address phase and the slave does not answer it with
+``ERROR``. Reads have no wait state, so the data phase is the next ``hclk`` cycle. A
+drop that reaches the count in that same cycle is not lost: the count is 1 afterwards.
+The reads of an interval therefore add up to every row dropped in it, as long as the
+count does not reach 65,535 between two reads.
+
+The count is left as it is by:
+
+- ``IDLE`` and ``BUSY`` transfers,
+- cycles with ``hsel`` or ``hready`` low,
+- a read of ``DROP_COUNT`` answered with ``ERROR`` (an ``hsize`` other than 2),
+- reads of the other registers.
+
+Writes to ``DROP_COUNT`` and ``ID`` are refused with ``ERROR`` and change nothing.
+``hresetn`` clears the count, and ``rst_core_n`` and ``rst_pix_n`` leave it. The
+``hclk`` side of the drop toggle is reset by ``rst_core_n`` through its reset
+synchronizer, and ignores the toggle for three ``hclk`` cycles after ``hresetn``, so
+neither reset alone counts a drop that did not happen.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``DROP_COUNT`` holds at 65,535, where release 1.1 wrapped to 0.
+- An accepted read of ``DROP_COUNT`` clears it. In release 1.1 only ``hresetn``
+  cleared it.
+- Nothing else changes: addresses, reset values, responses, wait states and the other
+  registers are those of release 1.1.
+
+Release 1.2 is made as an engineering change on the routed top of release 1.1.
+``rtl/`` holds release 1.1's RTL, and ``eco/`` holds the change, which make applies to
+a copy of the sources under ``build/``.
 
 Configuration of a frame
 ------------------------

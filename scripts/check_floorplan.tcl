@@ -63,7 +63,12 @@ proc figure {name value unit} {
 }
 
 set placed_path $::env(DB)
-set floorplan_path [file join [file dirname $placed_path] 1_floorplan.odb]
+# A layout changed by an ECO starts from the floorplan of its release.
+if {[info exists ::env(FLOORPLAN_DB)]} {
+  set floorplan_path $::env(FLOORPLAN_DB)
+} else {
+  set floorplan_path [file join [file dirname $placed_path] 1_floorplan.odb]
+}
 foreach path [list $placed_path $floorplan_path] {
   if {![file exists $path]} {
     puts "FAIL input: $path is missing"
