@@ -215,8 +215,9 @@ include flow/eco.mk
 
 # LONG BENCH RUNS
 # Outside CI. The bench is built with Verilator as the sign-off bench is, with
-# the kit's models of the SRAMs and the clock gate cell. bench-wrap sends
-# frames until DROP_COUNT wraps, about 90 s of simulation. bench-seeds runs
+# the kit's models of the SRAMs and the clock gate cell. bench-wrap runs
+# the patched bench of release 1.2 (flow/eco.mk), which sends frames until
+# DROP_COUNT holds at 65,535, about a minute of simulation. bench-seeds runs
 # every sign-off bench run from random power-on states, once a seed, on the
 # RTL and on the synthesized netlists of both levels.
 BENCH_DIR := build/bench
@@ -253,7 +254,11 @@ $(BENCH_DIR)/gates/bench: $(BENCH_DIR)/gates.v tb/dse_tb.sv
 	@mkdir -p $(@D)
 	$(VERILATOR_BENCH) --Mdir $(@D) $(BENCH_MODELS) $< tb/dse_tb.sv > $(@D)/build.log 2>&1
 
-bench-wrap: $(BENCH_DIR)/rtl/bench
+$(BENCH_DIR)/eco/bench: $(ECO_SRC)/applied
+	@mkdir -p $(@D)
+	$(VERILATOR_BENCH) --Mdir $(@D) -I$(ECO_SRC)/rtl $(BENCH_MODELS) $(ECO_RTL) $(ECO_SRC)/tb/dse_tb.sv > $(@D)/build.log 2>&1
+
+bench-wrap: $(BENCH_DIR)/eco/bench
 	status=0; $< +test=drop_wrap +period_ns=8.474 > $(BENCH_DIR)/drop_wrap.log 2>&1 || status=$$?; \
 	grep -E '^(note: [0-9]+ frames|ERROR|BENCH)' $(BENCH_DIR)/drop_wrap.log; \
 	test $$status -eq 0 && grep -qx 'BENCH PASS' $(BENCH_DIR)/drop_wrap.log

@@ -222,3 +222,64 @@ in run ``top-r10`` (the layouts that release 1.1 rebuilds).
        (1,815, 256) um, within the 10 um allowed; seen to fail with the root moved
        100 um east. The pin net, a trunk net in the trunk script, is 269.7 um long,
        99.9% of it on Metal4 and Metal5. Covered.
+
+ECO 1 review
+------------
+
+The change request ECO 1 (``DROP_COUNT`` saturates and clears when read) was reviewed
+from the requirements and the plan before the change was made. Four findings were
+fixed in the plan, and one was answered by release 1.1's reset design. The change is
+made on release 1.1's routed top (specification, Engineering change ECO 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO-1
+     - The count moves once a dropped row, so the hold at 65,535 takes 65,536 drops,
+       about 2.65 s of simulated time at a line of 1,500 pixel clocks, on the RTL and on
+       the netlist. Without the case a mutant that removes the hold survives.
+     - high
+     - The hold is reached from count registers loaded a few drops short of it, whose
+       names the ECO keeps, and then by real dropped rows. The sign-off bench may not
+       reach inside the design, so this case runs as a bench of its own
+       (``make drop-hold``) on the patched RTL and on the changed top's netlist. The
+       full-length run by real drops is ``make bench-wrap``, outside the sign-off bench.
+     - @ECO1@
+   * - ECO-2
+     - Every empty site of the final database holds fill, padding sites included. A new
+       two-input gate put in place of fill beside a count flop breaks the padding rule.
+     - high
+     - The ECO sets the flow's padding on every scan flop and every cell of four or
+       more inputs, old and new, and never removes a fill cell that touches a padding
+       site. A padded new cell keeps a free site on each side.
+     - @ECO2@
+   * - ECO-3
+     - A read followed by a clearing write loses every drop between the two; behind a
+       bridge the window is many cycles.
+     - medium
+     - An accepted read clears the count at the end of its data phase, and a drop in
+       that cycle leaves it at 1. Writes to ``DROP_COUNT`` stay refused.
+     - @ECO3@
+   * - ECO-4
+     - With the drop toggle's ``hclk`` side reset by ``hresetn`` alone, ``rst_core_n``
+       alone after an odd number of drops would show the synchronizer a change and add
+       a drop; ``hresetn`` alone would do the same from the other side.
+     - medium, no change
+     - Release 1.1 resets the ``hclk`` side of the toggle with ``rst_core_n`` through its
+       reset synchronizer and ignores the toggle for three ``hclk`` cycles after
+       ``hresetn``. The ECO leaves that logic as it is.
+     - @ECO4@
+   * - ECO-5
+     - The final database has no empty site, so every new cell removes fill and the
+       refill adds more. Counted with the logic, cells removed come to 40 or more against
+       a goal of twice "fewer than 10".
+     - medium
+     - The ECO's run record estimates logic and fill apart before its first full run,
+       and the goals of ``dse_top_eco1`` are set from both.
+     - @ECO5@

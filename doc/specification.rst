@@ -818,3 +818,104 @@ records, rebuilt both levels from an empty ``build/`` at that commit and gave SI
 PASS in the release sign-off runs of ``dse_slice`` and ``dse_top``, with nothing
 pending, and every project script passed. The figures of the integration notes and of
 the README's targets come from that run.
+
+Engineering change ECO 1
+------------------------
+
+Release 1.2 changes ``DROP_COUNT`` (interface note, Drop count). The count holds at
+65,535, and an accepted read clears it at the end of its data phase, with a drop in
+that cycle leaving it at 1. The change is made as a functional ECO on release 1.1's
+routed top, because the slices, pins, outline and clock tree are signed off and
+integration holds their views. The slice does not change and has no ECO file.
+
+Method. The frozen sources (``rtl/``, ``tb/``, ``model/``, ``tests/cases/``,
+``constraints/``) and every flow script that builds release 1.1 stay as they are, so
+``make`` rebuilds release 1.1's top database exactly. The change is in ``eco/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``eco/rtl.patch``
+     - the next-state logic of the 16 ``drop_count`` flops in ``dse_ahb_regs``
+   * - ``eco/tb.patch``
+     - the bench cases of the change, and the hold bench ``tb/dse_drop_hold_tb.sv``
+   * - ``flow/dse_top/eco.tcl``
+     - the ECO on the frozen top's final database
+   * - ``flow/eco.mk``
+     - the copy, its synthesis, the ECO stage, its GDS and views, and its scripts
+   * - ``signoff/dse_top_eco1.toml``
+     - the sign-off of the changed top, with the ``[frozen]`` table and the ECO's goals
+
+``make eco-source`` copies the frozen sources to ``build/dse_top_eco1/src`` and applies
+the patches, and stops if a hunk needs an offset or fuzz. ``make synth-dse_top_eco1``
+synthesizes the copy with the top's own settings, which gives the reference netlist
+for equivalence. ``make backend-dse_top_eco1`` runs the ECO on
+``build/dse_top/final.odb`` and writes the GDS, netlist, parasitics at three corners
+and views as the frozen flow writes them.
+
+The ECO script:
+
+- finds the 16 count flops, ``read_phase`` and ``phase_index`` by name, and checks that
+  each count flop's D net drives that flop alone;
+- keeps release 1.1's count cone, which gives the count plus a drop, and adds the new
+  gates between it and the flops: ``next = clear_n & (old | full)``, and for bit 0
+  ``clear_n ? that : old ^ count``, where ``clear_n`` decodes ``read_phase`` with
+  ``phase_index`` = 7 and ``full`` is the AND of the 16 count bits;
+- takes ``read_phase`` and ``phase_index`` through a small buffer beside each flop,
+  because those flops start the worst ``hrdata`` paths, and drives the decode and the
+  AND to the three groups of count bits through a ``buf_4`` each, since the groups lie
+  up to 300 um apart;
+- keeps every register and its name, and removes no logic cell;
+- places each new cell on the free sites nearest its loads with every start cell in
+  place, removing only fill that touches no padding site, keeping a free site on each
+  side of a padded new cell, and keeping new cells from under any wire on Metal1 and
+  Metal2 and any via;
+- reroutes only the new and reconnected nets, with the clock trunks held as special
+  wires, every other net fixed and the reserved Metal5 tracks kept free, then refills,
+  checks antennas and extracts;
+- stops if a new net breaks a slew, capacitance or fanout limit or a path through the
+  new cells misses. Nothing else is repaired.
+
+The ``[frozen]`` table of ``dse_top_eco1`` starts from ``build/dse_top/final.odb`` and
+keeps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - kept
+     - why it holds
+   * - ports, pins, pin order, outline
+     - the ECO creates and moves no port or pin, and changes neither die nor core
+   * - clock tree
+     - no clock net is reconnected, and the router holds every clock net as it is
+   * - placement
+     - no start cell moves, and the change removes no logic cell, so nothing is
+       excepted by name. The fill cells on the sites that the new gates take are not
+       compared (sign-off refused them as exceptions that match no change)
+
+The ECO's goals, at twice the estimate stated in its run record before its first full
+run, and the timing targets, which the ECO's timing script compares with release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - target
+   * - cells moved
+     - 0
+   * - cells added, cells removed
+     - at most 126 and 66 (logic 30 and 0, fill 33 and 33, estimated)
+   * - nets rerouted
+     - at most 132 (66 created or reconnected), no clock net
+   * - ``clk_core``, ``clk_pix`` setup at slow, hold at fast
+     - release 1.1's within 0.005 ns
+   * - ``hclk`` setup and hold, AHB-Lite port budgets
+     - met, with no smaller margin than release 1.1's
+   * - manufacturability rules
+     - padding and the reserved Metal5 tracks (figures script and GDS query), trunk
+       shares as release 1.1

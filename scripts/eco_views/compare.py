@@ -58,7 +58,7 @@ for corner in ("slow", "typ", "fast"):
         failed.append("Liberty %s: the cells, pins or arcs differ" % corner)
         continue
     largest = {}
-    pin = "library"
+    pin = "cell header"
     for old_line, new_line in zip(old_lib.splitlines(), new_lib.splitlines()):
         match = re.match(r"\s*pin\s*\(\s*\"?([^\")]+)", old_line)
         if match:
