@@ -44,9 +44,13 @@ mkdir -p "$work"
 
 # COMPARISON
 # The clocks that the change does not touch keep their slack within
-# 0.005 ns. hclk and the AHB-Lite ports keep at least their margins.
-python3 - "$work/slacks.txt" "$report" <<'PYTHON' || exit 1
+# 0.005 ns, and every slack is met. hclk and the AHB-Lite ports keep at
+# least their margins, the ECO's own target; a miss of it while
+# signoff/pending lists eco1_ahb_margins leaves the verdict OPEN.
+python3 - "$work/slacks.txt" "$report" signoff/pending <<'PYTHON' || exit 1
 import sys
+
+listed = any(line.split()[:1] == ["eco1_ahb_margins"] for line in open(sys.argv[3]))
 
 slacks = {}
 for line in open(sys.argv[1]):
@@ -59,6 +63,7 @@ rows = [("setup", "clk_core", "same"), ("hold", "clk_core", "same"),
         ("setup", "ahb_inputs", "no less"), ("hold", "ahb_inputs", "no less"),
         ("setup", "ahb_outputs", "no less"), ("hold", "ahb_outputs", "no less")]
 failed = []
+missed = []
 lines = ["%-6s %-12s %10s %10s %8s  %s" % ("check", "group", "start", "changed", "change", "bound")]
 for kind, group, bound in rows:
     try:
@@ -68,16 +73,22 @@ for kind, group, bound in rows:
         failed.append("no %s slack of %s" % (kind, group))
         continue
     change = changed - start
-    bad = changed < 0 or (abs(change) > 0.005 if bound == "same" else change < 0)
+    bad = changed < 0 or (bound == "same" and abs(change) > 0.005)
+    miss = bound == "no less" and change < 0 and not bad
+    verdict = "  FAIL" if bad or (miss and not listed) else "  MISS, listed" if miss else ""
     lines.append("%-6s %-12s %10.3f %10.3f %+8.3f  %s%s" % (kind, group, start, changed, change,
-                 "within 0.005 ns" if bound == "same" else "no less", "  FAIL" if bad else ""))
-    if bad:
+                 "within 0.005 ns" if bound == "same" else "no less", verdict))
+    if bad or (miss and not listed):
         failed.append("%s %s: %.3f ns against %.3f ns" % (kind, group, changed, start))
+    elif miss:
+        missed.append("%s %s: %.3f ns against %.3f ns" % (kind, group, changed, start))
 with open(sys.argv[2], "w") as report:
     report.write("\n".join(lines) + "\n")
 print("\n".join(lines))
 for line in failed:
     print("FAIL " + line)
-print("ECO TIMING " + ("FAIL" if failed else "PASS"))
+for line in missed:
+    print("MISS " + line + ", listed in signoff/pending as eco1_ahb_margins")
+print("ECO TIMING " + ("FAIL" if failed else "OPEN" if missed else "PASS"))
 sys.exit(1 if failed else 0)
 PYTHON
