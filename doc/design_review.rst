@@ -250,7 +250,12 @@ made on release 1.1's routed top (specification, Engineering change ECO 1).
        reach inside the design, so this case runs as a bench of its own
        (``make drop-hold``) on the patched RTL and on the changed top's netlist. The
        full-length run by real drops is ``make bench-wrap``, outside the sign-off bench.
-     - @ECO1@
+     - ``make drop-hold``: passes on the patched RTL and on the changed top's netlist
+       (layout ``eco-e11``), and fails on the patched RTL with the hold removed (reads 6)
+       and on release 1.1's RTL and netlist. ``make bench-wrap`` reaches the hold by
+       67,228 real drops on the patched RTL and fails on release 1.1's. The twelve
+       sign-off runs alone do not catch a mutant of the hold, which signoff/pending
+       lists (``eco1_hold_bench``)
    * - ECO-2
      - Every empty site of the final database holds fill, padding sites included. A new
        two-input gate put in place of fill beside a count flop breaks the padding rule.
@@ -258,14 +263,19 @@ made on release 1.1's routed top (specification, Engineering change ECO 1).
      - The ECO sets the flow's padding on every scan flop and every cell of four or
        more inputs, old and new, and never removes a fill cell that touches a padding
        site. A padded new cell keeps a free site on each side.
-     - @ECO2@
+     - The figures script on the changed top: no padded cell closer than one site to
+       another cell (3,824 padded cells, six of them new), and sign-off's placement
+       check
    * - ECO-3
      - A read followed by a clearing write loses every drop between the two; behind a
        bridge the window is many cycles.
      - medium
      - An accepted read clears the count at the end of its data phase, and a drop in
        that cycle leaves it at 1. Writes to ``DROP_COUNT`` stay refused.
-     - @ECO3@
+     - Bench run ``ahb``: drops swept across the clearing read (13 in the cycle before
+       its data phase, 11 in it and 11 after, in one frame), a read of ``DROP_COUNT`` in
+       every cycle while rows drop, and the sum of the reads against the rows seen
+       dropped, which every run checks
    * - ECO-4
      - With the drop toggle's ``hclk`` side reset by ``hresetn`` alone, ``rst_core_n``
        alone after an odd number of drops would show the synchronizer a change and add
@@ -274,7 +284,9 @@ made on release 1.1's routed top (specification, Engineering change ECO 1).
      - Release 1.1 resets the ``hclk`` side of the toggle with ``rst_core_n`` through its
        reset synchronizer and ignores the toggle for three ``hclk`` cycles after
        ``hresetn``. The ECO leaves that logic as it is.
-     - @ECO4@
+     - Bench run ``ahb``: ``hresetn`` alone after the 85th and the 86th drop and
+       ``rst_core_n`` alone after 89 and after 2 drops, mid-frame, with the count read
+       in every cycle after the release
    * - ECO-5
      - The final database has no empty site, so every new cell removes fill and the
        refill adds more. Counted with the logic, cells removed come to 40 or more against
@@ -282,4 +294,5 @@ made on release 1.1's routed top (specification, Engineering change ECO 1).
      - medium
      - The ECO's run record estimates logic and fill apart before its first full run,
        and the goals of ``dse_top_eco1`` are set from both.
-     - @ECO5@
+     - The estimate in the ECO's run record against the frozen check's figures of
+       ``dse_top_eco1``

@@ -7,14 +7,55 @@ macros. What is seen at its ports and registers is specified in the interface no
 ("Saskatoon-DSE interface"), and its structure in the specification
 ("Saskatoon-DSE specification").
 
-The figures below come from run ``signoff-5``: ``make signoff`` at commit 47572c4
-from an empty ``build/``, which built both levels with 26 disparities a slice, ran
-the release sign-off run of each (``signoff run --release``) and the project's
-scripts, and from the scripts run afterwards on the same databases (``make
-slice-model-check``, ``make reserved-gds-dse_slice``, ``make reserved-gds-dse_top``,
-``make handoff``). Each table names the report that a figure comes from.
-``signoff`` is the sign-off run of a level, and the other sources are the project's
-scripts.
+Release 1.2 is release 1.1's top with one engineering change, ECO 1, and the same
+slices (see Release 1.2 below). The figures below come from run ``signoff-5`` (release
+1.0): ``make signoff`` at commit 47572c4 from an empty ``build/``, which built both
+levels with 26 disparities a slice, ran the release sign-off run of each (``signoff
+run --release``) and the project's scripts, and from the scripts run afterwards on the
+same databases (``make slice-model-check``, ``make reserved-gds-dse_slice``, ``make
+reserved-gds-dse_top``, ``make handoff``), except where a table or paragraph names a
+later run. Each table names the report that a figure comes from. ``signoff`` is the
+sign-off run of a level, and the other sources are the project's scripts.
+
+Release 1.2
+-----------
+
+Release 1.2 changes one register for chip software. For integration, only the timing
+of the AHB-Lite read data moves, within its budget; the outline, pins, clocks and
+constraints stay as in release 1.1.
+
+``DROP_COUNT`` (0x01C) now holds at 65,535 instead of wrapping, and an accepted read
+clears it at the end of the read's data phase, with a drop in that cycle leaving it at
+1 (interface note, Drop count). Software that reads the count at intervals gets the
+rows dropped since its last read, and needs no write to clear it. Software written for
+release 1.1, which took the difference of two reads, must use each read as it is.
+
+What stays, with the comparison that shows it (``make handoff-compare`` on the layouts
+of @RUN12@, the release 1.2 run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view or figure
+     - release 1.2 against release 1.1
+   * - LEF abstract
+     - equal: size, all 174 pins and the obstructions
+   * - constraints (``make handoff`` SDC, both modes)
+     - equal
+   * - Liberty views, three corners
+     - the same cells, pins and arcs. Numbers move only on the AHB-Lite read data:
+       the ``hrdata`` clock-to-output arcs are up to 0.107 ns longer at slow, 0.061 ns
+       at typical and 0.034 ns at fast, and the cell area grows by 1.25 um2
+   * - clock insertion (figures script, extracted)
+     - ``clk_core`` and ``clk_pix`` equal at both corners. ``hclk`` to its registers
+       0.602 / 0.618 / 0.647 ns at slow (min / mean / max, 0.601 / 0.615 / 0.640 in
+       release 1.1) and 0.254 / 0.262 / 0.273 ns at fast (0.253 / 0.261 / 0.271)
+   * - port budgets
+     - unchanged; the AHB-Lite ports keep positive margins (hclk setup at slow 4.219 ns
+       against 4.243 ns in release 1.1, output margin 4.999 ns against 5.069 ns, ECO
+       timing script), which signoff/pending lists as a miss of the ECO's own target
+       of no smaller margins
 
 Block outline
 -------------
@@ -330,7 +371,7 @@ each domain. In ``signoff-5`` it is 2.457 and 1.033 ns for ``clk_core`` at the s
 and fast corners, 0.570 and 0.242 ns for ``clk_pix`` and 0.569 and 0.244 ns for
 ``hclk``, and 1.288 and 0.540 ns at the slice's clock pin.
 
-What changes from release 1.0 with the designed distribution, once it is released:
+What changed from release 1.0 with the designed distribution of release 1.1:
 
 - The ``clk_core`` mean register arrival at the top falls by about 0.60 ns at slow
   (2.604 to 2.006 ns, figures script) and 0.21 ns at fast (1.099 to 0.892 ns). A chip

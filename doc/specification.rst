@@ -909,7 +909,9 @@ run, and the timing targets, which the ECO's timing script compares with release
    * - cells moved
      - 0
    * - cells added, cells removed
-     - at most 126 and 66 (logic 30 and 0, fill 33 and 33, estimated)
+     - logic at most 60 and 0 (estimated 30 and 0), counted by sign-off's frozen check;
+       fill given way and added back at most 66 each (estimated 33 and 33), counted by
+       the ECO script
    * - nets rerouted
      - at most 132 (66 created or reconnected), no clock net
    * - ``clk_core``, ``clk_pix`` setup at slow, hold at fast

@@ -39,8 +39,10 @@ Written from the gate equations and a placement-only trial of the script (``eco-
      - 30 new outputs; 16 old D nets, 16 count outputs, ``read_phase`` and three
        ``phase_index`` outputs
 
-The goals of ``signoff/dse_top_eco1.toml`` are twice these: cells added at most 126,
-cells removed at most 66, nets rerouted at most 132.
+The goals are twice these. Sign-off's frozen check counts logic cells alone, so
+``signoff/dse_top_eco1.toml`` holds cells added to at most 60, cells removed to 0 and
+nets rerouted to at most 132; the fill counts (at most 66 each) come from the ECO
+script's report and are judged here.
 
 Runs
 ----
@@ -97,3 +99,180 @@ flow/dse_top/eco.tcl``, about seven minutes.
        every other signal net fixed
      - clean in four passes (56, 21, 12, 0); no net rerouted beyond the 72 changed
        ones; ``hclk`` setup -0.024 ns, output margin -0.070 ns
+
+Cause and fix
+-------------
+
+Three things decided the final script, each seen in a run above.
+
+- Drive. The decode of the clear and the AND of the count drive groups of count bits
+  up to 300 um apart, further than a ``nand4_1`` or ``nor4_1`` can drive within the
+  1.0 ns slew limit, so each drives a ``buf_4`` beside it (eco-e2, eco-e8).
+- Route. The router mends whatever it finds near its work, and a fresh session finds
+  16 violations of its own rules in release 1.1's final database, which sign-off's DRC
+  does not find (a router session on that database alone, stopped after its first
+  pass). With the other nets free it rerouted up to 34 of them, four ``hclk`` leaf
+  nets among them and some 2.3 mm away. The script now keeps its new cells from under
+  every wire on Metal1 and Metal2 and every via, holds the trunks as special wires, and
+  fixes every other net, so the router routes the 72 changed nets alone.
+- Timing. ``read_phase`` and ``phase_index`` start the worst AHB-Lite read paths, so
+  each feeds the decode through a ``buf_1`` beside its flop. The margins still fall a
+  little (below), since the tapped nets carry one more input and the new wires add
+  coupling to their neighbours.
+
+``eco-e11`` in the log:
+
+::
+
+    [INFO FLW-0127] Added 36 cells and 36 nets, and reconnected 36 nets.
+    [INFO FLW-0130] Placed 36 new cells; 43 fill cells gave way.
+    [INFO FLW-0141] Held 251 trunk nets as special wires and fixed 551 other clock nets.
+    [INFO FLW-0142] Fixed 20476 other signal nets while routing.
+    [INFO FLW-0041] Detailed routing left 0 violations.
+    [INFO FLW-0135] 0 nets beyond the changed ones have new wires: .
+    [INFO FLW-0138] Worst setup slack through the new cells: 11.21 ns (MET).
+    [INFO FLW-0138] Worst hold slack through the new cells: 0.33 ns (MET).
+
+Each new cell stands within 32 um of its target, the mean of the places it connects;
+``eco1_next_4`` is the furthest, at 31.9 um. The picture
+``runs/eco-e11_dse_top_eco1_change.png`` shows the two groups of count flops, bits 11
+to 15 near the south edge and bits 0 to 10 some 250 um north of them, with the decode
+and the AND between.
+
+Estimate against result
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - estimate
+     - eco-e11
+     - goal
+   * - logic cells added, removed
+     - 30, 0
+     - 36, 0
+     - 60, 0
+   * - fill cells given way, added back
+     - 33, 33
+     - 43, 52
+     - 66, 66
+   * - nets created or reconnected
+     - 66
+     - 72 (36 and 36)
+     - 
+   * - nets rerouted beyond them
+     - 
+     - 0
+     - 
+
+The six logic cells over the estimate are the two ``buf_4`` drivers and the four taps.
+The refill adds more fill cells than gave way, because a gap that a new cell leaves in
+a ``fill_8`` takes up to three smaller ones.
+
+Sign-off of the changed top (eco-s1)
+------------------------------------
+
+``make signoff-run-dse_top_eco1`` (a ``--record`` run) on the ``eco-e11`` layout at
+commit a88604d: SIGNOFF PASS, 31 passed, with ``rebuilt``, ``faults`` and ``record``
+not applicable. It wrote ``dse_top_eco1``'s row of ``runs/signoff.csv``. The frozen
+check's figures: 36 cells added, none removed, resized or moved, 72 nets rerouted.
+``equiv`` proves the changed top's netlist equal to the patched copy's synthesis, and
+``rtl`` to the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``dse_top`` against ``dse_top_eco1``
+     - release 1.1 (``signoff-6``)
+     - ``eco-s1``
+   * - setup at slow, hold at fast (sign-off, both modes)
+     - +0.698 ns, +0.114 ns
+     - +0.698 ns, +0.114 ns
+   * - power on the workload, of it the clock network
+     - 137.51 mW, 13.41 mW
+     - 137.51 mW, 13.41 mW
+   * - cell area, placed cells
+     - 385,164 um2, 21,269
+     - 385,578 um2, 21,305
+   * - wire length, vias
+     - 2,081,631 um, 159,000
+     - 2,085,053 um, 159,363
+   * - mean register arrival at slow: ``clk_core``, ``clk_pix``, ``hclk``
+     - 1.889, 0.584, 0.573 ns
+     - 1.889, 0.584, 0.577 ns
+   * - bench, coverage (lines, branches), mutants (all, control)
+     - pass; 100%, 98.8%; 96.7%, 100%
+     - pass on the patched RTL and bench; 100%, 98.8%; 96.7%, 100%
+   * - DRC, LVS, antennas, gate-level runs
+     - clean, 24 of 24
+     - clean, 24 of 24
+
+The project's scripts on the same layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - script
+     - result
+   * - ``make drop-hold``
+     - PASS on the patched RTL and on the changed top's netlist: loaded to 65,531,
+       then 11 real drops, seven of them past the hold, read 65,535 and then 0
+   * - ``make bench-wrap``
+     - PASS: 66 frames, 67,228 rows dropped unread, ``DROP_COUNT`` read 65,535
+   * - ``make scanshift-dse_top_eco1``
+     - PASS, all 16 chains with the slices' twelve
+   * - ``make flat-timing-eco``
+     - PASS; hold at fast +0.077 ns in both modes (release 1.1: +0.077 ns)
+   * - ``make figures-dse_top_eco1``
+     - PASS; 3,824 padded cells (3,818 and six new), none closer than one site to
+       another cell; 1,090 reserved tracks, all obstructed
+   * - ``make trunk-dse_top_eco1``
+     - worst trunk paths ``clk_core`` 99.2%, ``clk_pix`` 97.7%, ``hclk`` 98.1%, as in
+       release 1.1
+   * - ``make reserved-gds-dse_top_eco1``
+     - PASS, no Metal5 shape on a reserved track
+   * - ``make xcheck-eco``, ``make xcheck-eco-netlist``
+     - PASS on the patched RTL and on the changed top's netlist with the slices'
+   * - ``make handoff-compare``
+     - PASS: LEF and both SDC files equal; Liberty with the same arcs, ``hrdata``
+       clock-to-output up to 0.107 ns longer at slow
+   * - ``make eco-timing``
+     - OPEN, below
+
+The ECO timing script, on the flow's extraction, one corner a session:
+
+::
+
+    check  group             start    changed   change  bound
+    setup  clk_core          0.645      0.645   +0.000  within 0.005 ns
+    hold   clk_core          0.097      0.097   +0.000  within 0.005 ns
+    setup  clk_pix          11.947     11.947   +0.000  within 0.005 ns
+    hold   clk_pix           0.149      0.149   +0.000  within 0.005 ns
+    setup  hclk              4.243      4.219   -0.024  no less  MISS, listed
+    hold   hclk              0.117      0.117   +0.000  no less
+    setup  ahb_inputs        4.243      4.219   -0.024  no less  MISS, listed
+    hold   ahb_inputs        0.117      0.117   +0.000  no less
+    setup  ahb_outputs       5.069      4.999   -0.070  no less  MISS, listed
+    hold   ahb_outputs       0.198      0.199   +0.001  no less
+
+``clk_core`` and ``clk_pix`` keep their slack exactly. ``hclk`` and the AHB-Lite
+ports stay met with over 4 ns of setup margin, but the setup margins fall by 0.024 ns
+on the inputs and 0.070 ns on the outputs, which misses the ECO's target of no
+smaller margin than release 1.1's. ``signoff/pending`` lists it with the three
+attempts (eco-e9 to eco-e11).
+
+Not checked or left open
+------------------------
+
+- The twelve sign-off bench runs do not reach the hold at 65,535, and a mutant that
+  removes the hold survives them; only ``make drop-hold`` and ``make bench-wrap``
+  catch it (``signoff/pending``, ``eco1_hold_bench``). No mutant that sign-off drew
+  fell in the changed lines.
+- The 16 violations that a fresh router session finds in release 1.1's final
+  database were not identified; sign-off's DRC passes on both layouts.
+- Why the slew check of eco-e2 to eco-e7 missed the ``nor4`` driver was not looked
+  into.

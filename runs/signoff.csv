@@ -26,3 +26,17 @@ dse_top,setup_slack_ns,0.698257
 dse_top,synth_cells,14700
 dse_top,timed_endpoints,18180
 dse_top,wire_length_um,2.08163e+06
+dse_top_eco1,bench_row_cycles,4615
+dse_top_eco1,cell_area_um2,385578
+dse_top_eco1,core_area_um2,6.65263e+06
+dse_top_eco1,die_area_um2,6.69429e+06
+dse_top_eco1,excepted_endpoints,288
+dse_top_eco1,exceptions,26
+dse_top_eco1,hold_slack_ns,0.113985
+dse_top_eco1,max_delays_ns,8.474
+dse_top_eco1,period_ns,8.474
+dse_top_eco1,power_mw,137.51
+dse_top_eco1,setup_slack_ns,0.698257
+dse_top_eco1,synth_cells,14728
+dse_top_eco1,timed_endpoints,18180
+dse_top_eco1,wire_length_um,2.08505e+06

@@ -137,20 +137,22 @@ reason = "a FIFO entry holds still from its write until it is read, and the read
 start = "build/dse_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# The ECO's own targets, at twice the estimate in its run record (30 logic
-# cells added and none removed, 33 fill cells given way and 33 added back,
-# 66 nets created or reconnected), and release 1.1's slack within 0.005 ns.
+# The ECO's own targets, at twice the estimate in its run record: 30 logic
+# cells added and none removed, 66 nets created or reconnected. The check
+# counts logic cells alone; the fill that gave way and the refill (33 and
+# 33 estimated) are counted by the ECO script (reports/eco_changes.txt) and
+# judged in the record. Release 1.1's slack holds within 0.005 ns.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 126
+max = 60
 
 [[goal]]
 figure = "cells_removed"
-max = 66
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"

@@ -8,20 +8,26 @@ hardened slice partitions `dse_slice` in a row and 16 SRAM macros, with pixels
 arriving on a 37.125 MHz stream, disparities leaving on a valid/ready port and
 configuration on AHB-Lite.
 
-![Routed top, run top-r12 at commit 44ae602, the layout of release 1.1](runs/top-r12_dse_top_route.png)
+![Routed top, run top-r12 at commit 44ae602, the layout of release 1.1 and of release 1.2 but for the change](runs/top-r12_dse_top_route.png)
 
-**Release 1.1 is commit 773f00b; release 1.0 is commit 47572c4.** Release 1.1 gives
-the top's `clk_core` a designed distribution (specification, Top clock
-distribution) and keeps the clock trunks on Metal4/Metal5 through routing
-(specification, Slice back end). In run `signoff-6`, `make signoff` from a clean
-checkout with an empty `build/`, both `dse_slice` and `dse_top` give SIGNOFF PASS in
-release runs (`signoff run --release`: every check, the locked limits and the
-recorded figures), and every project script passes. Release 1.0 is run `signoff-5`
-and still builds from its commit. The RTL is frozen at 26 disparities a slice (see
-the specification, RTL freeze), with a 680.40 um square slice and a 3,659.04 x
-1,829.52 um top. A row takes five strip passes and 4,615 core cycles, so the engine
-keeps pace with lines of at least 1,452 pixel clocks, below the sensor's nominal
-1,500.
+**Release 1.2 is commit @R12@; release 1.1 is commit 773f00b; release 1.0 is commit
+47572c4.** Release 1.2 changes `DROP_COUNT`: it holds at 65,535 instead of wrapping,
+and an accepted read clears it (interface note, Drop count). The change is made as a
+functional ECO on release 1.1's routed top (specification, Engineering change ECO 1).
+`rtl/` holds release 1.1's RTL and `eco/` the change. `make signoff` builds release
+1.2: it rebuilds release 1.1's slice and top from `rtl/`, applies `eco/` to a copy of
+the sources under `build/dse_top_eco1/src` and synthesizes it for equivalence, and
+runs `flow/dse_top/eco.tcl` on the top's final database (`make
+backend-dse_top_eco1`). In run @RUN12@, `make signoff` from a clean checkout with an
+empty `build/`, `dse_slice`, `dse_top` (release 1.1's layout, rebuilt with the same
+`final.def`) and `dse_top_eco1` (the changed top) give SIGNOFF PASS in release runs,
+and every project script passes; the ECO timing script reports one listed miss. The
+RTL is frozen at 26 disparities a slice (see the specification, RTL freeze), with a
+680.40 um square slice and a 3,659.04 x 1,829.52 um top. A row takes five strip passes
+and 4,615 core cycles, so the engine keeps pace with lines of at least 1,452 pixel
+clocks, below the sensor's nominal 1,500.
+
+![The changed area of the top, run eco-e11 at commit 36be93d: the 36 new cells highlighted and their nets drawn](runs/eco-e11_dse_top_eco1_change.png)
 
 ## Targets
 
@@ -64,6 +70,9 @@ The test command, which CI runs, is
 It checks the reference model and the generated test cases, runs the four-state
 reset check, runs the bench with coverage and mutants on the RTL, places the slice
 and holds it to the floorplan targets, and runs the early sign-off of both levels.
+For release 1.2 it also applies `eco/` to a copy, runs the patched bench with coverage
+and mutants on the patched RTL, and runs the early sign-off of the changed top on the
+patched synthesis.
 
 Other targets:
 
@@ -75,7 +84,14 @@ Other targets:
 | `make xcheck`, `make xcheck-synth` | the four-state reset check on the RTL or the synthesized netlists |
 | `make backend-dse_slice`, `make backend-dse_top` | scan, clock tree, routing, finishing, GDS and views of a level |
 | `make signoff-dse_slice`, `make signoff-dse_top` | a level's whole sign-off run |
-| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and every script below |
+| `make signoff` | release 1.2 from a clean checkout: the slice, release 1.1's top and the changed top to GDS, the three sign-off runs and the project's scripts on the slice and on the changed top |
+| `make eco-source` | the frozen sources copied to `build/dse_top_eco1/src` with the patches of `eco/` applied; stops if a hunk needs an offset or fuzz |
+| `make synth-dse_top_eco1` | the patched copy synthesized with the top's settings, the reference netlist for equivalence |
+| `make backend-dse_top_eco1` | ECO 1 on the top's final database (`flow/dse_top/eco.tcl`), its GDS and views in `build/dse_top_eco1/` |
+| `make signoff-dse_top_eco1`, `make bench-check-eco`, `make early-dse_top_eco1` | the changed top's whole sign-off run; its bench, coverage and mutants on the patched RTL; its early run on the patched synthesis |
+| `make drop-hold` | the hold of `DROP_COUNT` at 65,535 on the patched RTL and on the changed top's netlist, from loaded count registers |
+| `make eco-timing`, `make handoff-compare` | the changed top's slack and its views against release 1.1's |
+| `make scanshift-dse_top_eco1`, `make flat-timing-eco`, `make figures-dse_top_eco1`, `make trunk-dse_top_eco1`, `make reserved-gds-dse_top_eco1`, `make xcheck-eco`, `make xcheck-eco-netlist`, `make image-dse_top_eco1` | the project's scripts on the changed top, and a picture of the changed area |
 | `make scanshift-dse_slice`, `make scanshift-dse_top` | the scan shift simulation through every chain of the routed netlist |
 | `make flat-timing` | flat timing of the top with the slices' netlists and parasitics, slow and fast, both modes |
 | `make figures-dse_slice`, `make figures-dse_top` | the layout figures that `signoff` does not measure, with skew and insertion delay |
@@ -83,10 +99,10 @@ Other targets:
 | `make clock-image-dse_slice`, `make clock-image-dse_top` | a picture of the level's clock distribution alone, clock nets and tree buffers |
 | `make reserved-gds-dse_slice`, `make reserved-gds-dse_top` | Metal5 shapes on the reserved tracks, read from the final GDS with every cell merged |
 | `make slice-model-check` | the top timed with the slice's Liberty against flat timing, pin by pin at the slice boundary, slow and fast, both modes |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of both levels in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of the slice and of the changed top in `build/handoff/` |
 | `make power-sources` | the sign-off supply feed points of both levels, from the top's floorplan |
 | `make model-check` | the model's self-test and the check that `tests/cases` is current |
-| `make bench-wrap` | the bench run in which `DROP_COUNT` wraps, too long for the sign-off bench |
+| `make bench-wrap` | the patched bench's full-length run, in which `DROP_COUNT` reaches its hold at 65,535 by real drops, too long for the sign-off bench |
 | `make bench-seeds` | every bench run from random power-on states, 20 seeds, on the RTL and on the synthesized netlists |
 
 `build/` holds every result and is never committed.
@@ -96,7 +112,8 @@ Other targets:
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module a file, package `dse_pkg` |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench of release 1.1 |
+| `eco/` | ECO 1 as patches to the RTL and the testbench, applied to a copy by make |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by level, mode, clock and interface |
 | `flow/` | the Tcl flow library, stage scripts and per-block setup |
