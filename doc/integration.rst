@@ -367,9 +367,32 @@ in release 1.0; 1.254 and 0.546 ns in ``slice-s8``).
      - 0.547 / 0.577 / 0.600; 0.565 / 0.593 / 0.617
 
 Port budgets count from the mean clock arrival that the sign-off runs compute for
-each domain. In ``signoff-5`` it is 2.457 and 1.033 ns for ``clk_core`` at the slow
-and fast corners, 0.570 and 0.242 ns for ``clk_pix`` and 0.569 and 0.244 ns for
-``hclk``, and 1.288 and 0.540 ns at the slice's clock pin.
+each domain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - domain, slow / fast (ns)
+     - release 1.0 (``signoff-5``)
+     - release 1.1 (``signoff-6``)
+     - release 1.2 (``signoff-7``)
+   * - ``clk_core`` at the top
+     - 2.457 / 1.033
+     - 1.889 / 0.836
+     - 1.889 / 0.836
+   * - ``clk_pix``
+     - 0.570 / 0.242
+     - 0.584 / 0.243
+     - 0.584 / 0.243
+   * - ``hclk``
+     - 0.569 / 0.244
+     - 0.573 / 0.242
+     - 0.577 / 0.243
+   * - ``clk_core`` at the slice's clock pin
+     - 1.288 / 0.540
+     - 1.329 / 0.555
+     - 1.329 / 0.555
 
 What changed from release 1.0 with the designed distribution of release 1.1:
 

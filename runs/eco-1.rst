@@ -59,8 +59,8 @@ flow/dse_top/eco.tcl``, about seven minutes.
      - result
    * - eco-e1
      - trunks held as special wires, as in the finish stage
-     - route clean in five passes (60, 59, 2, 2, 0); stopped by a missing procedure
-       before the fill
+     - route clean, the last passes at 60, 59, 2, 2 and 0 violations; stopped by a
+       missing procedure before the fill
    * - eco-e2
      - the same, completed
      - 34 nets rerouted beyond the change, four ``hclk`` leaf nets among them;
