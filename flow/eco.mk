@@ -138,3 +138,20 @@ signoff-scripts-dse_top_eco1: xcheck-eco xcheck-eco-netlist scanshift-dse_top_ec
 drop-hold: $(ECO_SRC)/applied $(ECO)/final.v $(SLICE)/final.v
 	DROP_HOLD_DIR=$(CURDIR)/$(ECO)/drop_hold/rtl bash $(ECO_SRC)/tb/drop_hold.sh rtl $(ECO_SRC)
 	DROP_HOLD_DIR=$(CURDIR)/$(ECO)/drop_hold/netlist bash $(ECO_SRC)/tb/drop_hold.sh netlist $(ECO)/final.v $(SLICE)/final.v
+
+# HAND-OFF VIEWS
+# Release 1.2: the slice's views, and the top's from the changed top. The
+# comparison with release 1.1's top shows what integration keeps.
+$(eval $(call handoff_rules,dse_top,ECO))
+
+.PHONY: handoff handoff-compare
+handoff: $(SLICE_HANDOFF) $(ECO_HANDOFF)
+	@ls -l $^
+
+handoff-compare: $(ECO_HANDOFF) $(TOP)/dse_top.lef $(TOP)/views.stamp $(TOP_FINAL)
+	@mkdir -p $(ECO)/handoff_1_1
+	for mode in func shift; do \
+	  BLOCK=dse_top DB=$(TOP)/final.odb MODE=$$mode SDC=$(ECO)/handoff_1_1/dse_top_$$mode.sdc \
+	    $(OPENROAD) -log $(ECO)/logs/handoff_1_1_$$mode.log flow/stages/handoff_sdc.tcl > /dev/null || exit 1; \
+	done
+	python3 scripts/eco_views/compare.py $(TOP) $(ECO)/handoff_1_1 $(HANDOFF)/dse_top $(ECO)/reports/views_compare.txt
