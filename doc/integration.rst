@@ -31,7 +31,7 @@ rows dropped since its last read, and needs no write to clear it. Software writt
 release 1.1, which took the difference of two reads, must use each read as it is.
 
 What stays, with the comparison that shows it (``make handoff-compare`` on the layouts
-of @RUN12@, the release 1.2 run):
+of ``signoff-7``, the release 1.2 run):
 
 .. list-table::
    :header-rows: 1
@@ -758,8 +758,10 @@ Hand-off views
        clock tree
 
 The views are built from the repository with ``make`` under ``build/``, and nothing
-built is committed. ``make handoff`` was run on the databases of ``signoff-5`` and
-wrote all 22 files.
+built is committed. For release 1.2 the top's views come from the changed top
+(``build/dse_top_eco1``). ``make handoff`` was run on the databases of ``signoff-7``
+at commit ac6cdca, which restores the hand-off rules that release 1.2's commit lacks,
+and wrote all 22 files.
 
 Slice timing model
 ------------------

@@ -922,7 +922,7 @@ run, and the timing targets, which the ECO's timing script compares with release
      - padding and the reserved Metal5 tracks (figures script and GDS query), trunk
        shares as release 1.1
 
-Release 1.2 is commit @R12@. Its ``make signoff``, run ``@RUN12@`` in the run records,
+Release 1.2 is commit 548e4f9. Its ``make signoff``, run ``signoff-7`` in the run records,
 rebuilt the slice and release 1.1's top from an empty ``build/`` (the top's
 ``final.def`` equal to release 1.1's), made the change, and gave SIGNOFF PASS in the
 release sign-off runs of ``dse_slice``, ``dse_top`` and ``dse_top_eco1``. The targets

@@ -276,3 +276,51 @@ Not checked or left open
   database were not identified; sign-off's DRC passes on both layouts.
 - Why the slew check of eco-e2 to eco-e7 missed the ``nor4`` driver was not looked
   into.
+
+Release 1.2 (signoff-7)
+-----------------------
+
+``make signoff SIGNOFF_RECORD=--release`` on a clean clone with an empty ``build/`` and
+an empty ``HOME``, 8 back-end threads, 110 min (07:07 to 08:58). The clone started at
+commit a88604d. Once the slice's sign-off run had passed, its checkout was moved
+forward to 548e4f9, which adds ``dse_top_eco1``'s row of ``runs/signoff.csv`` from
+``eco-s1``, the changed top's goals held to the logic estimate, the documents and the
+pictures; no file that the build reads differs. The two top sign-off runs read
+548e4f9's files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - level
+     - verdict (release run)
+     - figures
+   * - ``dse_slice``
+     - SIGNOFF PASS, 29 passed
+     - setup +2.888 ns, hold +0.113 ns, 24.09 mW, as release 1.1
+   * - ``dse_top``
+     - SIGNOFF PASS, 31 passed
+     - release 1.1's layout: ``final.def`` MD5 3621da0b99f71627dc171ca735232805, as in
+       ``signoff-6``; setup +0.698 ns, hold +0.114 ns, 137.51 mW
+   * - ``dse_top_eco1``
+     - SIGNOFF PASS, 32 passed
+     - setup +0.698 ns, hold +0.114 ns, 137.51 mW; 36 cells added, none removed,
+       resized or moved, 72 nets rerouted; ``final.def`` MD5
+       78508a2442c7253cfa10bcf91ce88938, as in ``eco-s1``
+
+Every project script passed in the run: the four-state checks on the RTL and
+netlists of release 1.1 and on the patched RTL and the changed top's netlist, scan
+shift at the slice and the changed top, flat timing (hold +0.077 ns at fast, setup
++0.528 ns at slow), the figures and trunk scripts of both, the reserved-track GDS
+query and the hold bench on the changed top. The ECO timing script gave OPEN, with
+the three listed misses of the table above and the same figures.
+
+On the same clone afterwards, ``make slice-model-check`` passed (largest difference
+0.289 of 0.45 ns, ``chain_out_valid`` at slow), and ``make handoff`` and ``make
+handoff-compare`` wrote the 22 views and passed, at commit ac6cdca: release 1.2's
+commit lacks the hand-off rules, which an edit of the hold bench's rule had cut from
+``flow/eco.mk`` at 3fff142, and ac6cdca restores them without a change to any stage or
+key.
+
+Release 1.2 is declared on commit 548e4f9, whose release run is ``signoff-7``; release
+1.1 stays 773f00b and release 1.0 47572c4.

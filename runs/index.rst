@@ -482,6 +482,16 @@ commit named. An empty cell means the run does not give the figure.
      - 0
      - 0
      - 385,578
+   * - signoff-7
+     - 548e4f9
+     - three levels: slice, release 1.1's top, changed top
+     - make signoff, clean checkout, release runs (PASS at all three): release 1.2
+     - +0.698
+     - 0
+     - +0.114 (fast)
+     - 0
+     - 0
+     - 385,578
    * - bench-m4
      - 2e3fdb5
      - RTL at 26
@@ -570,4 +580,4 @@ Records
 - ``top-r5``, ``signoff-2`` and ``top-r6``: Port register taps and a slew limit at the top
 - ``signoff-3``, ``top-r7``, ``signoff-4``, ``top-r8`` and ``signoff-5``: A short under a fixed clock trunk, and release 1.0
 - ``clock-t1``, ``clock-t2``, ``slice-s6``, ``top-r9``, ``top-r10``, ``slice-s7``, ``top-r11``, ``slice-s8``, ``top-r12`` and ``signoff-6``: The designed clk_core distribution, the trunk re-route and release 1.1
-- ``eco-p1``, ``eco-e1`` to ``eco-e11`` and ``eco-s1``: ECO 1 on release 1.1's top
+- ``eco-p1``, ``eco-e1`` to ``eco-e11``, ``eco-s1`` and ``signoff-7``: ECO 1 on release 1.1's top, and release 1.2

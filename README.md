@@ -10,7 +10,7 @@ configuration on AHB-Lite.
 
 ![Routed top, run top-r12 at commit 44ae602, the layout of release 1.1 and of release 1.2 but for the change](runs/top-r12_dse_top_route.png)
 
-**Release 1.2 is commit @R12@; release 1.1 is commit 773f00b; release 1.0 is commit
+**Release 1.2 is commit 548e4f9; release 1.1 is commit 773f00b; release 1.0 is commit
 47572c4.** Release 1.2 changes `DROP_COUNT`: it holds at 65,535 instead of wrapping,
 and an accepted read clears it (interface note, Drop count). The change is made as a
 functional ECO on release 1.1's routed top (specification, Engineering change ECO 1).
@@ -18,7 +18,7 @@ functional ECO on release 1.1's routed top (specification, Engineering change EC
 1.2: it rebuilds release 1.1's slice and top from `rtl/`, applies `eco/` to a copy of
 the sources under `build/dse_top_eco1/src` and synthesizes it for equivalence, and
 runs `flow/dse_top/eco.tcl` on the top's final database (`make
-backend-dse_top_eco1`). In run @RUN12@, `make signoff` from a clean checkout with an
+backend-dse_top_eco1`). In run `signoff-7`, `make signoff` from a clean checkout with an
 empty `build/`, `dse_slice`, `dse_top` (release 1.1's layout, rebuilt with the same
 `final.def`) and `dse_top_eco1` (the changed top) give SIGNOFF PASS in release runs,
 and every project script passes; the ECO timing script reports one listed miss. The
@@ -33,39 +33,39 @@ clocks, below the sensor's nominal 1,500.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV, 0.25 ns uncertainty | 8.474 ns | slice setup +2.888 ns, hold +0.113 ns; changed top setup +0.698 ns, hold +0.114 ns, both modes, as release 1.1 (release 1.0: +2.908/+0.099 and +0.500/+0.071 ns) | signoff-7, @R12@ |
-| row time, full width | at most 4,700 core cycles | 4,615 | signoff-7, @R12@ |
+| core clock, slow corner with 5% OCV, 0.25 ns uncertainty | 8.474 ns | slice setup +2.888 ns, hold +0.113 ns; changed top setup +0.698 ns, hold +0.114 ns, both modes, as release 1.1 (release 1.0: +2.908/+0.099 and +0.500/+0.071 ns) | signoff-7, 548e4f9 |
+| row time, full width | at most 4,700 core cycles | 4,615 | signoff-7, 548e4f9 |
 | placed cells, both levels | about 72,000 | 85,732 (4 x 16,045 in the slices and 21,552 at the top, fill left out) | signoff-5, 47572c4 |
 | die area | slice at most 462,945 um2, top at most 6,694,287 um2 (the declared outlines) | 462,944 um2; 6,694,287 um2 | signoff-5, 47572c4 |
 | starting utilization | slice 62%, top 56% | slice 61.7%, top 55.7% | signoff-5, 47572c4 |
 | outline | slice square, top 2:1 | 680.40 um square; 3,659.04 x 1,829.52 um | signoff-5, 47572c4 |
-| static IR drop | 1.5% a level | slice 0.090%, top 0.095%, fed at the next level's straps | signoff-7, @R12@ |
+| static IR drop | 1.5% a level | slice 0.090%, top 0.095%, fed at the next level's straps | signoff-7, 548e4f9 |
 | padding, Metal5 reservation, pin sides, macro orientation, channels | as the specification | met at both levels on the routed databases (figures script); no Metal5 shape on a reserved track in either GDS | signoff-5, 47572c4 |
-| clock trunks on Metal4/Metal5 | at least 90% of every trunk path (release 1.1: at least 95%) | worst paths: slice 98.6%; top `clk_core` 99.2%, `clk_pix` 97.7%, `hclk` 98.1% | signoff-6, 773f00b |
-| SRAM clock ahead of its capture registers | every SRAM, both corners (release 1.1: at least 0.05 ns) | every SRAM, least lead 0.161 ns at slow and 0.051 ns at fast | signoff-6, 773f00b |
-| DRC, LVS, antennas | clean | clean at the slice, at release 1.1's top and at the changed top, the tops with the slices and SRAMs as black boxes | signoff-7, @R12@ |
+| clock trunks on Metal4/Metal5 | at least 90% of every trunk path (release 1.1: at least 95%) | worst paths: slice 98.6%; changed top `clk_core` 99.2%, `clk_pix` 97.7%, `hclk` 98.1% | signoff-7, 548e4f9 |
+| SRAM clock ahead of its capture registers | every SRAM, both corners (release 1.1: at least 0.05 ns) | every SRAM, least lead 0.161 ns at slow and 0.051 ns at fast | signoff-7, 548e4f9 |
+| DRC, LVS, antennas | clean | clean at the slice, at release 1.1's top and at the changed top, the tops with the slices and SRAMs as black boxes | signoff-7, 548e4f9 |
 | slew, capacitance, fanout | within limits | met at both levels; the top's worst slew is 0.526 ns at an SRAM data pin (limit 0.595 ns), and its constraints hold every other pin to 1.0 ns | signoff-5, 47572c4 |
-| scan shift through every chain | pass | slice 3 chains and the changed top's 16 chains pass | signoff-7, @R12@ |
-| flat timing across the hierarchy | met (release 1.1: hold at least +0.05 ns) | met in both modes at both corners on the changed top: hold +0.077 ns at fast; chain-hop hold at least +0.427 ns at fast (release 1.1: setup +0.528 ns at slow, hold +0.077 ns) | signoff-7, @R12@ |
+| scan shift through every chain | pass | slice 3 chains and the changed top's 16 chains pass | signoff-7, 548e4f9 |
+| flat timing across the hierarchy | met (release 1.1: hold at least +0.05 ns) | met in both modes at both corners on the changed top: hold +0.077 ns at fast; chain-hop hold at least +0.427 ns at fast (release 1.1: setup +0.528 ns at slow, hold +0.077 ns) | signoff-7, 548e4f9 |
 | slice timing model against flat timing | within its stated tolerances | every slice pin within them (largest 0.289 of 0.45 ns, slow setup) | signoff-6, 773f00b |
 | bench, coverage, mutants, gate-level runs | pass | pass at both levels, 24 of 24 gate-level runs each; every surviving mutant shown equivalent; 20 random power-on starts on RTL and netlists, 480 of 480 runs | signoff-5, 47572c4; seeds-2, 8167ab7 |
-| power on the workload, typical corner | top not more than release 1.0's 140.07 mW | slice 24.09 mW; changed top 137.51 mW (clock network 13.41 mW, 15.85 in release 1.0), estimate | signoff-7, @R12@ |
-| top `clk_core` skew, slow / fast | at most 0.40 / 0.20 ns (release 1.1) | 0.371 / 0.147 ns (release 1.0: 0.987 / 0.431) | signoff-6, 773f00b |
-| top `clk_core` mean register insertion, slow | at most 2.0 ns (release 1.1) | 2.006 ns, missed (release 1.0: 2.604); in `signoff/pending` | signoff-6, 773f00b |
-| every `clk_core` register, top and slices, slow | within 0.50 ns (release 1.1) | 1.731 to 2.227 ns (0.496 ns) | signoff-6, 773f00b |
+| power on the workload, typical corner | top not more than release 1.0's 140.07 mW | slice 24.09 mW; changed top 137.51 mW (clock network 13.41 mW, 15.85 in release 1.0), estimate | signoff-7, 548e4f9 |
+| top `clk_core` skew, slow / fast | at most 0.40 / 0.20 ns (release 1.1) | 0.371 / 0.147 ns (release 1.0: 0.987 / 0.431) | signoff-7, 548e4f9 |
+| top `clk_core` mean register insertion, slow | at most 2.0 ns (release 1.1) | 2.006 ns, missed (release 1.0: 2.604); in `signoff/pending` | signoff-7, 548e4f9 |
+| every `clk_core` register, top and slices, slow | within 0.50 ns (release 1.1) | 1.731 to 2.227 ns (0.496 ns) | signoff-7, 548e4f9 |
 
 ECO 1, the change of release 1.2 (specification, Engineering change ECO 1):
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| cells moved | 0 | 0 | signoff-7, @R12@ |
-| cells added, removed | logic at most 60 and 0, fill at most 66 each (twice the record's estimate) | logic 36 and 0; fill 43 given way and 52 added back | signoff-7, @R12@ |
-| nets rerouted | at most 132, no clock net | 72, the nets that the change creates or reconnects, no clock net | signoff-7, @R12@ |
-| `clk_core`, `clk_pix` setup at slow, hold at fast | release 1.1's within 0.005 ns | equal (ECO timing script) | signoff-7, @R12@ |
-| `hclk` setup and hold, AHB-Lite port budgets | met, no smaller margin than release 1.1's | met; setup margin 0.024 ns smaller on the inputs and 0.070 ns on the outputs (4.219 and 4.999 ns), missed after three attempts; in `signoff/pending` | signoff-7, @R12@ |
-| equivalence | `equiv` against the patched synthesis, `rtl` against the patched RTL | both pass | signoff-7, @R12@ |
-| manufacturability rules on the changed top | padding, reserved Metal5 tracks, trunk shares as release 1.1 | met; worst trunk paths 99.2%, 97.7% and 98.1%, as release 1.1 | signoff-7, @R12@ |
-| hold of `DROP_COUNT` at 65,535 | reached in the sign-off bench, on RTL and netlist | `make drop-hold` passes on the patched RTL and the changed top's netlist, `make bench-wrap` by 67,228 real drops; the sign-off bench may not load the count, so it does not reach the hold (in `signoff/pending`) | signoff-7, @R12@; eco-s1, a88604d |
+| cells moved | 0 | 0 | signoff-7, 548e4f9 |
+| cells added, removed | logic at most 60 and 0, fill at most 66 each (twice the record's estimate) | logic 36 and 0; fill 43 given way and 52 added back | signoff-7, 548e4f9 |
+| nets rerouted | at most 132, no clock net | 72, the nets that the change creates or reconnects, no clock net | signoff-7, 548e4f9 |
+| `clk_core`, `clk_pix` setup at slow, hold at fast | release 1.1's within 0.005 ns | equal (ECO timing script) | signoff-7, 548e4f9 |
+| `hclk` setup and hold, AHB-Lite port budgets | met, no smaller margin than release 1.1's | met; setup margin 0.024 ns smaller on the inputs and 0.070 ns on the outputs (4.219 and 4.999 ns), missed after three attempts; in `signoff/pending` | signoff-7, 548e4f9 |
+| equivalence | `equiv` against the patched synthesis, `rtl` against the patched RTL | both pass | signoff-7, 548e4f9 |
+| manufacturability rules on the changed top | padding, reserved Metal5 tracks, trunk shares as release 1.1 | met; worst trunk paths 99.2%, 97.7% and 98.1%, as release 1.1 | signoff-7, 548e4f9 |
+| hold of `DROP_COUNT` at 65,535 | reached in the sign-off bench, on RTL and netlist | `make drop-hold` passes on the patched RTL and the changed top's netlist, `make bench-wrap` by 67,228 real drops; the sign-off bench may not load the count, so it does not reach the hold (in `signoff/pending`) | signoff-7, 548e4f9; eco-s1, a88604d |
 
 Figures come from the runs named, recorded in `runs/`.
 
@@ -138,11 +138,14 @@ Other targets:
 
 ## Status
 
-Release 1.2 is declared on commit @R12@, whose `make signoff` is run @RUN12@ (the run
+Release 1.2 is declared on commit 548e4f9, whose `make signoff` is run `signoff-7` (the run
 records, ECO 1 on release 1.1's top, and Release 1.2). It gives SIGNOFF PASS at
 `dse_slice`, `dse_top` and `dse_top_eco1` in release runs; the rebuilt `dse_top` has
 the same `final.def` as release 1.1's run (MD5 3621da0b99f71627dc171ca735232805).
-Open items of release 1.2:
+`make handoff` and `make slice-model-check` pass on that run's databases; the hand-off
+rules are missing from release 1.2's commit, so `make handoff` of release 1.2 takes
+commit ac6cdca or later, which restores them and changes no stage. Open items of
+release 1.2:
 
 - The ECO's target that `hclk` and the AHB-Lite ports keep release 1.1's margins is
   missed by 0.024 ns (inputs) and 0.070 ns (outputs) of setup, with over 4 ns left;
