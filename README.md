@@ -161,7 +161,6 @@ release 1.2:
 - The mean `clk_core` register insertion of release 1.1 (2.006 ns against 2.0 ns)
   stays in `signoff/pending`.
 
-
 Closed: the RTL at 26 disparities a slice, the model, the bench with its tests at the
 ports, coverage and mutants (every survivor caught or shown equivalent in the bench's
 record), both levels to GDS with the three manufacturability rules holding, both
