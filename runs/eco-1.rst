@@ -265,6 +265,13 @@ on the inputs and 0.070 ns on the outputs, which misses the ECO's target of no
 smaller margin than release 1.1's. ``signoff/pending`` lists it with the three
 attempts (eco-e9 to eco-e11).
 
+The ECO's own checks were each seen to fail on a bad input: the ECO timing script
+with release 1.1's routed-stage database as the change (``clk_core`` setup 0.115 ns
+apart) and with its pending row renamed; the view comparison with the LEF pin of
+``hrdata[3]`` moved by 0.48 um; the hold bench on release 1.1's RTL and netlist and on
+the patched RTL without the hold (reads 6); ``make bench-wrap``'s run on release 1.1's
+RTL (reads 4,775).
+
 Not checked or left open
 ------------------------
 
