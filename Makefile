@@ -61,6 +61,11 @@ xcheck:
 xcheck-synth: build/dse_top/synth.v build/dse_slice/synth.v
 	bash scripts/xcheck/run.sh netlist $^
 
+# The same on the final netlists of both levels, clock tree and scan included.
+.PHONY: xcheck-final
+xcheck-final: build/dse_top/final.v build/dse_slice/final.v
+	XCHECK_DIR=build/xcheck/final bash scripts/xcheck/run.sh netlist $^
+
 # Scan shift through every chain of the routed slice.
 .PHONY: scanshift-dse_slice
 scanshift-dse_slice: build/dse_slice/final.v build/dse_slice/scan_chains.txt
@@ -71,8 +76,6 @@ ci: model-check xcheck bench-check
 	$(MAKE) check-floorplan-dse_slice
 	$(MAKE) early-dse_slice
 	$(MAKE) early-top-synth
-	$(MAKE) bench-check-eco
-	$(MAKE) early-dse_top_eco1
 
 # SLICE
 SLICE := build/dse_slice
@@ -211,12 +214,11 @@ early-dse_top: $(TOP)/2_place.odb
 	signoff run signoff/dse_top.toml --early $(TOP)/2_place.odb
 
 include flow/backend.mk
-include flow/eco.mk
 
 # LONG BENCH RUNS
 # Outside CI. The bench is built with Verilator as the sign-off bench is, with
 # the kit's models of the SRAMs and the clock gate cell. bench-wrap runs
-# the patched bench of release 1.2 (flow/eco.mk), which sends frames until
+# the bench's drop_wrap test on the RTL, which sends frames until
 # DROP_COUNT holds at 65,535, about a minute of simulation. bench-seeds runs
 # every sign-off bench run from random power-on states, once a seed, on the
 # RTL and on the synthesized netlists of both levels.
@@ -254,11 +256,7 @@ $(BENCH_DIR)/gates/bench: $(BENCH_DIR)/gates.v tb/dse_tb.sv
 	@mkdir -p $(@D)
 	$(VERILATOR_BENCH) --Mdir $(@D) $(BENCH_MODELS) $< tb/dse_tb.sv > $(@D)/build.log 2>&1
 
-$(BENCH_DIR)/eco/bench: $(ECO_SRC)/applied
-	@mkdir -p $(@D)
-	$(VERILATOR_BENCH) --Mdir $(@D) -I$(ECO_SRC)/rtl $(BENCH_MODELS) $(ECO_RTL) $(ECO_SRC)/tb/dse_tb.sv > $(@D)/build.log 2>&1
-
-bench-wrap: $(BENCH_DIR)/eco/bench
+bench-wrap: $(BENCH_DIR)/rtl/bench
 	status=0; $< +test=drop_wrap +period_ns=8.474 > $(BENCH_DIR)/drop_wrap.log 2>&1 || status=$$?; \
 	grep -E '^(note: [0-9]+ frames|ERROR|BENCH)' $(BENCH_DIR)/drop_wrap.log; \
 	test $$status -eq 0 && grep -qx 'BENCH PASS' $(BENCH_DIR)/drop_wrap.log
@@ -266,3 +264,13 @@ bench-wrap: $(BENCH_DIR)/eco/bench
 bench-seeds: $(BENCH_DIR)/rtl/bench $(BENCH_DIR)/gates/bench
 	SEEDS_JOBS=$(BENCH_JOBS) tb/seeds.sh $(BENCH_DIR)/rtl/bench $(BENCH_DIR)/seeds/rtl $(BENCH_SEEDS)
 	SEEDS_JOBS=$(BENCH_JOBS) tb/seeds.sh $(BENCH_DIR)/gates/bench $(BENCH_DIR)/seeds/gates $(BENCH_SEEDS)
+
+# The hold of DROP_COUNT at 65,535 on the RTL and on the top's final
+# netlist, from count registers loaded a few drops short of it. The
+# sign-off bench cannot load them, since it may not reach inside the design.
+.PHONY: drop-hold drop-hold-rtl
+drop-hold-rtl:
+	DROP_HOLD_DIR=$(CURDIR)/build/drop_hold/rtl bash tb/drop_hold.sh rtl .
+
+drop-hold: drop-hold-rtl $(TOP)/final.v $(SLICE)/final.v
+	DROP_HOLD_DIR=$(CURDIR)/build/drop_hold/netlist bash tb/drop_hold.sh netlist $(TOP)/final.v $(SLICE)/final.v

@@ -761,7 +761,11 @@ The views are built from the repository with ``make`` under ``build/``, and noth
 built is committed. For release 1.2 the top's views come from the changed top
 (``build/dse_top_eco1``). ``make handoff`` was run on the databases of ``signoff-7``
 at commit ac6cdca, which restores the hand-off rules that release 1.2's commit lacks,
-and wrote all 22 files.
+and wrote all 22 files. Release 1.2 builds with its hand-off views from commits
+ac6cdca to c647bee, the last commit before its change moved into the RTL; c647bee is
+its build point. Later commits build the top from ``rtl/`` alone and have no level
+``dse_top_eco1``. Releases 1.0 to 1.2 were each signed off with the testbench of their
+own commit; from release 2.0 the testbench is release 1.2's.
 
 Slice timing model
 ------------------

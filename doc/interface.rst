@@ -324,9 +324,10 @@ Changes from release 1.1
 - Nothing else changes: addresses, reset values, responses, wait states and the other
   registers are those of release 1.1.
 
-Release 1.2 is made as an engineering change on the routed top of release 1.1.
-``rtl/`` holds release 1.1's RTL, and ``eco/`` holds the change, which make applies to
-a copy of the sources under ``build/``.
+This is the base behaviour of ``DROP_COUNT`` from release 1.2 on. Release 1.2 began
+it as an engineering change on the routed top of release 1.1. From release 2.0 the
+count is written in the RTL (``rtl/dse_ahb_regs.sv``), and every later build carries
+it.
 
 Configuration of a frame
 ------------------------

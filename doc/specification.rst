@@ -810,6 +810,12 @@ few cells no longer moves the outline. The floorplan stops with an error (FLW-00
 when the netlist's starting utilization lies more than one point from the target. A later RTL change
 needs a reason from a report, a review or a failing test, and is recorded with it.
 
+Release 2.0 changes the RTL once more, for one reason: ECO 1 (below), made in the
+metal and via layers of release 1.2's top, is taken into the source, as every later
+build of the base layers must carry it. ``rtl/dse_ahb_regs.sv`` holds the saturating
+``DROP_COUNT`` that an accepted read clears, written from the interface note's Drop
+count section. No other module changes.
+
 Release 1.0
 -----------
 
@@ -827,6 +833,9 @@ Release 1.2 changes ``DROP_COUNT`` (interface note, Drop count). The count holds
 that cycle leaving it at 1. The change is made as a functional ECO on release 1.1's
 routed top, because the slices, pins, outline and clock tree are signed off and
 integration holds their views. The slice does not change and has no ECO file.
+Release 2.0 carries the change in the RTL (RTL freeze), and the patches, the ECO
+script and the level ``dse_top_eco1`` described below left main after commit c647bee,
+which builds release 1.2 with its hand-off views.
 
 Method. The frozen sources (``rtl/``, ``tb/``, ``model/``, ``tests/cases/``,
 ``constraints/``) and every flow script that builds release 1.1 stay as they are, so

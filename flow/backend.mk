@@ -162,8 +162,12 @@ $$(HANDOFF)/$(1)/$(1)_func.sdc $$(HANDOFF)/$(1)/$(1)_shift.sdc: $$(HANDOFF)/$(1)
 	BLOCK=$(1) DB=$$($(2))/final.odb MODE=$$* SDC=$$@ $$(OPENROAD) -log $$($(2))/logs/handoff_$$*.log flow/stages/handoff_sdc.tcl > /dev/null
 endef
 
-# Release 1.2 hands off the changed top's views (flow/eco.mk).
 $(eval $(call handoff_rules,dse_slice,SLICE))
+$(eval $(call handoff_rules,dse_top,TOP))
+
+.PHONY: handoff
+handoff: $(SLICE_HANDOFF) $(TOP_HANDOFF)
+	@ls -l $^
 
 # SUPPLY FEED POINTS
 # Regenerates the sign-off feed points of both levels from the top's
@@ -187,34 +191,32 @@ flat-timing: $(TOP)/final.v $(SLICE)/final.v $(TOP)/final_slow.spef $(TOP)/final
 	bash scripts/flat_timing/run.sh $^
 
 # SIGN-OFF
-# The slice, release 1.1's top and the changed top from a clean checkout
-# to GDS and views, the whole sign-off run of each, and the project's own
-# scripts on the slice and on the changed top: the four-state reset check,
-# the scan shift simulations, flat timing across the hierarchy, the layout
-# figures and the clock trunk share, and on the changed top also the
-# reserved tracks in its GDS, its timing against release 1.1 and the hold
-# bench of DROP_COUNT (flow/eco.mk). The slice's sign-off run and scripts
-# go beside the top's back end, and the two top runs beside the change and
-# its scripts. Every part runs, and the target fails at the end if any part
-# failed. Each sign-off run writes its figures to runs/signoff.csv
-# (--record), to be committed with the run's record; SIGNOFF_RECORD=
-# compares them instead.
+# Both levels from a clean checkout to GDS and views, the whole sign-off
+# run of each, and the project's own scripts: the four-state reset check
+# on the RTL and the netlists, the scan shift simulations, flat timing
+# across the hierarchy, the layout figures, the clock trunk share, the
+# reserved tracks in the top's GDS and the hold bench of DROP_COUNT. The
+# slice's sign-off run and scripts go beside the top's back end. Every
+# part runs, and the target fails at the end if any part failed. Each
+# sign-off run writes its figures to runs/signoff.csv (--record), to be
+# committed with the run's record; SIGNOFF_RECORD= compares them instead.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_PARTS := 3
 
-.PHONY: signoff signoff-run-dse_slice signoff-run-dse_top signoff-run-dse_top_eco1 \
-  signoff-scripts-dse_slice signoff-scripts-dse_top
-signoff-run-dse_slice signoff-run-dse_top signoff-run-dse_top_eco1: signoff-run-%:
+.PHONY: signoff signoff-run-dse_slice signoff-run-dse_top signoff-scripts-dse_slice signoff-scripts-dse_top
+signoff-run-dse_slice signoff-run-dse_top: signoff-run-%:
 	signoff run signoff/$*.toml -j $(BACKEND_THREADS) $(SIGNOFF_RECORD)
 
+signoff-run-dse_slice: backend-dse_slice
+signoff-run-dse_top: backend-dse_top
 signoff-scripts-dse_slice: xcheck xcheck-synth scanshift-dse_slice figures-dse_slice trunk-dse_slice
-signoff-scripts-dse_top: scanshift-dse_top flat-timing figures-dse_top trunk-dse_top
+signoff-scripts-dse_top: xcheck-final scanshift-dse_top flat-timing figures-dse_top trunk-dse_top reserved-gds-dse_top drop-hold
 
 signoff:
-	$(MAKE) -j 2 backend-dse_slice synth-dse_top synth-dse_top_eco1
+	$(MAKE) -j 2 backend-dse_slice synth-dse_top
 	status=0; \
 	$(MAKE) -k -j $(SIGNOFF_PARTS) -O signoff-run-dse_slice signoff-scripts-dse_slice backend-dse_top || status=1; \
-	$(MAKE) -k -j $(SIGNOFF_PARTS) -O signoff-run-dse_top signoff-run-dse_top_eco1 signoff-scripts-dse_top_eco1 || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_PARTS) -O signoff-run-dse_top signoff-scripts-dse_top || status=1; \
 	exit $$status
 
 # SLICE TIMING MODEL

@@ -422,7 +422,7 @@ def cases():
         case.add(planes_scene(case.rng, 10, 128, 127), disp_max=127)
     built.append(case)
 
-    # frames of the longest height in which nearly every row is dropped, enough of them for DROP_COUNT to wrap
+    # frames of the longest height in which nearly every row is dropped, enough of them for DROP_COUNT to reach its hold
     case = Case("drop_wrap", 113)
     case.add(bands_scene(case.rng, 1024, 16, [(0, 16, 2)]), uniqueness=0, period=DROP_LINE)
     built.append(case)

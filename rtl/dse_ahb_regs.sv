@@ -217,17 +217,28 @@ module dse_ahb_regs (
   assign drop = (settle == 2'd3) & (drop_synced != drop_seen);
 
   logic clear;
+  logic count_read;
+  logic count_full;
 
   assign clear = commit & (phase_index == INDEX_STATUS) & hwdata[0];
 
-  // A drop wins over a write of 1 in the same cycle.
+  // A read of DROP_COUNT that the slave accepted is in its data phase, which
+  // has no wait state, so the count clears at the end of this cycle. A drop
+  // in the same cycle is kept as the new count of 1.
+  assign count_read = read_phase & (phase_index == INDEX_DROP_COUNT);
+  assign count_full = &drop_count;
+
+  // A drop wins over a write of 1 in the same cycle. The count holds at
+  // 65,535 until it is read.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       row_dropped <= 1'b0;
       drop_count <= 16'd0;
     end else begin
       row_dropped <= drop | (row_dropped & ~clear);
-      if (drop) begin
+      if (count_read) begin
+        drop_count <= {15'd0, drop};
+      end else if (drop & ~count_full) begin
         drop_count <= drop_count + 16'd1;
       end
     end

@@ -5,7 +5,7 @@ module dse_tb;
   localparam real PIXEL_PERIOD = 26.936;
   localparam real BUS_PERIOD = 16.666;
   localparam real WATCHDOG_NS = 4.0e6;
-  localparam real LONG_WATCHDOG_NS = 1.0e8;  // the DROP_COUNT wrap, outside the signoff bench
+  localparam real LONG_WATCHDOG_NS = 1.0e8;  // the DROP_COUNT hold by real drops, outside the signoff bench
 
   // Processes started from initial blocks drive 1 ns after an edge and sample outputs 1 ns later. The
   // simulator runs nonblocking assignments in initial blocks as blocking ones, so driving on the edge would race.
@@ -194,6 +194,20 @@ module dse_tb;
   localparam logic [1:0] BUSY = 2'b01;
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam logic [1:0] SEQ = 2'b11;
+  localparam int COUNT_HOLD = 65535;
+
+  // DROP COUNT BOOKKEEPING
+  int drops_read;        // sum of every DROP_COUNT read that the slave accepted
+  int drops_checked;     // drops_read when the rows seen dropped were last compared with it
+  int drops_since_core;  // drops read since rst_core_n last cleared the drop toggle
+  bit count_held;
+
+  function automatic void count_read(input logic [31:0] data);
+    if (data[31:16] != 16'd0) complain($sformatf("DROP_COUNT reads 0x%08h", data));
+    drops_read += int'(data[15:0]);
+    drops_since_core += int'(data[15:0]);
+    if (int'(data[15:0]) == COUNT_HOLD) count_held = 1'b1;
+  endfunction
 
   // AHB-LITE BUS FUNCTIONAL MODEL
   typedef struct {
@@ -344,6 +358,7 @@ module dse_tb;
           if (bus_wait_free && data_cycles != expected_cycles(bus_ops[data_op]))
             complain($sformatf("%s: answered after %0d cycles, not %0d", describe(bus_ops[data_op]), data_cycles,
                                expected_cycles(bus_ops[data_op])));
+          if (!seen_resp && !bus_ops[data_op].write && bus_ops[data_op].address == DROP_COUNT) count_read(seen_data);
           bus_ops[data_op].rdata = seen_data;
           bus_ops[data_op].sampled_ns = seen_ns;
           data_op = -1;
@@ -751,10 +766,8 @@ module dse_tb;
   end
 
   // RUN CONTROL
-  int drop_base;
   bit drop_flag;
   int drop_total;
-  bit drop_wrapped;
 
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge clk_core);
@@ -788,43 +801,45 @@ module dse_tb;
     while (pixels_busy != 0) @(posedge clk_pix);
   endtask
 
-  // Reads DROP_COUNT and ROW_DROPPED against the rows seen dropped since the last call.
+  // Compares the drops read since the last call with the rows seen dropped since then, and checks ROW_DROPPED. Each
+  // accepted read clears DROP_COUNT, so a second read here must return 0.
   task automatic check_drops(input bit none_allowed);
-    logic [31:0] count;
     logic [31:0] status;
     int change;
 
     #1000;
-    bus_read(DROP_COUNT, count);
-    bus_read(STATUS, status);
-    change = (int'(count[15:0]) - drop_base) & 16'hFFFF;
+    bus_ops.delete();
+    queue_read(DROP_COUNT, 32'd0, 32'd0);
+    queue_read(STATUS, 32'd0, 32'd0);
+    queue_read(DROP_COUNT, 32'd0);
+    bus_execute();
+    status = bus_ops[1].rdata;
+    change = drops_read - drops_checked;
+    drops_checked = drops_read;
     drop_total += change;
-    if (int'(count[15:0]) < drop_base) drop_wrapped = 1'b1;
-    if (count[31:16] != 16'd0) complain($sformatf("DROP_COUNT reads 0x%08h", count));
     if (change < drops_definite || change > drops_definite + drops_possible)
-      complain($sformatf("DROP_COUNT rose by %0d for %0d dropped rows and %0d rows that may have been", change,
+      complain($sformatf("DROP_COUNT reads added up to %0d for %0d dropped rows and %0d rows that may have been", change,
                          drops_definite, drops_possible));
     if (none_allowed && (change != 0 || drops_definite != 0))
-      complain($sformatf("%0d rows dropped and DROP_COUNT rose by %0d where no row may be dropped", drops_definite, change));
+      complain($sformatf("%0d rows dropped and DROP_COUNT reads added up to %0d where no row may be dropped",
+                         drops_definite, change));
     drop_flag = drop_flag || change != 0;
     if (status[0] != drop_flag) complain($sformatf("ROW_DROPPED is %0d after %0d counted drops", status[0], change));
-    $display("note: DROP_COUNT %0d, rows dropped %0d, unsure %0d", count[15:0], drops_definite, drops_possible);
-    drop_base = int'(count[15:0]);
+    $display("note: DROP_COUNT reads %0d, rows dropped %0d, unsure %0d", change, drops_definite, drops_possible);
     drops_definite = 0;
     drops_possible = 0;
   endtask
 
-  // Clears ROW_DROPPED by writing 1, after a write of 0 that must leave it set.
+  // Clears ROW_DROPPED by writing 1, after a write of 0 that must leave it set. It follows check_drops, so DROP_COUNT
+  // is 0 and must stay so.
   task automatic clear_row_dropped();
-    logic [31:0] count;
-    bus_read(DROP_COUNT, count);
     bus_ops.delete();
     queue_read(STATUS, 32'd1, 32'd1);
     queue_write(STATUS, 32'hFFFF_FFFE);
     queue_read(STATUS, 32'd1, 32'd1);
     queue_write(STATUS, 32'd1);
     queue_read(STATUS, 32'd0, 32'd1);
-    queue_read(DROP_COUNT, count);
+    queue_read(DROP_COUNT, 32'd0);
     bus_execute();
     drop_flag = 1'b0;
   endtask
@@ -929,7 +944,6 @@ module dse_tb;
     queue_read(STATUS, 32'd0, 32'd1);
     queue_read(DROP_COUNT, 32'd0);
     bus_reset(3);
-    drop_base = 0;
     drop_flag = 1'b0;
     wait_pixels_done();
     run_frame(1, 1'b0);
@@ -952,14 +966,14 @@ module dse_tb;
 
     // the registers, read from the first hclk cycle after the release
     bus_ops.delete();
-    queue_read(DROP_COUNT, count);
+    queue_read(DROP_COUNT, 32'd0);
     queue_read(WIDTH, field(1, F_WIDTH));
     bus_execute();
     wait_pixels_done();
     wait_core(2000);
     if (rx_words != words) complain("a frame whose pix_sof came on the second edge after rst_core_n gave output");
     bus_ops.delete();
-    queue_read(DROP_COUNT, count);
+    queue_read(DROP_COUNT, 32'd0);
     queue_read(WIDTH, field(1, F_WIDTH));
     queue_read(DISP_MAX, field(1, F_DISP_MAX));
     queue_read(CTRL, 32'd1);
@@ -1160,6 +1174,7 @@ module dse_tb;
     wait_core(4000);
     ready_force_low = 1'b0;
     wait_output(drain_ns(0));
+    leave_count();
     check_drops(1'b0);
     if (!drop_flag) complain("no row was dropped with disp_ready low");
     else clear_row_dropped();
@@ -1173,8 +1188,214 @@ module dse_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 50;
     clear_during_drops(1);
+    clear_sweep(1);
+    clear_stream(2);
+    drop_resets(1);
     reset_during_drops(2);
     ready_mode = READY_ALWAYS;
+  endtask
+
+  // Transfers that must leave DROP_COUNT as it is, made while it holds the rows just dropped, which check_drops then
+  // reads in full.
+  task automatic leave_count();
+    bus_ops.delete();
+    for (int size = 0; size < 8; size++)
+      if (size != 2) queue_read(DROP_COUNT, 0, 0, 1'b1, 3'(size));
+    queue_idle(IDLE, 1'b1, DROP_COUNT, 1'b0);
+    queue_idle(BUSY, 1'b1, DROP_COUNT, 1'b0);
+    queue_idle(NONSEQ, 1'b0, DROP_COUNT, 1'b0);
+    queue_idle(SEQ, 1'b0, DROP_COUNT, 1'b0);
+    queue_read(DROP_COUNT, 32'd0, 32'd0);
+    bus_ops[bus_ops.size() - 1].stalled = 1'b1;
+    queue_read(DROP_COUNT, 32'd0, 32'd0);
+    bus_ops[bus_ops.size() - 1].trans = SEQ;
+    bus_ops[bus_ops.size() - 1].stalled = 1'b1;
+    queue_write(DROP_COUNT, 32'd0, 1'b1);
+    queue_write(DROP_COUNT, 32'hFFFF_FFFF, 1'b1);
+    queue_write(ID, 32'd0, 1'b1);
+    queue_write(STATUS, 32'hFFFF_FFFE);
+    queue_read(ID, ID_VALUE);
+    queue_read(STATUS, 32'd1, 32'd1);
+    queue_read(WIDTH, field(0, F_WIDTH));
+    queue_read(12'h020, 0, 0, 1'b1);
+    queue_read(DROP_COUNT, 0, 0, 1'b1, 3'd1);
+    bus_execute();
+  endtask
+
+  // Writes 1 to ROW_DROPPED, reads DROP_COUNT and reads STATUS, in turn in every hclk cycle, while nearly every row of
+  // the frame is dropped. A drop in the cycle of the write or of the count read sets ROW_DROPPED for the STATUS read
+  // that follows, and one in the cycle of the STATUS read is cleared by the next write. The count read returns a drop
+  // of the write's cycle at once and the other two a turn later. So each drop is placed against the clearing read: in
+  // the cycle before its data phase, in the data phase, or in the cycle after. Drops must meet all three, and the
+  // reads must add up to every drop.
+  task automatic clear_sweep(input int frame);
+    int serial;
+    int turns;
+    int change;
+    int placed [3];
+    int lost;
+    logic [15:0] count;
+    logic [15:0] later;
+    bit seen;
+    bit earlier;
+
+    serial = next_serial++;
+    program_frame(frame);
+    expect_frame(frame, serial);
+    turns = int'((frame_ns(frame) + 2.0 * line_ns(frame)) / (3.0 * BUS_PERIOD));
+    bus_ops.delete();
+    for (int turn = 0; turn < turns; turn++) begin
+      queue_write(STATUS, 32'd1);
+      queue_read(DROP_COUNT, 32'd0, 32'd0);
+      queue_read(STATUS, 32'd0, 32'd0);
+    end
+    fork
+      send_frame(frame, serial, field(frame, F_VBLANK));
+    join_none
+    #1;
+    bus_execute();
+    wait_output(drain_ns(frame));
+
+    placed = '{0, 0, 0};
+    lost = 0;
+    for (int turn = 0; turn < turns; turn++) begin
+      count = bus_ops[3 * turn + 1].rdata[15:0];
+      seen = bus_ops[3 * turn + 2].rdata[0];
+      earlier = turn > 0 && bus_ops[3 * turn - 1].rdata[0];
+      later = turn + 1 < turns ? bus_ops[3 * turn + 4].rdata[15:0] : 16'd1;
+      if (count != 16'd0) begin
+        if (seen) placed[0]++;
+        else if (earlier) placed[1]++;
+        else placed[2]++;
+      end
+      if (seen && count == 16'd0 && later == 16'd0) lost++;
+    end
+
+    #1000;
+    bus_ops.delete();
+    queue_write(STATUS, 32'd1);
+    queue_read(STATUS, 32'd0, 32'd1);
+    queue_read(DROP_COUNT, 32'd0, 32'd0);
+    bus_execute();
+    change = drops_read - drops_checked;
+    drops_checked = drops_read;
+    $display("note: drops against a clearing read: %0d in the cycle before its data phase, %0d in it, %0d in the cycle after; %0d read in all",
+             placed[0], placed[1], placed[2], change);
+    if (change < drops_definite || change > drops_definite + drops_possible)
+      complain($sformatf("DROP_COUNT reads added up to %0d for %0d dropped rows and %0d rows that may have been", change,
+                         drops_definite, drops_possible));
+    if (lost != 0) complain($sformatf("%0d drops set ROW_DROPPED but no DROP_COUNT read returned them", lost));
+    if (placed[0] == 0) complain("no drop met the cycle before a clearing read's data phase");
+    if (placed[1] == 0) complain("no drop met a clearing read's data phase");
+    if (placed[2] == 0) complain("no drop met the cycle after a clearing read's data phase");
+    drop_flag = 1'b0;
+    drops_definite = 0;
+    drops_possible = 0;
+  endtask
+
+  // Reads DROP_COUNT in every hclk cycle while nearly every row is dropped, so that every drop meets the data phase of
+  // a clearing read. No read may return more than 1.
+  task automatic clear_stream(input int frame);
+    int serial;
+    int reads;
+
+    serial = next_serial++;
+    program_frame(frame);
+    expect_frame(frame, serial);
+    reads = int'((frame_ns(frame) + 2.0 * line_ns(frame)) / BUS_PERIOD);
+    bus_ops.delete();
+    for (int index = 0; index < reads; index++) queue_read(DROP_COUNT, 32'd0, 32'hFFFF_FFFE);
+    fork
+      send_frame(frame, serial, field(frame, F_VBLANK));
+    join_none
+    #1;
+    bus_execute();
+    wait_output(drain_ns(frame));
+    check_drops(1'b0);
+  endtask
+
+  // Reads DROP_COUNT until the drops read since rst_core_n have the given parity, and returns right after the read
+  // that saw the last of them.
+  task automatic poll_drops(input int parity, input real timeout_ns);
+    logic [31:0] count;
+    real limit;
+    limit = $realtime + timeout_ns;
+    do begin
+      bus_read(DROP_COUNT, count);
+      if ($realtime > limit) finish_now($sformatf("timeout waiting for an %s number of drops", parity ? "odd" : "even"));
+    end while (count[15:0] == 16'd0 || drops_since_core % 2 != parity);
+  endtask
+
+  // Pulses hresetn right after a drop and reads DROP_COUNT in every cycle from the first after the release. Rows of
+  // these frames are dropped a line apart, about 26 hclk cycles, so these reads can only see a drop that did not
+  // happen, such as the drop toggle's state after an odd number of drops.
+  task automatic host_reset_after(input int parity, input real timeout_ns);
+    poll_drops(parity, timeout_ns);
+    $display("note %0.1f ns: hresetn after %0d drops", $realtime, drops_since_core);
+    bus_ops.delete();
+    for (int index = 0; index < 8; index++) queue_read(DROP_COUNT, 32'd0);
+    bus_reset(2);
+    drop_flag = 1'b0;
+  endtask
+
+  // Leaves one drop unread, found by ROW_DROPPED, and asserts rst_core_n right after it while the frame is still
+  // being sent. DROP_COUNT must keep that drop and count none for the toggle cleared by the reset.
+  task automatic core_reset_after(input int parity, input real timeout_ns);
+    logic [31:0] status;
+    real limit;
+
+    poll_drops(1 - parity, timeout_ns);
+    bus_ops.delete();
+    queue_write(STATUS, 32'd1);
+    bus_execute();
+    limit = $realtime + timeout_ns;
+    do begin
+      bus_read(STATUS, status);
+      if ($realtime > limit) finish_now("timeout waiting for a drop to set ROW_DROPPED");
+    end while (!status[0]);
+    @(posedge clk_core);
+    #(core_period * 0.4);
+    rst_core_n = 1'b0;
+    $display("note %0.1f ns: rst_core_n after %0d drops, one of them unread", $realtime, drops_since_core + 1);
+    wait_core(20);
+    @(negedge clk_pix);
+    #(PIXEL_PERIOD * 0.2);
+    rst_core_n = 1'b1;
+    bus_ops.delete();
+    queue_read(DROP_COUNT, 32'd1);
+    for (int index = 0; index < 8; index++) queue_read(DROP_COUNT, 32'd0);
+    bus_execute();
+
+    // The unread drop belongs to the toggle's count before the reset. Its row may have been cleared from the output
+    // buffer before it reached the port.
+    drops_since_core = 0;
+    drops_possible++;
+  endtask
+
+  // hresetn alone after an odd and an even number of drops, then rst_core_n alone after an odd number, in one frame,
+  // and rst_core_n alone after an even number in the next.
+  task automatic drop_resets(input int frame);
+    int serial;
+    real timeout;
+
+    timeout = frame_ns(frame);
+    for (int trial = 0; trial < 2; trial++) begin
+      serial = next_serial++;
+      program_frame(frame);
+      expect_frame(frame, serial);
+      fork
+        send_frame(frame, serial, field(frame, F_VBLANK));
+      join_none
+      #1;
+      if (trial == 0) begin
+        host_reset_after(1, timeout);
+        host_reset_after(0, timeout);
+      end
+      core_reset_after(trial == 0 ? 1 : 0, timeout);
+      wait_pixels_done();
+      wait_core(2000);
+    end
+    check_drops(1'b0);
   endtask
 
   // Reads STATUS in every hclk cycle while frame 0 is taken and sent. FRAME_ACTIVE must rise once the frame's
@@ -1236,7 +1457,6 @@ module dse_tb;
   // dropped. A drop that reaches the register in the cycle of a write keeps the bit set, so the read after that
   // write returns 1. Any other read returns 0, so no more reads return 1 than rows were counted.
   task automatic clear_during_drops(input int frame);
-    logic [31:0] count;
     logic [31:0] status;
     int serial;
     int pairs;
@@ -1268,8 +1488,7 @@ module dse_tb;
     queue_read(STATUS, 32'd0, 32'd1);
     queue_read(DROP_COUNT, 32'd0, 32'd0);
     bus_execute();
-    count = bus_ops[2].rdata;
-    change = (int'(count[15:0]) - drop_base) & 16'hFFFF;
+    change = drops_read - drops_checked;
     $display("note: %0d rows counted while ROW_DROPPED was cleared, %0d kept set by a drop in the cycle of the clear",
              change, kept);
     if (change < drops_definite || change > drops_definite + drops_possible)
@@ -1277,7 +1496,7 @@ module dse_tb;
                          drops_definite, drops_possible));
     if (kept == 0) complain("no drop met a write of 1 to ROW_DROPPED, or such a drop was lost");
     if (kept > change) complain($sformatf("ROW_DROPPED read 1 after %0d clears but only %0d rows were counted", kept, change));
-    drop_base = int'(count[15:0]);
+    drops_checked = drops_read;
     drop_flag = 1'b0;
     drops_definite = 0;
     drops_possible = 0;
@@ -1346,7 +1565,7 @@ module dse_tb;
         complain($sformatf("DROP_COUNT %0d after hresetn for %0d rows dropped after the release and %0d near it", count,
                            definite, possible));
       if (status[0] != (count != 0)) complain($sformatf("ROW_DROPPED is %0d with DROP_COUNT %0d after hresetn", status[0], count));
-      drop_base = int'(count[15:0]);
+      drops_checked = drops_read;
       drop_flag = count != 0;
       drops_definite = 0;
       drops_possible = 0;
@@ -1554,7 +1773,6 @@ module dse_tb;
       @(posedge hclk);
       #(SKEW);
       hresetn = 1'b1;
-      drop_base = 0;
       drop_flag = 1'b0;
       wait_pixels_done();
       wait_core(int'(4.0 * line_ns(frame) / core_period));
@@ -1706,19 +1924,54 @@ module dse_tb;
     check_drops(1'b1);
   endtask
 
-  // Frames in which nearly every row is dropped, until DROP_COUNT has wrapped. Each frame's count is checked
-  // against the rows seen dropped. This run takes minutes and stays out of the signoff bench.
+  // Frames in which nearly every row is dropped. The first are checked frame by frame, then DROP_COUNT is left unread
+  // until more rows have been dropped than it holds. This run takes minutes and stays out of the signoff bench.
   task automatic test_drop_wrap();
     int frames;
-    frames = 0;
-    while (drop_total < 65536 + 1024) begin
+    int unread;
+
+    for (int frame = 0; frame < 3; frame++) begin
       run_frame(0);
       wait_output(drain_ns(0));
       check_drops(1'b0);
+    end
+
+    // unread until the count must have reached the hold
+    frames = 0;
+    while (drops_definite < COUNT_HOLD) begin
+      run_frame(0);
+      wait_output(drain_ns(0));
       frames++;
     end
-    $display("note: %0d frames, %0d rows counted", frames, drop_total);
-    if (!drop_wrapped) complain("DROP_COUNT did not wrap");
+
+    // ROW_DROPPED is cleared at the hold, and the drops of one more frame must set it again
+    #1000;
+    bus_ops.delete();
+    queue_write(STATUS, 32'd1);
+    queue_read(STATUS, 32'd0, 32'd1);
+    bus_execute();
+    run_frame(0);
+    wait_output(drain_ns(0));
+    unread = drops_definite;
+    #1000;
+    bus_ops.delete();
+    queue_read(STATUS, 32'd1, 32'd1);
+    queue_read(DROP_COUNT, COUNT_HOLD);
+    queue_read(DROP_COUNT, 32'd0);
+    bus_execute();
+    $display("note: %0d frames, at least %0d rows dropped unread, DROP_COUNT read %0d", frames + 1, unread,
+             bus_ops[1].rdata);
+    if (!count_held) complain("DROP_COUNT never read 65,535");
+    drops_checked = drops_read;
+    drops_definite = 0;
+    drops_possible = 0;
+    drop_flag = 1'b1;
+
+    // counting starts afresh after the read at the hold
+    run_frame(0);
+    wait_output(drain_ns(0));
+    check_drops(1'b0);
+    $display("note: %0d rows counted by reads that did not meet the hold", drop_total);
   endtask
 
   task automatic test_random();
@@ -1806,10 +2059,12 @@ module dse_tb;
     drops_definite = 0;
     drops_possible = 0;
     row_cycles_most = 0;
-    drop_base = 0;
     drop_flag = 1'b0;
     drop_total = 0;
-    drop_wrapped = 1'b0;
+    drops_read = 0;
+    drops_checked = 0;
+    drops_since_core = 0;
+    count_held = 1'b0;
     for (int serial = 0; serial < SERIALS; serial++) begin
       for (int line = 0; line < STAMP_LINES; line++) begin
         census_start[serial][line] = NEVER;

@@ -11,18 +11,23 @@ configuration on AHB-Lite.
 ![Routed top, run top-r12 at commit 44ae602, the layout of release 1.1 and of release 1.2 but for the change](runs/top-r12_dse_top_route.png)
 
 **Release 1.2 is commit 548e4f9; release 1.1 is commit 773f00b; release 1.0 is commit
-47572c4.** Release 1.2 changes `DROP_COUNT`: it holds at 65,535 instead of wrapping,
-and an accepted read clears it (interface note, Drop count). The change is made as a
+47572c4.** Release 1.2 changed `DROP_COUNT`: it holds at 65,535 instead of wrapping,
+and an accepted read clears it (interface note, Drop count). It was made as a
 functional ECO on release 1.1's routed top (specification, Engineering change ECO 1).
-`rtl/` holds release 1.1's RTL and `eco/` the change. `make signoff` builds release
-1.2: it rebuilds release 1.1's slice and top from `rtl/`, applies `eco/` to a copy of
-the sources under `build/dse_top_eco1/src` and synthesizes it for equivalence, and
-runs `flow/dse_top/eco.tcl` on the top's final database (`make
-backend-dse_top_eco1`). In run `signoff-7`, `make signoff` from a clean checkout with an
-empty `build/`, `dse_slice`, `dse_top` (release 1.1's layout, rebuilt with the same
-`final.def`) and `dse_top_eco1` (the changed top) give SIGNOFF PASS in release runs,
-and every project script passes; the ECO timing script reports one listed miss. The
-RTL is frozen at 26 disparities a slice (see the specification, RTL freeze), with a
+Release 1.2 builds with its hand-off views from commit c647bee, the last commit before
+the change moved into the RTL; its own commit 548e4f9 builds it without the hand-off
+rules, which ac6cdca restored. In run `signoff-7`, `make signoff` from a clean checkout
+with an empty `build/`, `dse_slice`, `dse_top` (release 1.1's layout, rebuilt with the
+same `final.def`) and `dse_top_eco1` (the changed top) gave SIGNOFF PASS in release
+runs, and every project script passed; the ECO timing script reported one listed miss.
+Releases 1.0 to 1.2 were signed off with the testbench of their own commits.
+
+Main is on its way to release 2.0, the next build of both levels' base layers: the
+change of release 1.2 is in `rtl/dse_ahb_regs.sv`, `tb/dse_tb.sv` is release 1.2's
+bench, and `eco/` and the level `dse_top_eco1` have left main. No release 2.0 layout
+is signed off yet; the figures below are release 1.2's.
+
+The RTL is frozen at 26 disparities a slice (see the specification, RTL freeze), with a
 680.40 um square slice and a 3,659.04 x 1,829.52 um top. A row takes five strip passes
 and 4,615 core cycles, so the engine keeps pace with lines of at least 1,452 pixel
 clocks, below the sensor's nominal 1,500.
@@ -83,9 +88,6 @@ The test command, which CI runs, is
 It checks the reference model and the generated test cases, runs the four-state
 reset check, runs the bench with coverage and mutants on the RTL, places the slice
 and holds it to the floorplan targets, and runs the early sign-off of both levels.
-For release 1.2 it also applies `eco/` to a copy, runs the patched bench with coverage
-and mutants on the patched RTL, and runs the early sign-off of the changed top on the
-patched synthesis.
 
 Other targets:
 
@@ -97,14 +99,9 @@ Other targets:
 | `make xcheck`, `make xcheck-synth` | the four-state reset check on the RTL or the synthesized netlists |
 | `make backend-dse_slice`, `make backend-dse_top` | scan, clock tree, routing, finishing, GDS and views of a level |
 | `make signoff-dse_slice`, `make signoff-dse_top` | a level's whole sign-off run |
-| `make signoff` | release 1.2 from a clean checkout: the slice, release 1.1's top and the changed top to GDS, the three sign-off runs and the project's scripts on the slice and on the changed top |
-| `make eco-source` | the frozen sources copied to `build/dse_top_eco1/src` with the patches of `eco/` applied; stops if a hunk needs an offset or fuzz |
-| `make synth-dse_top_eco1` | the patched copy synthesized with the top's settings, the reference netlist for equivalence |
-| `make backend-dse_top_eco1` | ECO 1 on the top's final database (`flow/dse_top/eco.tcl`), its GDS and views in `build/dse_top_eco1/` |
-| `make signoff-dse_top_eco1`, `make bench-check-eco`, `make early-dse_top_eco1` | the changed top's whole sign-off run; its bench, coverage and mutants on the patched RTL; its early run on the patched synthesis |
-| `make drop-hold` | the hold of `DROP_COUNT` at 65,535 on the patched RTL and on the changed top's netlist, from loaded count registers |
-| `make eco-timing`, `make handoff-compare` | the changed top's slack and its views against release 1.1's |
-| `make scanshift-dse_top_eco1`, `make flat-timing-eco`, `make figures-dse_top_eco1`, `make trunk-dse_top_eco1`, `make reserved-gds-dse_top_eco1`, `make xcheck-eco`, `make xcheck-eco-netlist`, `make image-dse_top_eco1` | the project's scripts on the changed top, and a picture of the changed area |
+| `make signoff` | both levels from a clean checkout to GDS and views, the two sign-off runs and the project's scripts on each level |
+| `make drop-hold`, `make drop-hold-rtl` | the hold of `DROP_COUNT` at 65,535 on the RTL and on the top's final netlist (or on the RTL alone), from loaded count registers |
+| `make xcheck-final` | the four-state reset check on the final netlists of both levels |
 | `make scanshift-dse_slice`, `make scanshift-dse_top` | the scan shift simulation through every chain of the routed netlist |
 | `make flat-timing` | flat timing of the top with the slices' netlists and parasitics, slow and fast, both modes |
 | `make figures-dse_slice`, `make figures-dse_top` | the layout figures that `signoff` does not measure, with skew and insertion delay |
@@ -112,10 +109,10 @@ Other targets:
 | `make clock-image-dse_slice`, `make clock-image-dse_top` | a picture of the level's clock distribution alone, clock nets and tree buffers |
 | `make reserved-gds-dse_slice`, `make reserved-gds-dse_top` | Metal5 shapes on the reserved tracks, read from the final GDS with every cell merged |
 | `make slice-model-check` | the top timed with the slice's Liberty against flat timing, pin by pin at the slice boundary, slow and fast, both modes |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of the slice and of the changed top in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of the slice and of the top in `build/handoff/` |
 | `make power-sources` | the sign-off supply feed points of both levels, from the top's floorplan |
 | `make model-check` | the model's self-test and the check that `tests/cases` is current |
-| `make bench-wrap` | the patched bench's full-length run, in which `DROP_COUNT` reaches its hold at 65,535 by real drops, too long for the sign-off bench |
+| `make bench-wrap` | the bench's full-length `drop_wrap` run on the RTL, in which `DROP_COUNT` reaches its hold at 65,535 by real drops, too long for the sign-off bench |
 | `make bench-seeds` | every bench run from random power-on states, 20 seeds, on the RTL and on the synthesized netlists |
 
 `build/` holds every result and is never committed.
@@ -125,8 +122,7 @@ Other targets:
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module a file, package `dse_pkg` |
-| `tb/` | the self-checking top-level testbench of release 1.1 |
-| `eco/` | ECO 1 as patches to the RTL and the testbench, applied to a copy by make |
+| `tb/` | the self-checking top-level testbench of release 1.2 and the hold bench of `DROP_COUNT` |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by level, mode, clock and interface |
 | `flow/` | the Tcl flow library, stage scripts and per-block setup |
@@ -142,22 +138,27 @@ Release 1.2 is declared on commit 548e4f9, whose `make signoff` is run `signoff-
 records, ECO 1 on release 1.1's top, and Release 1.2). It gives SIGNOFF PASS at
 `dse_slice`, `dse_top` and `dse_top_eco1` in release runs; the rebuilt `dse_top` has
 the same `final.def` as release 1.1's run (MD5 3621da0b99f71627dc171ca735232805).
-`make handoff` and `make slice-model-check` pass on that run's databases; the hand-off
-rules are missing from release 1.2's commit, so `make handoff` of release 1.2 takes
-commit ac6cdca or later, which restores them and changes no stage. Open items of
-release 1.2:
+`make handoff` and `make slice-model-check` pass on that run's databases. Release 1.2
+builds with its hand-off views from commits ac6cdca to c647bee; commit c647bee is its
+build point.
 
-- The ECO's target that `hclk` and the AHB-Lite ports keep release 1.1's margins is
-  missed by 0.024 ns (inputs) and 0.070 ns (outputs) of setup, with over 4 ns left;
-  `signoff/pending` gives the three attempts.
+Work toward release 2.0 (the specification's plan; no release 2.0 layout is signed off
+yet):
+
+- Done: the saturating `DROP_COUNT` that an accepted read clears is in
+  `rtl/dse_ahb_regs.sv`; `tb/dse_tb.sv` is release 1.2's bench; the hold bench
+  (`make drop-hold`) runs on the RTL and on the top's final netlist; `eco/` and the
+  level `dse_top_eco1` have left main.
+- Open: spare cells at both levels, each block's own ECO file, the main route of each
+  level ending with no violation, the 16 router-only violations in the final top, the
+  slew check's name clash, the top's tree sizing procedure, and the third attempt at
+  the mean `clk_core` register insertion.
 - The sign-off bench does not reach the hold of `DROP_COUNT` at 65,535, since it may
   not load the count registers; `make drop-hold` stands in (`signoff/pending`, a
   `tool:` row), and `make bench-wrap` reaches the hold by real drops.
-- Release 1.1's main route of the top ends with three violations after 64 iterations,
-  about 25 minutes, which later routes mend; which nets they were is not on record. The
-  frozen flow stays as it is in this release.
-- A fresh router session finds 16 violations of its own rules in release 1.1's final
-  top database that sign-off's DRC does not; they were not identified.
+- Release 1.2's `hclk` and AHB-Lite margins (0.024 ns and 0.070 ns less setup than
+  release 1.1's on the inputs and outputs) become release 2.0's target of release
+  1.1's margins within 0.05 ns.
 - The mean `clk_core` register insertion of release 1.1 (2.006 ns against 2.0 ns)
   stays in `signoff/pending`.
 
