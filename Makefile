@@ -91,9 +91,9 @@ SLICE_VIEWS := $(SLICE)/dse_slice.lef $(SLICE)/dse_slice_slow.lib $(SLICE)/dse_s
 SLICE_SYNTH_ENV := DESIGN=dse_slice PERIOD_PS=8474 ABC_DRIVER=sg13g2_buf_4 ABC_LOAD_FF=10 \
   MACRO_LIBERTY= BLACKBOX_MODULES= MACROS=
 
-SLICE_KEY_synth := $(TOOL_VERSIONS) $(call hash,$(SLICE_RTL) flow/synth/synth.tcl flow/lib/kit.tcl $(KIT_VIEWS)) $(SLICE_SYNTH_ENV)
+SLICE_KEY_synth := $(TOOL_VERSIONS) $(call hash,$(SLICE_RTL) flow/synth/synth.tcl flow/lib/kit.tcl flow/lib/names.tcl $(KIT_VIEWS)) $(SLICE_SYNTH_ENV)
 SLICE_KEY_floorplan := $(SLICE_KEY_synth) $(call hash,flow/stages/floorplan.tcl flow/lib/kit.tcl flow/lib/tracks.tcl flow/lib/pins.tcl flow/lib/grid.tcl flow/lib/placement.tcl flow/dse_slice/setup.tcl flow/dse_slice/floorplan.tcl)
-SLICE_KEY_place := $(SLICE_KEY_floorplan) $(call hash,flow/stages/place.tcl $(wildcard constraints/dse_slice/*.sdc))
+SLICE_KEY_place := $(SLICE_KEY_floorplan) $(call hash,flow/stages/place.tcl flow/lib/spares.tcl $(wildcard constraints/dse_slice/*.sdc))
 SLICE_KEY_timing := $(SLICE_KEY_place) $(call hash,flow/stages/timing.tcl flow/lib/reports.tcl)
 SLICE_KEY_image := $(SLICE_KEY_place) $(call hash,flow/stages/image.tcl)
 SLICE_KEY_ir := $(SLICE_KEY_place) $(call hash,flow/stages/ir.tcl)
@@ -162,12 +162,12 @@ TOP_SYNTH_ENV := DESIGN=dse_top PERIOD_PS=8474 ABC_DRIVER=sg13g2_buf_4 ABC_LOAD_
   MACRO_LIBERTY="$(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)" \
   BLACKBOX_MODULES=dse_slice MACROS="$(TOP_MACROS)"
 
-TOP_KEY_synth := $(TOOL_VERSIONS) $(call hash,$(TOP_RTL) flow/synth/synth.tcl flow/lib/kit.tcl $(KIT_VIEWS) $(SRAM_VIEWS)) $(TOP_SYNTH_ENV)
+TOP_KEY_synth := $(TOOL_VERSIONS) $(call hash,$(TOP_RTL) flow/synth/synth.tcl flow/lib/kit.tcl flow/lib/names.tcl $(KIT_VIEWS) $(SRAM_VIEWS)) $(TOP_SYNTH_ENV)
 TOP_KEY_floorplan := $(TOP_KEY_synth) $(call hash,flow/stages/floorplan.tcl flow/lib/kit.tcl flow/lib/tracks.tcl flow/lib/pins.tcl flow/lib/grid.tcl flow/lib/placement.tcl flow/lib/macros.tcl flow/dse_top/setup.tcl flow/dse_top/floorplan.tcl)
 # The flow reads the functional constraints alone. The shift mode's enter
 # the timing reports only.
 TOP_FLOW_SDC := constraints/dse_top/func.sdc constraints/dse_top/interface.sdc constraints/dse_top/crossings.sdc
-TOP_KEY_place := $(TOP_KEY_floorplan) $(call hash,flow/stages/place.tcl flow/dse_top/placement.tcl flow/dse_top/clock.tcl flow/lib/clock.tcl $(TOP_FLOW_SDC))
+TOP_KEY_place := $(TOP_KEY_floorplan) $(call hash,flow/stages/place.tcl flow/lib/spares.tcl flow/dse_top/placement.tcl flow/dse_top/clock.tcl flow/lib/clock.tcl $(TOP_FLOW_SDC))
 TOP_KEY_timing := $(TOP_KEY_place) $(call hash,flow/stages/timing.tcl flow/lib/reports.tcl constraints/dse_top/shift.sdc)
 TOP_KEY_image := $(TOP_KEY_place) $(call hash,flow/stages/image.tcl)
 

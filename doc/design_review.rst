@@ -255,7 +255,7 @@ made on release 1.1's routed top (specification, Engineering change ECO 1).
        and on release 1.1's RTL and netlist. ``make bench-wrap`` reaches the hold by
        67,228 real drops on the patched RTL and fails on release 1.1's. The twelve
        sign-off runs alone do not catch a mutant of the hold, which signoff/pending
-       lists (``eco1_hold_bench``)
+       lists (``drop_count_hold_bench``)
    * - ECO-2
      - Every empty site of the final database holds fill, padding sites included. A new
        two-input gate put in place of fill beside a count flop breaks the padding rule.
@@ -296,3 +296,86 @@ made on release 1.1's routed top (specification, Engineering change ECO 1).
        and the goals of ``dse_top_eco1`` are set from both.
      - The estimate in the ECO's run record against the frozen check's figures of
        ``dse_top_eco1``
+
+From release 2.0 the change is in the RTL. ECO-1 and ECO-3 are covered by the bench
+of ``tb/dse_tb.sv`` and by ``make drop-hold`` on the RTL and on the top's final
+netlist. ECO-2 and ECO-5 concerned the change on release 1.1's routed top and stand
+as the record of release 1.2.
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0 (ECO 1 in the RTL, spare cells at both levels and the flow
+items of the frozen releases) was reviewed before the spares were built. Every
+finding was taken into the plan (specification, Spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - REL2-1
+     - ECO 1 redone in the metal layers alone needs 16 ``a21o``, 5 ``nand4``, a
+       ``nor4`` and a ``buf_4`` beside each four-input gate. A cluster of 16 cells with
+       one ``a21oi`` and one ``nand4`` forms three ``a21o`` at most, so the change would
+       take six or seven clusters up to 300 um apart.
+     - high
+     - ECO blocks of about 40 cells (eight ``a21o``, two each of ``nand4`` and
+       ``nor4``, three ``buf_4``, four flip-flops) beside the AHB-Lite slave, the pass
+       sequencer and the post stage at the top and the slice's control, each stated
+       with the change it is meant to absorb.
+     - The spare figures by group and type against the specification's table, on each
+       level's final database (``scripts/spare_figures.tcl`` in ``make figures-*``)
+   * - REL2-2
+     - Clusters along a band h um tall reach only 150 - h/2 um along it, so about 30
+       clusters leave top logic cells more than 150 um from any group.
+     - medium
+     - Clusters are placed band by band from the floorplan's rows, in the smallest grid
+       that reaches every point of a band, and the counts are restated from the run.
+     - The figures' largest distance from a logic cell to the nearest spare cell, at
+       most 150 um at each level; seen to fail with one group removed (179.8 um)
+   * - REL2-3
+     - The clock procedures and the clock figures skip a cell that drives no net, so
+       spare flip-flops with open outputs escape balancing and the spread figure. A
+       later change that connects one moves the spread past 0.50 ns.
+     - medium
+     - The procedures and figures count every flip-flop clock pin as a register
+       (``is_clock_load`` in ``flow/lib/clock.tcl``).
+     - The clock figures list the spare flip-flops among the registers, and the
+       spread and skew targets hold with them
+   * - REL2-4
+     - An open output gets no access point from the router, and a wire along the one
+       Metal2 track over a flip-flop's Q bar takes it for good.
+     - medium
+     - The Metal2 track over each open spare output is blocked from the main route to
+       the final database, over 0.42 um of the pin and off the tracks of the cell's
+       inputs.
+     - The figures' check of a free track over every spare output; seen to fail with a
+       wire, a patch or an obstruction left over one output
+   * - REL2-5
+     - The scan stage stitches every cell with a scan input, so the spares would join
+       the chains and shift a constant from the first of them on.
+     - low
+     - The scan stage leaves ``spare_*`` flip-flops out by name and reports their
+       count.
+     - The scan shift simulation through every chain, and the figures' check that no
+       spare flip-flop is in a chain file; seen to fail with one added
+   * - REL2-6
+     - A spare flip-flop on the free-running clock between two gated registers loses a
+       result at every stall, and the kit has no enable flip-flop.
+     - medium
+     - Each group's flip-flops hang on a clock gate of the group's own, enable tied
+       low, fed from the clock of the registers around it at the depth of their gates.
+     - The figures' check that every spare flip-flop lies behind its group's gate and
+       the gate in its clock's tree
+   * - REL2-7
+     - Once ``eco/`` and ``dse_top_eco1`` leave main, release 1.2's commit 548e4f9
+       lacks the hand-off rules, and later commits lack the ECO.
+     - low
+     - The README and the integration notes name c647bee, the last commit before the
+       removal, as release 1.2's build point.
+     - The README's release paragraph

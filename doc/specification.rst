@@ -778,6 +778,155 @@ ns at slow (see Release 1.1).
      - 1.816 to 1.840 ns
      - 0.809 to 0.832 ns
 
+Spare cells
+-----------
+
+From release 2.0 both levels carry spare cells, so that a later change (release 2.1 on)
+can be made in the metal and via layers alone. A change of ECO 1's size took 36 cells
+in one place: 16 ``a21o``, 5 ``nand4``, a ``nor4``, an ``xor2``, a ``mux2``, 3
+``and2`` and 9 buffers, and its long decode nets needed a ``buf_4`` beside each
+four-input gate to meet the 1.0 ns slew limit. Spares therefore come in two kinds of
+group:
+
+- An ECO block sits beside the control logic that a change is most likely to touch,
+  and can absorb a change of ECO 1's size on its own. The top has three, at the
+  AHB-Lite slave (``eco_ahb``), the pass sequencer (``eco_sequencer``) and the post
+  stage (``eco_post``). The slice has one at its pipeline and chain control
+  (``eco_control``). Each lies at the median position of its module's cells after
+  global placement (the slice's at its ``slot``, ``valid_taps`` and chain and
+  reference-copy valid registers).
+- Coverage clusters lie elsewhere, so that no logic cell is more than 150 um
+  (Manhattan) from the nearest spare group.
+
+Each group holds the cells of its kind's mix below, one clock gate for its flip-flops
+and the tie cells of its inputs.
+
+.. list-table:: Spare group mix
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - cell
+     - ECO block
+     - coverage cluster
+   * - ``sg13g2_a21o_1``
+     - 8
+     - 0
+   * - ``sg13g2_a21oi_1``
+     - 0
+     - 1
+   * - ``sg13g2_o21ai_1``
+     - 0
+     - 1
+   * - ``sg13g2_nand4_1``
+     - 2
+     - 0
+   * - ``sg13g2_nor4_1``
+     - 2
+     - 0
+   * - ``sg13g2_nand2_1``
+     - 4
+     - 2
+   * - ``sg13g2_nor2_1``
+     - 4
+     - 2
+   * - ``sg13g2_and2_1``
+     - 2
+     - 0
+   * - ``sg13g2_or2_1``
+     - 2
+     - 0
+   * - ``sg13g2_xor2_1``
+     - 2
+     - 1
+   * - ``sg13g2_mux2_1``
+     - 2
+     - 1
+   * - ``sg13g2_inv_1``
+     - 4
+     - 2
+   * - ``sg13g2_buf_4``
+     - 3
+     - 1
+   * - ``sg13g2_sdfrbpq_1``
+     - 4
+     - 1
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - 1
+
+The mix of an ECO block forms eight ``a21o`` functions, a 16-input AND or OR from the
+four-input gates and two-input gates, a comparator bit and a multiplexer, drives two
+long nets through the ``buf_4``, and holds four register bits. That covers ECO 1's
+change, which the block beside the AHB-Lite slave is meant to absorb. The block beside
+the pass sequencer is meant for a change to its row and pass control, the post stage's
+for a change to the uniqueness and subpixel logic, and the slice's for a change to its
+slot, valid and chain control.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - level
+     - ECO blocks
+     - coverage clusters
+   * - ``dse_slice``
+     - 1
+     - 20
+   * - ``dse_top``
+     - 3
+     - 84
+
+Placement. The groups are placed by query from the floorplan and the global placement,
+and not by coordinates. The floorplan cuts the rows under every macro and its halo,
+so the rows, merged where neighbours have the same extent, give the bands in which
+logic can lie. A band ``w`` by ``h`` um gets the smallest grid of ``c`` columns and
+``r`` rows with ``w / 2c + h / 2r`` at most 135 um, so that every point of the band
+lies within 135 um of a grid point. The 15 um left of the 150 um reach allow for the
+spread of a legalized group and the later moves of the logic. The ECO blocks then take
+their places, and a grid point goes again where every 10 um bin of logic cells that it
+reaches is reached by another group too. In the slice the band is the whole core, and
+the grid is 5 x 5 at 134.5 um pitch, of which the ECO block at the centre makes five
+points redundant. The flow writes every group's name, kind, place and clock to
+``reports/spares.txt`` of each level.
+
+Rules:
+
+- Spares are created after global placement and before detailed placement, so that
+  the logic is legalized around them. Every spare is named ``spare_<group>_<cell>``.
+- Every input is tied low through tie cells shared by at most 8 inputs. Outputs stay
+  open. The gates and ties are ``dont_touch``, so that no repair resizes or moves them.
+- The Metal2 track over each open spare output is blocked from the main route to the
+  final database, so that a later change finds a free access point. An output with no
+  net gets no access point from the router, and the kit's flip-flop output is a 0.26 um
+  Metal1 bar under a single Metal2 track.
+- Each group's flip-flops are clocked through the group's own clock gate, with its
+  enable and test enable tied low, and the gate takes the clock of the registers
+  around it (the most common among the 16 nearest) at the depth of their own clock
+  gates. Most of the core's registers sit behind gates that ``ctl_advance`` drives,
+  and a spare flip-flop on the free-running clock inside such a pipeline would lose a
+  result at every stall. A metal-only change ties the gate's enable to the enable of
+  the pipeline that it joins, or high, and never touches a clock net. Until then the
+  spare flip-flops see no clock edge.
+- The spare gates are taken off the clock while the tree is built, because the tree
+  builder balanced them against the deep trees behind the other gates by chains of
+  up to 17 buffers ahead of them, which would switch at every edge, and still left
+  the spare flip-flops 1.3 ns after the slice's latest register. Each then joins the
+  clock net of the nearest functional gate of its clock that has room under the
+  fanout limit of 8, or a net higher up the tree, or the nearest register's net where
+  the clock has no gate. Buffers behind the spare gate bring its flip-flops to the
+  mean arrival of the clock's registers at the slow corner, in three measured passes.
+  Behind a gate whose enable is tied low these buffers never switch.
+- The spare flip-flops and the clock gates are not ``dont_touch``, because the tree
+  builder stops on a clock sink that it may not touch.
+- A spare flip-flop's asynchronous reset is tied to its active level, so it holds 0 and
+  never shows X to the four-state checks. Its data and scan inputs are tied. The scan
+  stage leaves ``spare_*`` flip-flops out of the chains by name and reports their count.
+- The clock procedures of the flow and the clock figures count every flip-flop clock
+  pin as a register, whether or not its output drives a net, so the spares are balanced
+  and held to the skew and spread targets like every other register.
+- The spare flip-flops and four-input gates take one site of padding on each side like
+  every other such cell, and every manufacturability rule holds with them.
+
 RTL freeze
 ----------
 

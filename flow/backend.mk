@@ -39,10 +39,10 @@ run_stage = $($(2)_ENV) $(call measure,$($(2))) $(BACKEND_OPENROAD) flow/stages/
 # $(1) is the level (dse_slice, dse_top), $(2) its variable prefix.
 define backend_rules
 $(2)_KEY_scan := $$($(2)_KEY_place) $$(call hash,flow/stages/scan.tcl flow/$(1)/clock.tcl)
-$(2)_KEY_cts := $$($(2)_KEY_scan) $$(call hash,flow/stages/cts.tcl flow/lib/clock.tcl)
+$(2)_KEY_cts := $$($(2)_KEY_scan) $$(call hash,flow/stages/cts.tcl flow/lib/clock.tcl flow/lib/spares.tcl)
 $(2)_KEY_repair := $$($(2)_KEY_cts) $$(call hash,flow/stages/repair.tcl)
 $(2)_KEY_route := $$($(2)_KEY_repair) $$(call hash,flow/stages/route.tcl flow/stages/route_trunk_check.tcl flow/stages/route_detail.tcl flow/stages/route_antennas.tcl flow/lib/route.tcl)
-$(2)_KEY_finish := $$($(2)_KEY_route) $$(call hash,flow/stages/finish.tcl flow/stages/finish_final.tcl flow/stages/finish_trunks.tcl flow/stages/finish_fill.tcl)
+$(2)_KEY_finish := $$($(2)_KEY_route) $$(call hash,flow/stages/finish.tcl flow/lib/eco.tcl flow/$(1)/eco.tcl flow/stages/finish_final.tcl flow/stages/finish_trunks.tcl flow/stages/finish_fill.tcl)
 $(2)_KEY_gds := $$($(2)_KEY_finish) $$(call hash,flow/stages/gds.py $$(KIT_CELL_GDS)) $$(shell klayout -v 2>/dev/null) $$($(2)_MACRO_GDS)
 $(2)_KEY_trunk := $$($(2)_KEY_finish) $$(call hash,scripts/clock_trunk_share.tcl)
 $(2)_KEY_views := $$($(2)_KEY_finish) $$(call hash,flow/stages/abstract.tcl flow/stages/views.tcl constraints/$(1)/view.sdc)

@@ -1,4 +1,5 @@
 source flow/lib/kit.tcl
+source flow/lib/names.tcl
 source flow/lib/clock.tcl
 source flow/$::env(BLOCK)/setup.tcl
 source flow/$::env(BLOCK)/clock.tcl
@@ -64,9 +65,27 @@ if {$spef eq "estimate"} {
   estimate_parasitics -global_routing
   puts "parasitics: global route estimates"
 } else {
+  refuse_name_clashes
   read_spef $spef
   puts "parasitics: $spef"
 }
+
+# SPARE CLOCK GATES
+# A spare gate's enable is tied low, so the timer sees a constant and no
+# clock at the spare flip-flops. For these figures each enable is taken off
+# its tie in memory, as a change that ties it high would, so that the
+# spares are measured with the other registers. Nothing is written back.
+set opened 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_clock_gate [$inst getName]]} {
+    set enable [$inst findITerm GATE]
+    [$enable getNet] setDoNotTouch 0
+    $enable disconnect
+    $enable connect [odb::dbNet_create [ord::get_db_block] spare_enable_open_[incr opened]]
+  }
+}
+puts "spare clock gates opened for the figures: $opened"
+
 read_constraints_after_tree $sdc {}
 puts "corner: $corner"
 
@@ -133,7 +152,7 @@ foreach port $clock_ports {
     lassign $entry net parent trunk
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![drives_net $inst] || [is_tree_cell $inst]} {
+      if {[$iterm isOutputSignal] || ![is_clock_load $inst] || [is_tree_cell $inst]} {
         continue
       }
       set master [$inst getMaster]

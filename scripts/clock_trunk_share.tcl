@@ -1,3 +1,4 @@
+source flow/lib/kit.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
 source flow/$::env(BLOCK)/clock.tcl

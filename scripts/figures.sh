@@ -36,6 +36,9 @@ run_part() {
 : > "$report"
 run_part floorplan check_floorplan \
     BLOCK="$level" DB="$build/final.odb" $openroad scripts/check_floorplan.tcl
+run_part spares spare_figures \
+    BLOCK="$level" DB="$build/final.odb" SCAN_CHAINS="$build/scan_chains.txt" \
+    $openroad scripts/spare_figures.tcl
 for corner in slow fast; do
     run_part clocks_$corner clock_figures \
         BLOCK="$level" DB="$build/final.odb" CORNER=$corner SPEF="$build/final_$corner.spef" \

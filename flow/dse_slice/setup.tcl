@@ -37,3 +37,10 @@ set_dft_config -max_chains 3 -max_length 1500 -clock_mixing no_mix \
   -scan_enable_name_pattern scan_en \
   -scan_in_name_pattern "scan_in\[{}\]" \
   -scan_out_name_pattern "scan_out\[{}\]"
+
+# SPARE CELLS
+# One ECO block beside the pipeline and chain control, found by the names
+# of its registers.
+set spare_eco_blocks {
+  control {{^slot\\\[} {^valid_taps\\\[} {^chain\\\[[0-9]+\\\]\.valid} {^reference_copy\\\[[0-9]+\\\]\.valid}}
+}

@@ -46,11 +46,8 @@ set clock_resize_rise 0.015          ;# ns
 # the built tree's latest. The top therefore checks every changed buffer
 # once more on the final sizes, and gives its size back to each that breaks
 # a bound, until none does.
-# Scripts that read this file without flow/lib/clock.tcl leave it alone.
-if {[info procs downsize_clock_buffers] ne "" && [info procs downsize_clock_buffers_by_level] eq ""} {
-  rename downsize_clock_buffers downsize_clock_buffers_by_level
-}
-proc downsize_clock_buffers {ports sizes slew_limit {max_rise ""}} {
+set clock_resize_procedure size_top_clock_buffers
+proc size_top_clock_buffers {ports sizes slew_limit {max_rise ""}} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set cache {}
@@ -75,8 +72,8 @@ proc downsize_clock_buffers {ports sizes slew_limit {max_rise ""}} {
   foreach pin $register_pins {
     dict set built $pin [get_property $pin arrival_max_rise]
   }
-  downsize_clock_buffers_by_level $ports $sizes $slew_limit $max_rise
-  set changed [lmap entry $buffers {expr {[[[lindex $entry 0] getMaster] getName] ne [lindex $entry 3] ? $entry : [continue]}}]
+  downsize_clock_buffers $ports $sizes $slew_limit $max_rise
+  set changed [keep_where entry $buffers {[[[lindex $entry 0] getMaster] getName] ne [lindex $entry 3]}]
   set given_back 0
   while {1} {
     estimate_parasitics -placement
@@ -96,7 +93,7 @@ proc downsize_clock_buffers {ports sizes slew_limit {max_rise ""}} {
       resize_cell $inst $original
       incr given_back
     }
-    set changed [lmap entry $changed {expr {$entry in $breaking ? [continue] : $entry}}]
+    set changed [keep_where entry $changed {$entry ni $breaking}]
   }
   lassign [arrival_range $register_pins] now_earliest now_latest
   utl::info FLW 35 [format "Gave %d downsized clock buffers their built size back; registers clocked %.3f to %.3f ns, against %.3f to %.3f ns as built." \
@@ -345,23 +342,12 @@ set clock_trunk_pin_window {4.0 1.0}  ;# um
 set hold_margin 0.05                 ;# ns, as in the slice
 set route_hold_margin 0.11
 set setup_margin 0.0
-# The top's worst setup path, a logic path inside the census region that
-# no clock choice moves, came out at +0.496 ns on extracted parasitics with
-# the designed clk_core distribution, against +0.500 ns in release 1.0. The
-# post-route repair keeps this margin on extracted parasitics, so that the
-# few paths under it are mended before the last routes.
-set finish_setup_margin 0.60
-# Hold at fast came out at +0.068 ns, at a row store's data input, whose
-# hold time is 0.29 ns, against +0.071 ns in release 1.0. The post-route
-# repair keeps 0.10 ns on extracted parasitics.
-set finish_hold_margin 0.10
 # Scan hops between sparse flops run up to 700 um at the top. Estimated at
 # global routing they met the limits, and extracted at the slow corner,
 # whose capacitance is 12% above nominal, 43 pins broke the 300 fF limit
 # and 47 the slew limit. The last repair before detailed routing therefore
 # keeps margins and splits long wires.
 set route_repair_options {-slew_margin 20 -cap_margin 20 -max_wire_length 400}
-set finish_repair_options {-slew_margin 20 -cap_margin 20}
 
 # SRAM CLOCKS
 # The tree builder would put the SRAMs and the slices on one macro tree
@@ -767,7 +753,7 @@ proc registers_below {net} {
     set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![drives_net $inst]} {
+      if {[$iterm isOutputSignal] || ![is_clock_load $inst]} {
         continue
       }
       if {[is_tree_cell $inst]} {

@@ -186,7 +186,7 @@ set west_scan_ports [find_ports [list {scan_in\[12\]}]]
 place_edge_pins $west_scan_ports west $pin_layer_horizontal \
   [expr {round(($lower_y - 35.0) / 0.42) * 0.42}] $side_pin_step
 set east_state_right [lindex [outline [lindex $states end]] 2]
-set scan_ports [lmap port [find_ports scan_*] {expr {$port in $west_scan_ports ? [continue] : $port}}]
+set scan_ports [keep_where port [find_ports scan_*] {$port ni $west_scan_ports}]
 set start [snap_up [expr {$east_state_right + $macro_halo}] 0.48]
 if {$start + [llength $scan_ports] * $edge_pin_step > $core_right} {
   utl::error FLW 16 "The scan pins do not fit east of the pass state macros."

@@ -60,3 +60,12 @@ set repair_case_ports {scan_en scan_mode}
 # the core, none over 1,500 flops. They take scan_in and scan_out 12 to 15
 # when they are stitched, after the slices' twelve chains on 0 to 11.
 set_dft_config -max_chains 4 -max_length 1500 -clock_mixing no_mix
+
+# SPARE CELLS
+# ECO blocks beside the AHB-Lite slave, the pass sequencer and the post
+# stage, each at the median of its module's cells.
+set spare_eco_blocks {
+  ahb {{^u_ahb_regs\.}}
+  sequencer {{^u_sequencer\.}}
+  post {{^u_post\.}}
+}

@@ -51,9 +51,14 @@ proc is_tree_cell {inst} {
   return [expr {$inputs == 1 && $outputs == 1}]
 }
 
-# A cell with no driven net, such as an antenna diode or a dummy load that
-# the tree builder adds for balance, is no load of the tree.
-proc drives_net {inst} {
+# A cell that drives no net, such as an antenna diode or a dummy load that
+# the tree builder adds for balance, is no load of the tree. A flip-flop
+# is one whether or not its output drives a net, so that spare flip-flops
+# are balanced and measured like every other register.
+proc is_clock_load {inst} {
+  if {[[$inst getMaster] isSequential]} {
+    return 1
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       return 1
@@ -89,7 +94,7 @@ proc clock_network {port} {
         continue
       }
       set inst [$iterm getInst]
-      if {![drives_net $inst]} {
+      if {![is_clock_load $inst]} {
         continue
       }
       incr loads
@@ -128,7 +133,7 @@ proc buffer_inner_sinks {port buffer} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![drives_net $inst]} {
+      if {[$iterm isOutputSignal] || ![is_clock_load $inst]} {
         continue
       }
       if {[is_tree_cell $inst]} {
@@ -162,7 +167,7 @@ proc clock_subtree {net cache_name registers_name} {
   set height 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![drives_net $inst]} {
+    if {[$iterm isOutputSignal] || ![is_clock_load $inst]} {
       continue
     }
     set below NULL
@@ -357,7 +362,7 @@ proc downsize_clock_buffers {ports sizes slew_limit {max_rise ""}} {
       foreach entry $kept {
         dict set done [lindex $entry 0] 1
       }
-      set open [lmap entry $open {expr {[dict exists $done [lindex $entry 0]] ? [continue] : $entry}}]
+      set open [keep_where entry $open {![dict exists $done [lindex $entry 0]]}]
     }
   }
   lassign [arrival_range $register_pins] now_earliest now_latest
@@ -369,7 +374,8 @@ proc downsize_clock_buffers {ports sizes slew_limit {max_rise ""}} {
       dict incr counts [[[lindex $entry 0] getMaster] getName]
     }
   }
-  utl::info FLW 34 "Clock buffers by size: [join [lmap size $sizes {expr {[dict exists $counts $size] ? "$size [dict get $counts $size]" : [continue]}}] {, }]."
+  set used [keep_where size $sizes {[dict exists $counts $size]}]
+  utl::info FLW 34 "Clock buffers by size: [join [lmap size $used {list $size [dict get $counts $size]}] {, }]."
 }
 
 # The clock tree path arc of a partition's clock pin in its timing view,

@@ -38,3 +38,17 @@ proc read_corners {corners} {
 proc set_wire_model {} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }
+
+# LIST FILTER
+# The items of a list for which a condition holds, with each item in the
+# named variable while the condition is evaluated.
+proc keep_where {name items condition} {
+  upvar 1 $name item
+  set kept {}
+  foreach item $items {
+    if {[uplevel 1 [list expr $condition]]} {
+      lappend kept $item
+    }
+  }
+  return $kept
+}

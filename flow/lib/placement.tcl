@@ -85,7 +85,7 @@ proc share_ties {tie_masters fanout} {
         continue
       }
       incr before
-      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set output [lindex [keep_where iterm [$inst getITerms] {[$iterm isOutputSignal]}] 0]
       set net [$output getNet]
       if {$net eq "NULL"} {
         continue
@@ -123,7 +123,7 @@ proc share_ties {tie_masters fanout} {
     if {[[$inst getMaster] getName] ni $tie_masters} {
       continue
     }
-    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set output [lindex [keep_where iterm [$inst getITerms] {[$iterm isOutputSignal]}] 0]
     set net [$output getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
       incr after

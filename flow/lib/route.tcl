@@ -162,15 +162,17 @@ proc restore_guides {held} {
 
 # Blocks every routing layer of the block outside the trunk layers with
 # obstructions, leaving a window of margin_x by margin_y each side of every
-# pin of nets on the layers below. Returns the obstructions.
-proc block_outside_trunk_layers {nets trunk_layers margin_x margin_y} {
+# pin of nets on the layers below. Each entry of net_windows is a net and
+# its margins in um. Returns the obstructions.
+proc block_outside_trunk_layers {net_windows trunk_layers} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set die [$block getDieArea]
-  set dx [ord::microns_to_dbu $margin_x]
-  set dy [ord::microns_to_dbu $margin_y]
   set windows {}
-  foreach net $nets {
+  foreach entry $net_windows {
+    lassign $entry net margin_x margin_y
+    set dx [ord::microns_to_dbu $margin_x]
+    set dy [ord::microns_to_dbu $margin_y]
     set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
     foreach bterm [$net getBTerms] {
       lappend boxes [$bterm getBBox]
@@ -238,7 +240,11 @@ proc block_outside_trunk_layers {nets trunk_layers margin_x margin_y} {
 # route, or the router crashed while writing its own back into the
 # database. The legalizer takes a special wire over a cell for a blocked
 # site (DPL-0010), so no placement change may be legalized while trunks are
-# held.
+# held. Segments are written as COREWIRE, whose boxes the router reads as
+# drawn; a box of type NONE it reads as a centre line and extends by half a
+# width at each end, which showed 16 false spacing faults on release 1.1's
+# final top. The patches go with them, or the router routes other nets into
+# them unseen.
 proc wire_to_special {net} {
   set swire [odb::dbSWire_create $net ROUTED]
   set iterator [odb::dbWirePathItr]
@@ -256,12 +262,37 @@ proc wire_to_special {net} {
           odb::dbSBox_create $swire [$shape getVia] $x $y NONE
         }
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
       }
     }
   }
+  foreach patch [wire_patches $net] {
+    odb::dbSBox_create $swire {*}$patch COREWIRE
+  }
   odb::dbWire_destroy [$net getWire]
   $net setSpecial
+}
+
+# The wire's patches as {layer x_low y_low x_high y_high}. A patch is stored
+# as offsets from the point before it, and the path iterator leaves it out.
+proc wire_patches {net} {
+  set wire [$net getWire]
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set patches {}
+  set x 0
+  set y 0
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] x y
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      set id [$decoder getJunctionId]
+      lassign [lmap offset {0 1 2 3} {$wire getData [expr {$id + $offset}]}] x_low y_low x_high y_high
+      lappend patches [list [$decoder getLayer] [expr {$x + $x_low}] [expr {$y + $y_low}] [expr {$x + $x_high}] [expr {$y + $y_high}]]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $patches
 }
 
 # Turns the routed ones of nets into special wires. Returns what
@@ -597,7 +628,7 @@ proc reroute_trunk_nets {entries trunk_layers window report} {
   }
   set held_others [hold_as_special $others]
   set held [hold_guides $nets]
-  set obstructions [block_outside_trunk_layers $nets $trunk_layers {*}$window]
+  set obstructions [block_outside_trunk_layers [lmap net $nets {list $net {*}$window}] $trunk_layers]
   file delete $report
   detailed_route -output_drc $report -droute_end_iter 5 -verbose 1
   foreach obstruction $obstructions {
@@ -620,4 +651,125 @@ proc reroute_trunk_nets {entries trunk_layers window report} {
     lappend restored [list [$net getName] $old_share $new_share]
   }
   return [list $kept $restored]
+}
+
+# SPARE OUTPUT ACCESS
+# The Metal2 track over each open spare output is blocked while nets are
+# routed, because an output without a net gets no access point and the
+# first wire along that track would take it. The blockage covers only the
+# middle of the pin: over the whole pin it met the ties' wires to the
+# inputs above and below on the same track, and on the slice the main
+# route's passes took three times as long.
+set spare_access_height 0.42         ;# um
+# The Metal2 track and y range to keep free over an open output: on a
+# Metal1 shape of the pin wide enough for a Metal2 wire, on a track that no
+# input pin of the cell lies under, or else as far along the track from the
+# inputs as the shape allows. The middle of the pin lay under the same track
+# as an input pin in four of the kit's gates, and the ties' wires to those
+# inputs then met the blockage.
+proc spare_output_track {iterm grid_x} {
+  global spare_access_height
+  set metal1 [[ord::get_db_tech] findLayer Metal1]
+  set half_width [expr {[[[ord::get_db_tech] findLayer Metal2] getWidth] / 2}]
+  set height [ord::microns_to_dbu $spare_access_height]
+  set inputs {}
+  foreach other [[$iterm getInst] getITerms] {
+    if {$other ne $iterm && [[$other getMTerm] getSigType] eq "SIGNAL" && [[$other getMTerm] getIoType] eq "INPUT"} {
+      foreach geometry [$other getGeometries] {
+        lassign $geometry layer box
+        if {$layer eq $metal1} {
+          lappend inputs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set best {}
+  set best_score -1
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer box
+    if {$layer ne $metal1} {
+      continue
+    }
+    foreach track $grid_x {
+      if {$track - $half_width < [$box xMin] || $track + $half_width > [$box xMax]} {
+        continue
+      }
+      set low [$box yMin]
+      set high [$box yMax]
+      set middle [expr {($low + $high) / 2}]
+      set window [list [expr {max($low, $middle - $height / 2)}] [expr {min($high, $middle + $height / 2)}]]
+      set score 1000000000
+      foreach input $inputs {
+        lassign $input x_low y_low x_high y_high
+        if {$x_low > $track + $half_width || $x_high < $track - $half_width} {
+          continue
+        }
+        # An input under the same track: the window goes to the far end.
+        if {$y_low >= $middle} {
+          set window [list $low [expr {min($high, $low + $height)}]]
+          set gap [expr {$y_low - [lindex $window 1]}]
+        } else {
+          set window [list [expr {max($low, $high - $height)}] $high]
+          set gap [expr {[lindex $window 0] - $y_high}]
+        }
+        set score [expr {min($score, $gap)}]
+      }
+      if {$score > $best_score} {
+        set best_score $score
+        set best [list $track {*}$window]
+      }
+    }
+  }
+  if {![llength $best]} {
+    utl::error FLW 139 "No Metal2 track lies over a Metal1 shape of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
+  }
+  return $best
+}
+
+proc open_spare_outputs {} {
+  set outputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+        lappend outputs $iterm
+      }
+    }
+  }
+  return $outputs
+}
+
+proc block_spare_outputs {} {
+  set block [ord::get_db_block]
+  set metal2 [[ord::get_db_tech] findLayer Metal2]
+  set grid_x [[$block findTrackGrid $metal2] getGridX]
+  set half [expr {[$metal2 getWidth] / 2}]
+  set obstructions {}
+  foreach iterm [open_spare_outputs] {
+    lassign [spare_output_track $iterm $grid_x] track bottom top
+    lappend obstructions [odb::dbObstruction_create $block $metal2 [expr {$track - $half}] $bottom [expr {$track + $half}] $top]
+  }
+  utl::info FLW 135 "Blocked the Metal2 track over [llength $obstructions] open spare outputs."
+  return $obstructions
+}
+
+# The blockages live in the database from the main route to the final
+# write, and are the only Metal2 obstructions.
+proc unblock_spare_outputs {} {
+  set block [ord::get_db_block]
+  set metal2 [[ord::get_db_tech] findLayer Metal2]
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $metal2} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  set expected [llength [open_spare_outputs]]
+  if {$removed != $expected} {
+    utl::error FLW 136 "Removed $removed Metal2 obstructions, against $expected open spare outputs."
+  }
+  utl::info FLW 137 "Unblocked the Metal2 tracks over $removed open spare outputs."
 }

@@ -1,7 +1,9 @@
 source flow/lib/kit.tcl
+source flow/lib/names.tcl
 source flow/lib/placement.tcl
 source flow/lib/grid.tcl
 source flow/lib/clock.tcl
+source flow/lib/spares.tcl
 set build $::env(BUILD)
 source flow/$::env(BLOCK)/setup.tcl
 source flow/$::env(BLOCK)/clock.tcl
@@ -26,6 +28,7 @@ set_wire_rc -clock -layers [split $clock_trunk_layers -]
 # before_clock_tree and after_clock_tree. Where it builds a trunk of its
 # own, it names in clock_tree_nets the nets that the tree builder makes
 # trees below, and the builder leaves the rest as it is.
+detach_spare_gates
 if {[info procs before_clock_tree] ne ""} {
   before_clock_tree
 }
@@ -50,6 +53,7 @@ foreach port $clock_ports {
 if {[info procs after_clock_tree] ne ""} {
   after_clock_tree
 }
+attach_spare_gates
 report_cts -out_file $build/reports/cts_tree.txt
 
 set_cell_padding
@@ -57,11 +61,13 @@ detailed_placement
 
 # BUFFER SIZES
 # A block may list the sizes that its tree buffers may take, smallest
-# first, and the slew allowed at their loads. The buffers are resized on
-# the legal placement, where a smaller cell stays legal, so that the
-# arrivals it is judged on are those that the next stages see.
+# first, and the slew allowed at their loads, and may name a sizing
+# procedure of its own. The buffers are resized on the legal placement,
+# where a smaller cell stays legal, so that the arrivals it is judged on
+# are those that the next stages see.
 if {[info exists clock_resize_buffers]} {
-  downsize_clock_buffers $clock_ports $clock_resize_buffers $clock_resize_slew \
+  set resize_procedure [expr {[info exists clock_resize_procedure] ? $clock_resize_procedure : "downsize_clock_buffers"}]
+  $resize_procedure $clock_ports $clock_resize_buffers $clock_resize_slew \
     [expr {[info exists clock_resize_rise] ? $clock_resize_rise : ""}]
 }
 check_placement -verbose
@@ -74,4 +80,5 @@ global_connect
 check_supply_pins
 
 report_design_area
+refuse_name_clashes
 write_db $build/4_cts.odb

@@ -1,4 +1,5 @@
 source flow/lib/kit.tcl
+source flow/lib/names.tcl
 source flow/lib/placement.tcl
 source flow/lib/grid.tcl
 source flow/lib/clock.tcl
@@ -38,8 +39,11 @@ if {[check_antennas]} {
   utl::error FLW 50 "The routed block breaks antenna rules."
 }
 
+unblock_spare_outputs
+
 # FINAL DATABASE
 # Written before extraction, which drops the detailed router's patches.
+refuse_name_clashes
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v

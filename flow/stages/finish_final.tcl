@@ -1,4 +1,5 @@
 source flow/lib/kit.tcl
+source flow/lib/names.tcl
 source flow/lib/placement.tcl
 source flow/lib/grid.tcl
 source flow/lib/clock.tcl
@@ -38,5 +39,6 @@ if {![design_is_routed]} {
 # Trunk hops that this route moved below the trunk layers are routed
 # again in a session of its own (flow/stages/finish_trunks.tcl), because the
 # router reads obstructions once a session.
+refuse_name_clashes
 write_db $build/6_final_route.odb
 exec openroad -exit -no_init -no_splash -threads [thread_count] flow/stages/finish_trunks.tcl >@ stdout 2>@ stderr

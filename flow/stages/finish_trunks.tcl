@@ -1,4 +1,5 @@
 source flow/lib/kit.tcl
+source flow/lib/names.tcl
 source flow/lib/placement.tcl
 source flow/lib/grid.tcl
 source flow/lib/clock.tcl
@@ -54,6 +55,7 @@ if {![design_is_routed]} {
   utl::error FLW 42 "Some nets are not routed."
 }
 if {$pass + 1 < [llength $trunk_reroute_windows]} {
+  refuse_name_clashes
   write_db $build/6_trunks_pass$pass.odb
   set ::env(TRUNK_PASS) [expr {$pass + 1}]
   exec openroad -exit -no_init -no_splash -threads [thread_count] flow/stages/finish_trunks.tcl >@ stdout 2>@ stderr

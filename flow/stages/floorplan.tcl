@@ -1,4 +1,5 @@
 source flow/lib/kit.tcl
+source flow/lib/names.tcl
 source flow/lib/tracks.tcl
 source flow/lib/pins.tcl
 source flow/lib/grid.tcl
@@ -20,4 +21,5 @@ link_design $design
 source flow/$::env(BLOCK)/floorplan.tcl
 
 report_design_area
+refuse_name_clashes
 write_db $build/1_floorplan.odb

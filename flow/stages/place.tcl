@@ -1,6 +1,8 @@
 source flow/lib/kit.tcl
+source flow/lib/names.tcl
 source flow/lib/placement.tcl
 source flow/lib/grid.tcl
+source flow/lib/spares.tcl
 set build $::env(BUILD)
 source flow/$::env(BLOCK)/setup.tcl
 if {[file exists flow/$::env(BLOCK)/placement.tcl]} {
@@ -33,6 +35,12 @@ estimate_parasitics -placement
 # REPAIR
 repair_design
 
+# SPARE CELLS
+# The spares go in on the global placement, so that the legalizer places
+# the logic around them.
+file mkdir $build/reports
+insert_spare_cells $spare_eco_blocks $build/reports/spares.txt
+
 # FIXED CELLS
 # Cells that a block fixed before global placement have served their end
 # once it is done. They are released to the legalizer here, because the
@@ -61,4 +69,5 @@ check_power_grid -net VSS
 
 report_dft_plan
 report_design_area
+refuse_name_clashes
 write_db $build/2_place.odb

@@ -1,4 +1,5 @@
 source flow/lib/kit.tcl
+source flow/lib/names.tcl
 source flow/lib/placement.tcl
 source flow/lib/grid.tcl
 source flow/lib/clock.tcl
@@ -33,4 +34,5 @@ global_connect
 check_supply_pins
 
 report_design_area
+refuse_name_clashes
 write_db $build/5_repair.odb

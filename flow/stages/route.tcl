@@ -1,4 +1,5 @@
 source flow/lib/kit.tcl
+source flow/lib/names.tcl
 source flow/lib/placement.tcl
 source flow/lib/grid.tcl
 source flow/lib/clock.tcl
@@ -78,9 +79,16 @@ global_connect
 # strap. Nets that this leaves with violations go to the main detailed
 # route. The others are fixed, so that every later routing run keeps them
 # and routes the other nets around them.
+# The pass starts with the narrowest window of the finish stage's trunk
+# passes. With the block's own window a trunk's Metal2 hop near its driver
+# took the only Metal2 track over a register's D pin, a short that the
+# main route, with the trunk held, could not mend in 64 passes. Nets that
+# the narrow window leaves with violations get the block's window in the
+# trunk check.
 set trunk_nets [clock_trunk_nets $clock_ports]
+set narrow_window [lindex $trunk_reroute_windows 0]
 set held_guides [hold_guides $trunk_nets]
-set obstructions [block_outside_trunk_layers $trunk_nets $clock_trunk_layers {*}$clock_trunk_pin_window]
+set obstructions [block_outside_trunk_layers [lmap net $trunk_nets {list $net {*}$narrow_window}] $clock_trunk_layers]
 set trunk_drc_report $build/reports/route_trunk_drc.rpt
 file delete $trunk_drc_report
 detailed_route -output_drc $trunk_drc_report -droute_end_iter 5 -verbose 1
@@ -105,6 +113,7 @@ foreach net $trunk_nets {
 }
 utl::info FLW 81 "Routed and fixed [expr {[llength $trunk_nets] - [llength $left]}] of [llength $trunk_nets]\
   clock trunk nets ahead of the others.[expr {[llength $left] ? " Left to the detailed route: [join $left {, }]." : ""}]"
+refuse_name_clashes
 write_db $build/6_trunk_pass.odb
 
 # TRUNK CHECK

@@ -1,4 +1,5 @@
 source flow/lib/kit.tcl
+source flow/lib/names.tcl
 source flow/lib/placement.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
@@ -32,5 +33,6 @@ if {![design_is_routed]} {
 }
 report_wire_layers $build/reports/route_layers.txt
 report_design_area
+refuse_name_clashes
 write_db $build/6_route.odb
 extract_corners $build/routed

@@ -1,4 +1,5 @@
 source flow/lib/kit.tcl
+source flow/lib/names.tcl
 source flow/lib/placement.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
@@ -16,11 +17,13 @@ read_constraints_after_tree constraints/$::env(BLOCK)/func.sdc scan_en
 # DETAILED ROUTE
 # The trunks lie as special wires meanwhile (TRUNKS HELD AS SPECIAL WIRES
 # in flow/lib/route.tcl), so that the other nets keep clear of them.
-set drc_report $build/reports/route_drc.rpt
+set drc_report $build/reports/route_main_drc.rpt
 set held [hold_as_special [clock_trunk_nets $clock_ports]]
+block_spare_outputs
 detailed_route -output_drc $drc_report -verbose 1
 release_special_wires $held FIXED
 utl::info FLW 41 "Detailed routing left [detailed_route_num_drvs] violations."
+refuse_name_clashes
 write_db $build/6_route_main.odb
 
 # ANTENNAS

@@ -1,4 +1,5 @@
 source flow/lib/kit.tcl
+source flow/lib/names.tcl
 source flow/lib/placement.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
@@ -19,16 +20,24 @@ read_constraints_after_tree constraints/$::env(BLOCK)/func.sdc scan_en
 # cells beside their pins, where the session that routed them had reported
 # none; every net involved carried the tree builder's non-default rule,
 # which the tree no longer gets (flow/stages/cts.tcl). The trunk nets are
-# still routed again here, alone and with the same windows, as a check that
-# mends such violations near the pins; the router changes nothing else. A
+# still routed again here, alone, as a check that mends such violations
+# near the pins; the router changes nothing else. A
 # net that still has a violation or breaks an antenna rule goes to the
 # main detailed route.
-set trunk_nets [lmap net [clock_trunk_nets $clock_ports] {expr {[$net getWire] eq "NULL" ? [continue] : $net}}]
+# Nets that the trunk pass left unrouted are routed here with the block's
+# own window, the others again with the narrow one.
+set trunk_nets [clock_trunk_nets $clock_ports]
+set net_windows {}
 foreach net $trunk_nets {
-  unfix_wire $net
+  if {[$net getWire] ne "NULL"} {
+    unfix_wire $net
+    lappend net_windows [list $net {*}[lindex $trunk_reroute_windows 0]]
+  } else {
+    lappend net_windows [list $net {*}$clock_trunk_pin_window]
+  }
 }
 set held_guides [hold_guides $trunk_nets]
-set obstructions [block_outside_trunk_layers $trunk_nets $clock_trunk_layers {*}$clock_trunk_pin_window]
+set obstructions [block_outside_trunk_layers $net_windows $clock_trunk_layers]
 set check_report $build/reports/route_trunk_check_drc.rpt
 file delete $check_report
 detailed_route -output_drc $check_report -verbose 1
@@ -51,6 +60,7 @@ foreach net $trunk_nets {
 }
 utl::info FLW 86 "Checked the wires of [llength $trunk_nets] clock trunk nets alone; [expr {[llength $trunk_nets] - [llength $left]}] stay fixed.\
   [expr {[llength $left] ? " Left to the detailed route: [join $left {, }]." : ""}]"
+refuse_name_clashes
 write_db $build/6_trunks.odb
 
 # DETAILED ROUTE

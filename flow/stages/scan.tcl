@@ -1,4 +1,5 @@
 source flow/lib/kit.tcl
+source flow/lib/names.tcl
 source flow/lib/pins.tcl
 source flow/lib/placement.tcl
 source flow/lib/grid.tcl
@@ -78,8 +79,14 @@ foreach group $scan_groups {
 }
 set domain_flops {}
 set foreign {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  # Spare flip-flops stay out of the chains, with their inputs tied.
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set port [clock_port_of $inst]
@@ -93,6 +100,7 @@ foreach inst [$block getInsts] {
 if {[llength $foreign]} {
   utl::error FLW 20 "[llength $foreign] scan flops are clocked by no port of a scan group, first [lindex $foreign 0]."
 }
+utl::info FLW 134 "$spare_flops spare flip-flops left out of the scan chains."
 
 # CHAIN ORDER
 # Each domain's flops are cut into one vertical band per chain with equal
@@ -310,4 +318,5 @@ global_connect
 check_supply_pins
 
 report_design_area
+refuse_name_clashes
 write_db $build/3_scan.odb

@@ -1,10 +1,12 @@
 source flow/lib/kit.tcl
+source flow/lib/names.tcl
 set corner $::env(CORNER)
 
 # Each view is written in a session that loads only its own corner. With a
 # second corner loaded, the fast view would get the slow clock to output.
 read_db $::env(DB)
 read_corners $corner
+refuse_name_clashes
 read_spef $::env(SPEF)
 
 # The view's SDC holds the clock alone. The top applies its own drivers,
