@@ -913,9 +913,12 @@ Rules:
   the spare flip-flops 1.3 ns after the slice's latest register. Each then joins the
   clock net of the nearest functional gate of its clock that has room under the
   fanout limit of 8, or a net higher up the tree, or the nearest register's net where
-  the clock has no gate. Buffers behind the spare gate bring its flip-flops to the
-  mean arrival of the clock's registers at the slow corner, in three measured passes.
-  Behind a gate whose enable is tied low these buffers never switch.
+  the clock has no gate. It joins through a feed buffer beside the net's driver,
+  shared by up to 8 spare gates, so that the tree takes one more input and none of
+  the long wires to the groups: hung straight on the slice's upper tree nets, those
+  wires put every register 0.35 ns later. Buffers behind the spare gate bring its
+  flip-flops to the mean arrival of the clock's registers at the slow corner, in three
+  measured passes. Behind a gate whose enable is tied low these buffers never switch.
 - The spare flip-flops and the clock gates are not ``dont_touch``, because the tree
   builder stops on a clock sink that it may not touch.
 - A spare flip-flop's asynchronous reset is tied to its active level, so it holds 0 and
@@ -926,6 +929,47 @@ Rules:
   and held to the skew and spread targets like every other register.
 - The spare flip-flops and four-input gates take one site of padding on each side like
   every other such cell, and every manufacturability rule holds with them.
+
+Flow changes of release 2.0
+---------------------------
+
+Release 2.0 rebuilds both levels, so the flow items that the frozen releases left
+open are fixed at their causes.
+
+- Block ECO files. The post-route repairs of the finish stage (diodes' buffers, slew,
+  capacitance, setup and hold on extracted parasitics, each block with its own
+  margins) are the block's own scripted stage, ``flow/dse_slice/eco.tcl`` and
+  ``flow/dse_top/eco.tcl``, which the finish stage runs on the routed database. The
+  shared procedures are in ``flow/lib/eco.tcl``.
+- Main route violations. While the other nets are routed, the clock trunks are held
+  as special wires. Their segments were written with shape type NONE, which the router
+  reads as a centre line and extends by half a width at each end, and their min-area
+  patches were left out. The router therefore saw false spacing faults at every
+  trunk end and missed real ones at the patches. One real short remained on the top
+  of release 1.1: a trunk pass with a 4.0 x 1.0 um window around each pin put a
+  trunk's Metal2 hop on the only Metal2 track over a register's D pin, which the
+  main route, with the trunk held, could not mend in 64 passes. The segments are now
+  written as COREWIRE with their patches, the trunk pass starts with a 1.0 x 0.5 um
+  window, and the nets that it leaves get the block's window in the trunk check. The
+  main route writes its own report (``reports/route_main_drc.rpt``), which the
+  antenna rounds used to overwrite.
+- The 16 router-only violations on release 1.1's final top were all spacing faults
+  between a held trunk's segment end and another net, with real gaps of 0.22 to
+  0.305 um against the technology LEF's 0.21 um. They came from the same NONE shape
+  type and lie outside the LEF's rules. A fresh router session on the final database
+  with the trunks as routed wires finds none.
+- Name clashes. OpenSTA's SPEF reader takes a node ``name:N`` for pin ``N`` of the
+  instance called ``name`` whenever there is one. A net named like an instance, as
+  ECO 1's early runs made, lost its wire capacitance with only warning STA-1652, and
+  its driver's slew read 0.298 ns instead of 1.58 ns. Every stage and the clock
+  figures now stop (``refuse_name_clashes`` in ``flow/lib/names.tcl``) when a net and
+  an instance share a name, before a database is written or parasitics are read.
+- The top's tree sizing is the procedure ``size_top_clock_buffers``, which the clock
+  stage calls by the block's ``clock_resize_procedure``, instead of a library
+  procedure renamed. List filters use one helper, ``keep_where``.
+- Clock loads. A flip-flop counts as a load of the clock tree whether or not its
+  output drives a net (``is_clock_load``), so spare flip-flops are balanced and
+  measured.
 
 RTL freeze
 ----------

@@ -460,6 +460,7 @@ proc set_spare_dont_touch {} {
 # behind the gate bring its flip-flops to the mean arrival of the clock's
 # registers. Behind a gate whose enable is tied low they never switch.
 set spare_delay_buffer sg13g2_buf_2
+set spare_feed_buffer sg13g2_buf_4
 set spare_clock_fanout 8
 
 proc detach_spare_gates {} {
@@ -516,7 +517,7 @@ proc manhattan {first second} {
 }
 
 proc attach_spare_gates {} {
-  global detached_spare_gates spare_delay_buffer spare_clock_fanout
+  global detached_spare_gates spare_delay_buffer spare_feed_buffer spare_clock_fanout
   set block [ord::get_db_block]
 
   # Functional gates and registers by clock port
@@ -537,6 +538,8 @@ proc attach_spare_gates {} {
     }
   }
 
+  set feeds {}
+  set feed_count 0
   foreach entry $detached_spare_gates {
     lassign $entry gate port
     set candidates [expr {[dict exists $gates $port] ? [dict get $gates $port] : [dict get $registers $port]}]
@@ -564,7 +567,24 @@ proc attach_spare_gates {} {
     if {$chosen eq "NULL"} {
       utl::error FLW 144 "No clock net of $port near [$gate getName] has room for it."
     }
-    [$gate findITerm CLK] connect $chosen
+
+    # A feed buffer beside the net's driver carries the long wire to the
+    # gates, so that the tree itself takes one more input and no more wire.
+    # Hung straight on the tree, the spare gates' wires put the slice's
+    # registers 0.35 ns later.
+    if {![dict exists $feeds $chosen] || [llength [keep_where iterm [[dict get $feeds $chosen] getITerms] {![$iterm isOutputSignal]}]] >= $spare_clock_fanout} {
+      set feed [odb::dbInst_create $block [[ord::get_db] findMaster $spare_feed_buffer] clock_spare_feed_[incr feed_count]]
+      set feed_net [odb::dbNet_create $block clock_spare_fed_$feed_count]
+      $feed_net setSigType CLOCK
+      [$feed findITerm A] connect $chosen
+      [$feed findITerm X] connect $feed_net
+      set driver [lindex [keep_where iterm [$chosen getITerms] {[$iterm isOutputSignal]}] 0]
+      set anchor [expr {$driver ne "" ? [$driver getInst] : [[lindex [keep_where iterm [$chosen getITerms] {![$iterm isOutputSignal]}] 0] getInst]}]
+      $feed setLocation {*}[$anchor getLocation]
+      $feed setPlacementStatus PLACED
+      dict set feeds $chosen $feed_net
+    }
+    [$gate findITerm CLK] connect [dict get $feeds $chosen]
   }
 
   # The enables are opened while arrivals are measured, since the timer
