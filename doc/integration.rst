@@ -17,6 +17,24 @@ reserved-gds-dse_top``, ``make handoff``), except where a table or paragraph nam
 later run. Each table names the report that a figure comes from. ``signoff`` is the
 sign-off run of a level, and the other sources are the project's scripts.
 
+Release 2.0 (in development)
+----------------------------
+
+Release 2.0 rebuilds both levels with ECO 1 in the RTL and spare cells, and keeps the
+outline, the pins, the floorplan, the clock plan and the constraints of release 1.1.
+For chip software ``DROP_COUNT`` behaves as in release 1.2. The slice's and the top's
+views will be rebuilt, so every timing figure, the port budgets' mean arrivals and the
+power of this section come from the release run, which has not been made. No release
+2.0 view is handed off yet.
+
+The spares let a later change be made in the metal and via layers alone. Each group
+(specification, Spare cells) holds gates, flip-flops behind a clock gate of its own,
+and tie cells, named ``spare_<group>_<cell>``. A change reconnects a spare's inputs
+from its tie to the logic, routes its open output, whose Metal2 track was kept free,
+and, for a flip-flop, ties its group's clock gate enable to the enable of the
+pipeline that it joins or high. No cell moves and no clock net is rerouted. The top's
+views then change only where the change's nets run.
+
 Release 1.2
 -----------
 

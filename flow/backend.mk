@@ -117,6 +117,12 @@ clock-image-$(1): $$($(2))/clock.png
 $$($(2))/clock.png: $$($(2))/final.odb flow/stages/clock_image.tcl
 	DB=$$($(2))/final.odb IMAGE=$$@ $$(OPENROAD) -gui -log $$($(2))/logs/clock_image.log flow/stages/clock_image.tcl > /dev/null
 
+# The spare groups over the final placement.
+.PHONY: spare-image-$(1)
+spare-image-$(1): $$($(2))/spares.png
+$$($(2))/spares.png: $$($(2))/final.odb flow/stages/spare_image.tcl
+	DB=$$($(2))/final.odb IMAGE=$$@ $$(OPENROAD) -gui -log $$($(2))/logs/spare_image.log flow/stages/spare_image.tcl > /dev/null
+
 # The layout figures that signoff does not measure.
 .PHONY: figures-$(1)
 figures-$(1): $$($(2)_FINAL)

@@ -492,6 +492,26 @@ commit named. An empty cell means the run does not give the figure.
      - 0
      - 0
      - 385,578
+   * - rel2-d1
+     - 0126524
+     - ``dse_slice`` with spares
+     - clock tree; spare gates on the upper tree nets
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rel2-d2
+     - 12518b4
+     - ``dse_slice`` with spares
+     - back end and sign-off run (every check but record)
+     - +2.941
+     - 0
+     - +0.105 (fast)
+     - 0
+     - 0
+     - 303,344
    * - bench-m4
      - 2e3fdb5
      - RTL at 26
@@ -581,3 +601,4 @@ Records
 - ``signoff-3``, ``top-r7``, ``signoff-4``, ``top-r8`` and ``signoff-5``: A short under a fixed clock trunk, and release 1.0
 - ``clock-t1``, ``clock-t2``, ``slice-s6``, ``top-r9``, ``top-r10``, ``slice-s7``, ``top-r11``, ``slice-s8``, ``top-r12`` and ``signoff-6``: The designed clk_core distribution, the trunk re-route and release 1.1
 - ``eco-p1``, ``eco-e1`` to ``eco-e11``, ``eco-s1`` and ``signoff-7``: ECO 1 on release 1.1's top, and release 1.2
+- ``rel2-d1`` and ``rel2-d2``: Release 2.0 development: spare cells and the flow items

@@ -1,0 +1,188 @@
+Release 2.0 development: spare cells and the flow items (rel2-d1, rel2-d2)
+===========================================================================
+
+These runs build both levels with ECO 1 in the RTL, the spare cells of the
+specification's Spare cells section and the flow changes of its section Flow changes
+of release 2.0. They are development runs with ``make backend-dse_slice`` and ``make
+backend-dse_top`` on the working build, not release runs. No release 2.0 layout is
+signed off by them.
+
+ECO 1 in the RTL
+----------------
+
+At commit e157be2 the saturating ``DROP_COUNT`` is in ``rtl/dse_ahb_regs.sv`` and
+``tb/dse_tb.sv`` equals the locked bench. ``signoff lock`` passes.
+``make bench-check`` gave lock, design, bench (17 of 17), coverage and mutants PASS.
+One mutant in the changed logic was drawn (``count_full`` stuck at 1) and caught by
+run ``ahb``. The one survivor is mutant 13 (the broadcast slot register's reset), shown
+equivalent in the bench's record. ``make drop-hold-rtl`` passed (65,535 after the drops
+past the hold, 0 on the read after it). CI passed on a clean clone in 6 min 19 s.
+
+Spare gates on the clock (rel2-d1)
+----------------------------------
+
+The first slice with spares, built from the working tree before commit 0126524 and
+not committed as run, left the spare gates to the tree builder. It balanced them against the deep trees behind the other gates by shared
+chains of 17 ``buf_2`` ahead of them (delay buffers ``delaybuf_34`` to ``delaybuf_67``,
+each chain ending on six spare gates), which would switch at every clock edge. The
+spare flip-flops had no clock in the figures at first, since the timer sees a constant
+behind a gate whose enable is tied low. With the enables opened in memory:
+
+::
+
+    figure clk_core_slow_register_insertion_min 1.474 ns
+    figure clk_core_slow_register_insertion_max 2.922 ns
+    figure clk_core_slow_register_skew 1.448 ns
+
+The second, run ``rel2-d1`` at commit 0126524, took the spare gates off the clock
+during the tree build and hung them afterwards on the nearest tree nets with room
+under the fanout limit. The functional
+gates' nets were full, so the spare gates went to the upper nets (five each on
+``clk_core``, ``clknet_0_clk_core``, ``clknet_1_0__leaf_clk_core`` and
+``clknet_1_1__leaf_clk_core``), and their wires put every register later. At the
+tree stage, placement estimate, slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - registers of the slice (2,698)
+     - min (ns)
+     - mean (ns)
+     - max (ns)
+   * - spare gates on the upper tree nets
+     - 1.646
+     - 1.734
+     - 1.777
+   * - the same database with the spare gates taken off
+     - 1.303
+     - 1.382
+     - 1.423
+   * - spare gates through feed buffers (commit 12518b4)
+     - 1.310
+     - 1.388
+     - 1.432
+
+The flow now joins them through a feed buffer beside the chosen net's driver, shared
+by up to eight spare gates, and brings the spare flip-flops to the registers' mean by
+``buf_2`` behind each gate: 68 on the slice, in three measured passes, with the largest
+gap 0.049 ns.
+
+Spare output blockages
+----------------------
+
+The first blockage covered the whole output pin on the track nearest its centre. In
+the slice's main route from the same database (``6_trunks.odb``, two passes, 6 to 8
+threads) it cost three times the router's time a pass and left more violations:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - blockage
+     - pass 0
+     - pass 1
+     - pass 2
+   * - none
+     - 3,080 (51 s)
+     - 826
+     - 657
+   * - whole pin, nearest track
+     - 3,384 (3 min 25 s)
+     - 1,104
+     - 
+   * - middle 0.42 um, nearest track
+     - 3,252
+     - 1,014
+     - 856
+   * - middle 0.42 um, off the inputs' tracks
+     - 3,080
+     - 831
+     - 668
+
+With the whole pin blocked, 312 of the 1,005 violations of pass 2 named a spare's tie
+net, mostly shorts and spacing against the blockage. In ``nand2_1``, ``nor2_1``,
+``o21ai_1`` and ``a21oi_1`` the track nearest the output's centre is also the only
+track over an input, which the tie's wire takes. The blockage now lies over 0.42 um of
+a Metal1 shape of the output, on a track that no input of the cell lies under, or at
+the far end of the shape from the input.
+
+Main route violations
+---------------------
+
+Release 1.1's top database was read again (routed, not rerouted). Its main route
+ended with three markers: a real Metal2 short at (1647.26, 323.05) um between
+``u_merge.strip_merged[15]`` and the trunk ``clock_merge_3_3_net_pad_413961``, whose
+trunk pass had put a Metal2 hop on the only Metal2 track over the D pin of
+``u_merge.strip_summary[15]``, and two false markers. The held trunks had been written
+as special boxes of shape type NONE, which the router extends by half a width at each
+end, and without their 2,222 min-area patches. The 16 router-only violations on the
+final top were all spacing faults at such segment ends, with real gaps of 0.22 to
+0.305 um against 0.21 um. The fixes are in the specification's Flow changes of release
+2.0. About 1,505 s of the main route's 1,847 s came after it had reached those three.
+
+Slice (rel2-d2, commit 12518b4)
+-------------------------------
+
+``make backend-dse_slice``, then ``make figures-dse_slice``, ``make trunk-dse_slice``
+and ``signoff run signoff/dse_slice.toml`` on the result. The main route ended with no
+violation, and so did every later route:
+
+::
+
+    [INFO FLW-0135] Blocked the Metal2 track over 279 open spare outputs.
+    [INFO FLW-0041] Detailed routing left 0 violations.
+    [INFO FLW-0137] Unblocked the Metal2 tracks over 279 open spare outputs.
+
+signoff passed 28 checks and failed ``record`` only, because the run's figures are
+not those of ``runs/signoff.csv`` (release 1.2's), which a development run does not
+renew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2 (signoff-7)
+     - rel2-d2
+   * - setup at slow, hold at fast (signoff)
+     - +2.888 / +0.113 ns
+     - +2.941 / +0.105 ns
+   * - power on the workload, typical
+     - 24.09 mW
+     - 23.695 mW
+   * - cell area, utilization after routing
+     - 298,855 um2
+     - 303,344 um2, 67.0%
+   * - spare groups (ECO blocks, clusters)
+     - 
+     - 21 (1, 20)
+   * - spare cells, ties, their area
+     - 
+     - 255 gates, 24 flip-flops and 21 clock gates, with 93 ties, 5,321.6 um2
+   * - largest distance from a logic cell to a spare cell
+     - 
+     - 127.4 um
+   * - spare inputs tied, outputs open with a free track
+     - 
+     - 659 of 659, 279 of 279
+   * - spare flip-flops in a chain
+     - 
+     - 0 of 24
+   * - ``clk_core`` registers at slow, min / mean / max (figures)
+     - 1.342 / 1.415 / 1.467 ns
+     - 1.315 / 1.406 / 1.485 ns, spares included
+   * - ``clk_core`` register skew, slow / fast (figures)
+     - 0.125 / 0.052 ns
+     - 0.170 / 0.090 ns
+   * - trunk share, all trunk nets
+     - 
+     - 97.3%
+
+The slice's grid at 5 x 5 lost five points to the ECO block at the centre, as the
+picture shows (ECO block green, clusters yellow):
+
+.. image:: rel2-d2_dse_slice_spares.png
+
+Not run on this slice: the scan shift simulation, the four-state check on the final
+netlist and flat timing, which need the top.

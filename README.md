@@ -104,9 +104,10 @@ Other targets:
 | `make xcheck-final` | the four-state reset check on the final netlists of both levels |
 | `make scanshift-dse_slice`, `make scanshift-dse_top` | the scan shift simulation through every chain of the routed netlist |
 | `make flat-timing` | flat timing of the top with the slices' netlists and parasitics, slow and fast, both modes |
-| `make figures-dse_slice`, `make figures-dse_top` | the layout figures that `signoff` does not measure, with skew and insertion delay |
+| `make figures-dse_slice`, `make figures-dse_top` | the layout figures that `signoff` does not measure, with skew and insertion delay and the spare cells' report |
 | `make trunk-dse_slice`, `make trunk-dse_top` | the clock trunk share on Metal4 and Metal5, each clock |
 | `make clock-image-dse_slice`, `make clock-image-dse_top` | a picture of the level's clock distribution alone, clock nets and tree buffers |
+| `make spare-image-dse_slice`, `make spare-image-dse_top` | a picture of the level's spare groups over the final placement |
 | `make reserved-gds-dse_slice`, `make reserved-gds-dse_top` | Metal5 shapes on the reserved tracks, read from the final GDS with every cell merged |
 | `make slice-model-check` | the top timed with the slice's Liberty against flat timing, pin by pin at the slice boundary, slow and fast, both modes |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of the slice and of the top in `build/handoff/` |
@@ -143,16 +144,24 @@ builds with its hand-off views from commits ac6cdca to c647bee; commit c647bee i
 build point.
 
 Work toward release 2.0 (the specification's plan; no release 2.0 layout is signed off
-yet):
+yet, and the figures above stay release 1.2's):
 
 - Done: the saturating `DROP_COUNT` that an accepted read clears is in
   `rtl/dse_ahb_regs.sv`; `tb/dse_tb.sv` is release 1.2's bench; the hold bench
   (`make drop-hold`) runs on the RTL and on the top's final netlist; `eco/` and the
   level `dse_top_eco1` have left main.
-- Open: spare cells at both levels, each block's own ECO file, the main route of each
-  level ending with no violation, the 16 router-only violations in the final top, the
-  slew check's name clash, the top's tree sizing procedure, and the third attempt at
-  the mean `clk_core` register insertion.
+- Built, in development runs only (the run record Release 2.0 development): spare cells at both levels
+  (specification, Spare cells) with their figures (`scripts/spare_figures.tcl` in
+  `make figures-*`, `make spare-image-*`), each block's own ECO file, held trunks
+  written as the router reads them, narrow trunk windows first, the check that refuses
+  a net and a cell of one name, the top's own tree sizing procedure and one list
+  filter. The slice of run `rel2-d2` (commit 12518b4) ends its main route with no
+  violation and passes every sign-off check but `record`, with setup +2.941 ns, hold
+  +0.105 ns and 23.695 mW.
+- Open: the release run of both levels; the cell figures by kind (logic, spares, ties,
+  clock tree, repair buffers, fill); the third attempt at the mean `clk_core` register
+  insertion; the top's spare flip-flops whose gates cannot be brought down to the
+  registers' mean (largest gap 0.396 ns at the tree stage of `rel2-d2`).
 - The sign-off bench does not reach the hold of `DROP_COUNT` at 65,535, since it may
   not load the count registers; `make drop-hold` stands in (`signoff/pending`, a
   `tool:` row), and `make bench-wrap` reaches the hold by real drops.
