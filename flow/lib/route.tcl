@@ -52,11 +52,13 @@ proc report_wire_layers {report} {
       incr total $length
     }
   }
+  # The top's total passes 2^31 dbu, which ord::dbu_to_microns refuses.
+  set dbu [$block getDbUnitsPerMicron]
   set handle [open $report w]
-  puts $handle [format "total %.0f um" [ord::dbu_to_microns $total]]
+  puts $handle [format "total %.0f um" [expr {double($total) / $dbu}]]
   foreach layer [lsort [dict keys $lengths]] {
     set length [dict get $lengths $layer]
-    puts $handle [format "%-10s %10.0f um %5.1f%%" $layer [ord::dbu_to_microns $length] [expr {100.0 * $length / $total}]]
+    puts $handle [format "%-10s %10.0f um %5.1f%%" $layer [expr {double($length) / $dbu}] [expr {100.0 * $length / $total}]]
   }
   close $handle
 }
