@@ -186,3 +186,36 @@ picture shows (ECO block green, clusters yellow):
 
 Not run on this slice: the scan shift simulation, the four-state check on the final
 netlist and flat timing, which need the top.
+
+Top (rel2-d2, commit 12518b4)
+-----------------------------
+
+``make backend-dse_top`` on the slice above. Placement put 86 spare groups: the three
+ECO blocks (``eco_ahb`` on ``hclk``, ``eco_sequencer`` and ``eco_post`` on
+``clk_core``) and 83 clusters (74 on ``clk_core``, 6 on ``clk_pix``, 3 on ``hclk``),
+1,113 cells, 95 of them flip-flops, and 371 ties; 224 bins of logic lay off the rows
+before legalization and were taken into the nearest band. The scan stage left the 95
+spare flip-flops out of the chains.
+
+The spare gates miss the registers' mean. ``clk_pix`` and ``hclk`` have no functional
+gates, so their spare gates hang on a register's net, and eight ``clk_core`` clusters
+in the east took a merge tap over 1 mm away. Their flip-flops arrived late, which
+buffers behind the gate cannot mend:
+
+::
+
+    [INFO FLW-0145] Spare clock gates, pass 0: largest gap to the registers' mean 0.409 ns, 72 delay buffers so far.
+    [INFO FLW-0145] Spare clock gates, pass 2: largest gap to the registers' mean 0.396 ns, 91 delay buffers so far.
+
+A trial that moved a late gate one level up the tree (scratch tree stage on the same
+database) left the gap at 0.416 ns, because the feed buffer then stands at the upper
+net's driver, up to 1 mm from the gates, and its wire takes 0.5 to 0.6 ns
+(``spare_c11`` to ``spare_c13`` on ``clk_pix``: feed input at 0.247 ns, gate pin at
+0.875 ns). The trial was not kept. The next attempt is to choose, among the clock's
+nets above every functional gate, the one whose driver is nearest the spare gate and
+early enough to leave room for the gate and its buffers.
+
+The route stage's main route ended with no violation after about 30 passes, and the
+stage took 1,193 s against 2,440 s for release 1.1's top. The stage then stopped in
+its wire report, whose total passed 2^31 dbu; commit 22066ee fixes the report, and
+the route and finish stages were run again by hand on the same tree-stage database.
