@@ -219,3 +219,10 @@ The route stage's main route ended with no violation after about 30 passes, and 
 stage took 1,193 s against 2,440 s for release 1.1's top. The stage then stopped in
 its wire report, whose total passed 2^31 dbu; commit 22066ee fixes the report, and
 the route and finish stages were run again by hand on the same tree-stage database.
+That route's main route again ended with no violation, after 31 passes:
+
+::
+
+    [INFO FLW-0081] Routed and fixed 334 of 344 clock trunk nets ahead of the others.
+    [INFO FLW-0086] Checked the wires of 344 clock trunk nets alone; 344 stay fixed.
+    [INFO FLW-0041] Detailed routing left 0 violations.
