@@ -226,3 +226,35 @@ That route's main route again ended with no violation, after 31 passes:
     [INFO FLW-0081] Routed and fixed 334 of 344 clock trunk nets ahead of the others.
     [INFO FLW-0086] Checked the wires of 344 clock trunk nets alone; 344 stay fixed.
     [INFO FLW-0041] Detailed routing left 0 violations.
+
+The finish stage ended with no violation in each of its routes, with the flow's final
+report at setup +0.588 ns (slow) and hold +0.098 ns (fast). The figures script and
+the trunk shares were run by hand on ``final.odb`` (``bash scripts/figures.sh
+dse_top``, ``scripts/clock_trunk_share.tcl``). No sign-off run, scan shift, flat
+timing or GDS of this top was made. The figures fail:
+
+::
+
+    figure spare_largest_distance 513.7 um
+    FAIL reach: clock_broadcast_3_7 is 513.7 um from the nearest spare (spare_c81_sdfrbpq_1_0), more than 150 um, and 45 logic cells in all lie beyond that
+    figure spare_output_tracks_taken 0 count
+    figure spare_flops_in_chains 0 count
+    figure clk_core_slow_register_insertion_mean 2.028 ns
+    figure clk_core_slow_all_register_spread 0.528 ns
+    FAIL trunk to clock_spare_fed_12: 89.5% of 888.1 um on Metal4+Metal5
+
+- Reach. The 45 cells beyond 150 um are cells that the flow adds after the spares,
+  such as the designed trunk's buffers (``clock_broadcast_3_7``), in parts of the die
+  where no logic lay at global placement. The figures count them as logic cells; the
+  plan does not. Which of them a spare must reach is to be decided.
+- Clock. The late spare flip-flops above put the spread of every ``clk_core``
+  register at 0.528 ns against 0.50 ns, and the mean at 2.028 ns.
+- Trunks. The feed buffers' long nets to far spare gates feed gates only, so they are
+  no trunks, but the delay chains and feeds of ``clk_pix`` and ``hclk`` are counted as
+  trunk paths by the share script and fall under 90%.
+
+All three come from the spare gates' attachment and are the next step, with the
+nearest early net above the functional gates. The picture shows the groups (ECO
+blocks green, clusters yellow):
+
+.. image:: rel2-d2_dse_top_spares.png

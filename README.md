@@ -158,6 +158,11 @@ yet, and the figures above stay release 1.2's):
   filter. The slice of run `rel2-d2` (commit 12518b4) ends its main route with no
   violation and passes every sign-off check but `record`, with setup +2.941 ns, hold
   +0.105 ns and 23.695 mW.
+- The top of `rel2-d2` ends its main route with no violation, but its figures fail:
+  45 cells that the flow adds after the spares lie up to 513.7 um from a spare, the
+  spread of every `clk_core` register is 0.528 ns against 0.50 ns, and the feed and
+  delay nets of far spare gates fall under the trunk share, all from the spare gates'
+  attachment to the clock. No sign-off run of that top was made.
 - Open: the release run of both levels; the cell figures by kind (logic, spares, ties,
   clock tree, repair buffers, fill); the third attempt at the mean `clk_core` register
   insertion; the top's spare flip-flops whose gates cannot be brought down to the
