@@ -796,7 +796,12 @@ group:
   global placement (the slice's at its ``slot``, ``valid_taps`` and chain and
   reference-copy valid registers).
 - Coverage clusters lie elsewhere, so that no logic cell is more than 150 um
-  (Manhattan) from the nearest spare group.
+  (Manhattan) from the nearest spare group. The reach counts the cells of the
+  synthesized netlist and every cell that the flow adds to the logic, such as repair
+  buffers. It leaves out the clock tree, which a logic change does not touch and
+  whose trunk buffers the clock plan puts over parts of the die without logic
+  (``clock_broadcast_3_7`` lay 513.7 um from the nearest spare in run ``rel2-d2``),
+  and ties, fill and antenna diodes.
 
 Each group holds the cells of its kind's mix below, one clock gate for its flip-flops
 and the tie cells of its inputs.
@@ -923,6 +928,21 @@ Rules:
   wires put every register 0.35 ns later. Buffers behind the spare gate bring its
   flip-flops to the mean arrival of the clock's registers at the slow corner, in three
   measured passes. Behind a gate whose enable is tied low these buffers never switch.
+- At the top the spare gates join the tree instead. Hung on a functional gate's net or
+  a register's net, the gates of ``clk_pix`` and ``hclk``, which have no functional
+  gates, and eight ``clk_core`` clusters in the east hung on nets up to 1 mm away,
+  and their flip-flops came up to 0.4 ns after the registers' mean, which buffers
+  behind the gate cannot mend (run ``rel2-d2``). The top therefore puts each gate back
+  on its clock port's net before its trunk is built. The ``clk_core`` trunk hangs the
+  gates on its taps like the functional gates, and each gets a buffer beside it fed
+  from the net above that puts its flip-flops nearest the taps' target. The gates of
+  ``clk_pix`` and ``hclk`` are sinks of those clocks' trees. The buffers behind each
+  gate then bring its flip-flops to the mean arrival of its clock's registers, as in
+  the slice. The long wire to a gate lies on a tree net, which the router takes on
+  the trunk layers with the other trunk nets.
+- The enables are opened for the timer while the tree is built and its buffers are
+  sized, since it sees no clock behind a gate whose enable is tied low, and tied
+  again before the tree stage writes its database.
 - The spare flip-flops and the clock gates are not ``dont_touch``, because the tree
   builder stops on a clock sink that it may not touch.
 - A spare flip-flop's asynchronous reset is tied to its active level, so it holds 0 and

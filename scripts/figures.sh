@@ -37,7 +37,7 @@ run_part() {
 run_part floorplan check_floorplan \
     BLOCK="$level" DB="$build/final.odb" $openroad scripts/check_floorplan.tcl
 run_part spares spare_figures \
-    BLOCK="$level" DB="$build/final.odb" SCAN_CHAINS="$build/scan_chains.txt" \
+    BLOCK="$level" DB="$build/final.odb" SCAN_CHAINS="$build/scan_chains.txt" SYNTH="$build/synth.v" \
     $openroad scripts/spare_figures.tcl
 for corner in slow fast; do
     run_part clocks_$corner clock_figures \

@@ -1,5 +1,6 @@
 source flow/lib/kit.tcl
 source flow/lib/route.tcl
+source flow/lib/clock.tcl
 
 set failures 0
 proc fail {check message} {
@@ -13,14 +14,14 @@ proc figure {name value unit} {
 }
 
 # INPUTS
-foreach name {BLOCK DB SCAN_CHAINS} {
+foreach name {BLOCK DB SCAN_CHAINS SYNTH} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL input: $name is not given"
     exit 1
   }
 }
 set spec_path doc/specification.rst
-foreach path [list $::env(DB) $::env(SCAN_CHAINS) $spec_path] {
+foreach path [list $::env(DB) $::env(SCAN_CHAINS) $::env(SYNTH) $spec_path] {
   if {![file isfile $path]} {
     puts "FAIL input: $path is missing"
     exit 1
@@ -303,31 +304,104 @@ figure spare_ties [dict get $totals ties] count
 figure spare_flops [dict get $totals flops] count
 figure spare_area [format %.1f [dict get $totals area]] um2
 
-# LOGIC CELLS
-# Placeable core cells with a signal pin, other than spares, ties, fill,
-# decap, antenna diodes and taps.
+# CELLS BY KIND
+# Every placed core cell falls in one kind: spares (the groups' gates,
+# flip-flops and clock gates), ties (the spares' and the logic's), clock
+# tree (buffers and inverters on a clock port's network, the spare gates'
+# delay buffers among them), fill (fill and decap), antenna diodes, logic
+# (the cells of the synthesized netlist, at their sizes after repair),
+# repair buffers (other buffers, inverters and delay cells, which the flow
+# adds) and other added cells. The reach is judged on logic, repair
+# buffers and other added cells. The clock tree takes no part in a logic
+# change, and the clock plan puts its trunk buffers over parts of the die
+# that hold no logic.
+set synth_names {}
+set handle [open $::env(SYNTH)]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^\s*(sg13g2_\S+|RM_\S+|dse_\S+)\s+(\S+)\s*\($} $line -> cell name]} {
+    dict set synth_names [string map {\\ {}} $name] 1
+  }
+}
+close $handle
+if {![dict size $synth_names]} {
+  puts "FAIL input: $::env(SYNTH) names no cell"
+  exit 1
+}
+set clock_tree_cells {}
+foreach port $clock_ports {
+  foreach entry [clock_network $port] {
+    set driver [[lindex $entry 0] getFirstOutput]
+    if {$driver ne "NULL" && [is_tree_cell [$driver getInst]]} {
+      dict set clock_tree_cells [[$driver getInst] getName] 1
+    }
+  }
+}
+set kinds_order {logic spares ties clock_tree repair_buffers other_added fill antenna_diodes}
+set kind_counts {}
+set kind_areas {}
+foreach kind $kinds_order {
+  dict set kind_counts $kind 0
+  dict set kind_areas $kind 0.0
+}
 set logic {}
 set logic_area 0.0
 set unplaced 0
+set spare_tie_count 0
+set synth_found 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isCore] || [string match spare_* [$inst getName]]
-      || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP CORE_TIEHIGH CORE_TIELOW}
-      || [regexp {tie|fill|decap|antenna|tap} [$master getName]]} {
+  if {![$master isCore]} {
     continue
   }
-  if {![llength [keep_where mterm [$master getMTerms] {[$mterm getSigType] ni {POWER GROUND}}]]} {
+  set name [$inst getName]
+  set master_name [$master getName]
+  if {[$master getType] in {CORE_TIEHIGH CORE_TIELOW} || $master_name in $tie_masters} {
+    set kind ties
+    if {[string match spare_* $name]} {
+      incr spare_tie_count
+    }
+  } elseif {[string match spare_* $name]} {
+    set kind spares
+  } elseif {[$master getType] eq "CORE_SPACER" || [regexp {fill|decap} $master_name]} {
+    set kind fill
+  } elseif {[$master getType] eq "CORE_ANTENNACELL" || [regexp {antenna} $master_name]} {
+    set kind antenna_diodes
+  } elseif {[dict exists $clock_tree_cells $name]} {
+    set kind clock_tree
+  } elseif {[dict exists $synth_names [string map {\\ {}} $name]]} {
+    set kind logic
+    incr synth_found
+  } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master_name]} {
+    set kind repair_buffers
+  } else {
+    set kind other_added
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  dict incr kind_counts $kind
+  dict set kind_areas $kind [expr {[dict get $kind_areas $kind] + $area}]
+  if {$kind ni {logic repair_buffers other_added}} {
     continue
   }
   if {[$inst getPlacementStatus] eq "NONE"} {
     incr unplaced
     continue
   }
-  lappend logic [list [$inst getName] {*}[centre $inst]]
-  set logic_area [expr {$logic_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  lappend logic [list $name {*}[centre $inst]]
+  set logic_area [expr {$logic_area + $area}]
 }
-figure logic_cells [llength $logic] count
-figure logic_area [format %.1f $logic_area] um2
+puts [format "%-16s %8s %12s" kind cells "area um2"]
+foreach kind $kinds_order {
+  puts [format "%-16s %8d %12.1f" $kind [dict get $kind_counts $kind] [dict get $kind_areas $kind]]
+}
+puts "ties: $spare_tie_count of [dict get $kind_counts ties] serve the spares"
+foreach kind $kinds_order {
+  figure cells_$kind [dict get $kind_counts $kind] count
+  figure area_$kind [format %.1f [dict get $kind_areas $kind]] um2
+}
+if {!$synth_found} {
+  fail cells "no cell of $::env(SYNTH) is in the database"
+}
+figure reach_cells [llength $logic] count
 if {$unplaced} {
   fail reach "$unplaced logic cells are not placed"
 }

@@ -441,8 +441,37 @@ proc separate_scan_enables {} {
   utl::info FLW 69 "Gave the scan enables of $moved flops in chains $separate_scan_enables buffers of their own, and removed $removed idle buffers."
 }
 
+# SPARE CLOCK GATES
+# The tree stage takes the spare clock gates off the clock before the tree
+# is built (detach_spare_gates) and hangs each on a net near it afterwards
+# (attach_spare_gates). At the top that left the gates of clk_pix and hclk,
+# which have no functional gates, and the far clk_core clusters on long feed
+# wires, and their flip-flops up to 0.4 ns after the registers' mean. Here
+# the gates go back on their clock port's net before the trunk is built, so
+# that they join the tree like the functional gates: the core's gates hang
+# on the taps and balance_core_taps feeds each from the net above it that
+# puts its flip-flops nearest the target, and the other clocks' gates are
+# sinks of their own trees. Their enables are opened meanwhile, since the
+# timer sees no clock behind a gate whose enable is tied low, and the tree
+# stage ties them again once the buffers are sized. attach_spare_gates then
+# finds every gate on the tree, and only adds the buffers behind each gate
+# that bring its flip-flops to the mean of its clock's registers: fed from
+# the lowest net above it, a cluster's flip-flop still came 0.1 to 0.2 ns
+# before the registers that its tap had been padded to.
+proc rejoin_spare_gates {} {
+  global detached_spare_gates
+  set block [ord::get_db_block]
+  foreach entry $detached_spare_gates {
+    lassign $entry gate port
+    [$gate findITerm CLK] connect [[$block findBTerm $port] getNet]
+  }
+  open_spare_enables
+  utl::info FLW 146 "Put [llength $detached_spare_gates] spare clock gates back on their clock ports' nets, with open enables, to join the tree."
+}
+
 proc before_clock_tree {} {
   global sram_masters sram_clock_pins detached_sram_clocks
+  rejoin_spare_gates
   separate_scan_enables
   set detached_sram_clocks {}
   foreach inst [[ord::get_db_block] getInsts] {

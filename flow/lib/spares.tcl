@@ -516,6 +516,47 @@ proc manhattan {first second} {
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
+# The spare gates' enables, opened for the timer and tied low again. Each
+# enable gets a net of its own without a driver, which the timer reads as
+# free. Opening twice keeps the first tie.
+proc open_spare_enables {} {
+  global opened_spare_enables
+  if {![info exists opened_spare_enables]} {
+    set opened_spare_enables {}
+  }
+  set block [ord::get_db_block]
+  foreach gate [$block getInsts] {
+    if {![string match spare_*_clock_gate [$gate getName]]} {
+      continue
+    }
+    set enable [$gate findITerm GATE]
+    if {[dict exists $opened_spare_enables $enable]} {
+      continue
+    }
+    set net [$enable getNet]
+    dict set opened_spare_enables $enable $net
+    $net setDoNotTouch 0
+    $enable disconnect
+    $enable connect [odb::dbNet_create $block [$gate getName]_open_enable]
+  }
+}
+
+proc close_spare_enables {} {
+  global opened_spare_enables
+  if {![info exists opened_spare_enables]} {
+    set opened_spare_enables {}
+  }
+  dict for {enable net} $opened_spare_enables {
+    set open [$enable getNet]
+    $enable disconnect
+    odb::dbNet_destroy $open
+    $enable connect $net
+    $net setDoNotTouch 1
+  }
+  utl::info FLW 147 "Tied the enables of [dict size $opened_spare_enables] spare clock gates low again."
+  set opened_spare_enables {}
+}
+
 proc attach_spare_gates {} {
   global detached_spare_gates spare_delay_buffer spare_feed_buffer spare_clock_fanout
   set block [ord::get_db_block]
@@ -542,6 +583,10 @@ proc attach_spare_gates {} {
   set feed_count 0
   foreach entry $detached_spare_gates {
     lassign $entry gate port
+    # A block's clock procedures may have hung the gate on the tree already.
+    if {[[$gate findITerm CLK] getNet] ne "NULL"} {
+      continue
+    }
     set candidates [expr {[dict exists $gates $port] ? [dict get $gates $port] : [dict get $registers $port]}]
     set ranked [lsort -real -index 0 [lmap candidate $candidates {list [manhattan $gate $candidate] $candidate}]]
     # Where the nearest nets are full, the gate goes a level up the tree.
@@ -588,16 +633,9 @@ proc attach_spare_gates {} {
   }
 
   # The enables are opened while arrivals are measured, since the timer
-  # sees no clock behind a gate whose enable is tied low.
-  set tied {}
-  foreach entry $detached_spare_gates {
-    set enable [[lindex $entry 0] findITerm GATE]
-    set net [$enable getNet]
-    dict set tied $enable $net
-    $net setDoNotTouch 0
-    $enable disconnect
-    $enable connect [odb::dbNet_create $block [[lindex $entry 0] getName]_open_enable]
-  }
+  # sees no clock behind a gate whose enable is tied low. The tree stage
+  # ties them again after the buffer sizing, which measures them too.
+  open_spare_enables
   set_propagated_clock [all_clocks]
 
   set buffer_master [[ord::get_db] findMaster $spare_delay_buffer]
@@ -652,11 +690,4 @@ proc attach_spare_gates {} {
     utl::info FLW 145 [format "Spare clock gates, pass %d: largest gap to the registers' mean %.3f ns, %d delay buffers so far." $pass $worst $added]
   }
 
-  dict for {enable net} $tied {
-    set open [$enable getNet]
-    $enable disconnect
-    odb::dbNet_destroy $open
-    $enable connect $net
-    $net setDoNotTouch 1
-  }
 }

@@ -74,6 +74,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_skew -digits 3 > $build/reports/cts_skew.txt
+close_spare_enables
 
 # SUPPLY
 global_connect
