@@ -934,12 +934,13 @@ Rules:
   and their flip-flops came up to 0.4 ns after the registers' mean, which buffers
   behind the gate cannot mend (run ``rel2-d2``). The top therefore puts each gate back
   on its clock port's net before its trunk is built. The ``clk_core`` trunk hangs the
-  gates on its taps like the functional gates, and each gets a buffer beside it fed
-  from the net above that puts its flip-flops nearest the taps' target. The gates of
-  ``clk_pix`` and ``hclk`` are sinks of those clocks' trees. The buffers behind each
-  gate then bring its flip-flops to the mean arrival of its clock's registers, as in
-  the slice. The long wire to a gate lies on a tree net, which the router takes on
-  the trunk layers with the other trunk nets.
+  gates on its taps like the functional gates, and the gates of every clock are sinks
+  of its trees. Unlike the functional gates, they are not fed again from a net
+  higher up: in run ``rel2-d3`` the 76 buffers that did so hung their inputs and long
+  wires on leaf nets, and the top's registers came 0.15 ns later than in ``rel2-d2``,
+  which had none. The buffers behind
+  each gate then bring its flip-flops to the mean arrival of its clock's registers, as
+  in the slice.
 - The enables are opened for the timer while the tree is built and its buffers are
   sized, since it sees no clock behind a gate whose enable is tied low, and tied
   again before the tree stage writes its database.

@@ -386,7 +386,7 @@ foreach inst [$block getInsts] {
     incr unplaced
     continue
   }
-  lappend logic [list $name {*}[centre $inst]]
+  lappend logic [list $name {*}[centre $inst] $kind]
   set logic_area [expr {$logic_area + $area}]
 }
 puts [format "%-16s %8s %12s" kind cells "area um2"]
@@ -407,13 +407,20 @@ if {$unplaced} {
 }
 
 # REACH
-# Distance from each logic cell's centre to the centre of the nearest spare
-# gate or flip-flop. Groups are visited nearest box first, and no group
-# whose box lies farther than the best cell so far can do better.
-set worst ""
-set beyond 0
+# Distance from each cell's centre to the centre of the nearest spare gate
+# or flip-flop. Groups are visited nearest box first, and no group whose box
+# lies farther than the best cell so far can do better. The rule holds for
+# logic and other added cells. Repair buffers stand on long nets where the
+# wire runs, often over parts of the die without logic, and a change reaches
+# them through the logic at their nets' ends, so their distance is reported
+# but not judged.
+set worst {}
+set beyond {}
+foreach kind {logic other_added repair_buffers} {
+  dict set beyond $kind 0
+}
 foreach entry $logic {
-  lassign $entry name x y
+  lassign $entry name x y kind
   set bounds {}
   dict for {group box} $target_boxes {
     lassign $box left bottom right top
@@ -433,24 +440,33 @@ foreach entry $logic {
       }
     }
   }
-  if {$best ne "" && [lindex $best 0] > $reach_limit} {
-    incr beyond
+  if {$best eq ""} {
+    continue
   }
-  if {$best ne "" && ($worst eq "" || [lindex $best 0] > [lindex $worst 0])} {
-    set worst [list {*}$best $name $x $y]
+  if {[lindex $best 0] > $reach_limit} {
+    dict incr beyond $kind
+  }
+  if {![dict exists $worst $kind] || [lindex $best 0] > [lindex [dict get $worst $kind] 0]} {
+    dict set worst $kind [list {*}$best $name $x $y]
   }
 }
-if {$worst eq ""} {
+if {![dict exists $worst logic]} {
   fail reach "no logic cell or no spare gate or flip-flop to measure between"
-} else {
-  lassign $worst distance group target name x y
-  puts [format "reach: cell centre to the nearest spare gate or flip-flop centre, worst %.1f um from %s at (%.1f, %.1f) um to %s of group %s" \
-    $distance $name $x $y $target $group]
-  figure spare_largest_distance [format %.1f $distance] um
-  figure logic_cells_beyond_reach $beyond count
-  if {$distance > $reach_limit} {
-    fail reach [format "%s is %.1f um from the nearest spare (%s), more than %.0f um, and %d logic cells in all lie beyond that" \
-      $name $distance $target $reach_limit $beyond]
+}
+foreach kind {logic other_added repair_buffers} {
+  if {![dict exists $worst $kind]} {
+    puts "reach: no cell of kind $kind"
+    continue
+  }
+  lassign [dict get $worst $kind] distance group target name x y
+  puts [format "reach of %s: cell centre to the nearest spare gate or flip-flop centre, worst %.1f um from %s at (%.1f, %.1f) um to %s of group %s, %d cells beyond %.0f um" \
+    $kind $distance $name $x $y $target $group [dict get $beyond $kind] $reach_limit]
+  set prefix [expr {$kind eq "logic" ? "spare" : "spare_${kind}"}]
+  figure ${prefix}_largest_distance [format %.1f $distance] um
+  figure ${kind}_cells_beyond_reach [dict get $beyond $kind] count
+  if {$kind ne "repair_buffers" && $distance > $reach_limit} {
+    fail reach [format "%s is %.1f um from the nearest spare (%s), more than %.0f um, and %d cells of kind %s in all lie beyond that" \
+      $name $distance $target $reach_limit [dict get $beyond $kind] $kind]
   }
 }
 

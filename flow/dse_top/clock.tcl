@@ -449,15 +449,14 @@ proc separate_scan_enables {} {
 # wires, and their flip-flops up to 0.4 ns after the registers' mean. Here
 # the gates go back on their clock port's net before the trunk is built, so
 # that they join the tree like the functional gates: the core's gates hang
-# on the taps and balance_core_taps feeds each from the net above it that
-# puts its flip-flops nearest the target, and the other clocks' gates are
-# sinks of their own trees. Their enables are opened meanwhile, since the
-# timer sees no clock behind a gate whose enable is tied low, and the tree
-# stage ties them again once the buffers are sized. attach_spare_gates then
-# finds every gate on the tree, and only adds the buffers behind each gate
-# that bring its flip-flops to the mean of its clock's registers: fed from
-# the lowest net above it, a cluster's flip-flop still came 0.1 to 0.2 ns
-# before the registers that its tap had been padded to.
+# on the taps, and every clock's gates are sinks of its trees. Their
+# enables are opened meanwhile, since the timer sees no clock behind a gate
+# whose enable is tied low, and the tree stage ties them again once the
+# buffers are sized. attach_spare_gates then finds every gate on the tree,
+# and only adds the buffers behind each gate that bring its flip-flops to
+# the mean of its clock's registers: as a sink of its tap's tree, a
+# cluster's flip-flop came up to 0.3 ns before the registers that its tap
+# had been padded to.
 proc rejoin_spare_gates {} {
   global detached_spare_gates
   set block [ord::get_db_block]
@@ -889,9 +888,17 @@ proc balance_core_taps {} {
       [mean_arrival $registers]]
   }
 
-  # Clock gates fed from above.
+  # Clock gates fed from above. The spare gates stay where the tree builder
+  # put them. Each fed from above hangs a buffer's input and a long wire on
+  # a leaf net, and with 76 of them the top's registers came 0.15 ns later
+  # on the final database than without (run rel2-d3 against rel2-d2).
+  # Buffers behind each spare gate bring its flip-flops to the registers'
+  # mean instead (attach_spare_gates).
   set gate_count 0
   foreach gate $gates {
+    if {[string match spare_* [$gate getName]]} {
+      continue
+    }
     set registers [gated_registers $gate]
     if {![llength $registers]} {
       continue
