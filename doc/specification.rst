@@ -928,19 +928,21 @@ Rules:
   wires put every register 0.35 ns later. Buffers behind the spare gate bring its
   flip-flops to the mean arrival of the clock's registers at the slow corner, in three
   measured passes. Behind a gate whose enable is tied low these buffers never switch.
-- At the top the spare gates join the tree instead. Hung on a functional gate's net or
-  a register's net, the gates of ``clk_pix`` and ``hclk``, which have no functional
+- At the top each spare gate is hung on the tree by the top's own procedure. With
+  the slice's rule, the gates of ``clk_pix`` and ``hclk``, which have no functional
   gates, and eight ``clk_core`` clusters in the east hung on nets up to 1 mm away,
   and their flip-flops came up to 0.4 ns after the registers' mean, which buffers
-  behind the gate cannot mend (run ``rel2-d2``). The top therefore puts each gate back
-  on its clock port's net before its trunk is built. The ``clk_core`` trunk hangs the
-  gates on its taps like the functional gates, and the gates of every clock are sinks
-  of its trees. Unlike the functional gates, they are not fed again from a net
-  higher up: in run ``rel2-d3`` the 76 buffers that did so hung their inputs and long
-  wires on leaf nets, and the top's registers came 0.15 ns later than in ``rel2-d2``,
-  which had none. The buffers behind
-  each gate then bring its flip-flops to the mean arrival of its clock's registers, as
-  in the slice.
+  behind the gate cannot mend (run ``rel2-d2``). Left on the clock while the tree was
+  built, the gates became sinks of the taps' trees, which then spanned the far groups
+  too: the taps' target rose from 1.726 to 1.880 ns and the top's registers came
+  0.15 ns later (run ``rel2-d3``). The top therefore takes the gates off the clock
+  like the slice and, once the taps are balanced, gives each gate a buffer beside it
+  whose input joins a net of the tree above the nearest register that no gate
+  clocks: the lowest net above that register's leaf at which the gate's flip-flops
+  arrive no later than the mean of the clock's registers. The long wire to the
+  buffer is then part of a net that feeds buffers only, which the router takes on the
+  trunk layers, and no leaf net gets it. The buffers behind the gate then bring its
+  flip-flops to the mean, as in the slice.
 - The enables are opened for the timer while the tree is built and its buffers are
   sized, since it sees no clock behind a gate whose enable is tied low, and tied
   again before the tree stage writes its database.

@@ -446,31 +446,90 @@ proc separate_scan_enables {} {
 # is built (detach_spare_gates) and hangs each on a net near it afterwards
 # (attach_spare_gates). At the top that left the gates of clk_pix and hclk,
 # which have no functional gates, and the far clk_core clusters on long feed
-# wires, and their flip-flops up to 0.4 ns after the registers' mean. Here
-# the gates go back on their clock port's net before the trunk is built, so
-# that they join the tree like the functional gates: the core's gates hang
-# on the taps, and every clock's gates are sinks of its trees. Their
-# enables are opened meanwhile, since the timer sees no clock behind a gate
-# whose enable is tied low, and the tree stage ties them again once the
-# buffers are sized. attach_spare_gates then finds every gate on the tree,
-# and only adds the buffers behind each gate that bring its flip-flops to
-# the mean of its clock's registers: as a sink of its tap's tree, a
-# cluster's flip-flop came up to 0.3 ns before the registers that its tap
-# had been padded to.
-proc rejoin_spare_gates {} {
-  global detached_spare_gates
+# wires, and their flip-flops up to 0.4 ns after the registers' mean (run
+# rel2-d2). Left on the clock while the tree was built, the gates became
+# sinks of the taps' trees, which then spanned the far groups too, and the
+# top's registers came 0.15 ns later (run rel2-d3). The top therefore hangs
+# each gate itself once the taps are balanced. The gate gets a buffer beside
+# it, whose input joins a net of the tree above the nearest register that
+# no gate clocks: the lowest above that register's leaf at which the gate's
+# flip-flops arrive no later than the mean of the clock's registers. The
+# long wire to the buffer is then part of a net that feeds buffers only,
+# which the router takes on the trunk layers, and no leaf net gets it. The
+# buffers behind the gate (attach_spare_gates) then bring its flip-flops up
+# to the mean. The enables stay open for the timer until the tree stage
+# has sized its buffers.
+set spare_hang_buffer sg13g2_buf_2
+
+proc hang_spare_gates {} {
+  global detached_spare_gates spare_hang_buffer
   set block [ord::get_db_block]
+  open_spare_enables
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # Registers that no gate clocks, with the nets above their leaves.
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]
+        || [$inst findITerm CLK] eq "NULL" || [$inst findITerm GCLK] ne "NULL"} {
+      continue
+    }
+    set port [register_clock_port $inst]
+    if {$port eq ""} {
+      continue
+    }
+    set ancestors [tree_ancestors [[$inst findITerm CLK] getNet] [[$block findBTerm $port] getNet]]
+    if {[llength $ancestors] > 2} {
+      dict lappend leaves $port [list $inst [lrange $ancestors 1 end-1]]
+    }
+  }
+  set targets {}
+  foreach port [dict keys $leaves] {
+    dict set targets $port [mean_register_arrival $port]
+  }
+
+  set count 0
   foreach entry $detached_spare_gates {
     lassign $entry gate port
-    [$gate findITerm CLK] connect [[$block findBTerm $port] getNet]
+    if {![dict exists $leaves $port]} {
+      utl::error FLW 148 "No register of $port hangs below a tree buffer, to hang [$gate getName] near."
+    }
+    set nearest [lindex [lsort -real -index 0 [lmap leaf [dict get $leaves $port] {
+      list [manhattan $gate [lindex $leaf 0]] $leaf
+    }]] 0 1]
+    lassign $nearest register ancestors
+    set buffer [place_buffer clock_spare_feed_[incr count] $spare_hang_buffer \
+      {*}[lmap value [$gate getLocation] {ord::dbu_to_microns $value}]]
+    set net [clock_net clock_spare_fed_$count]
+    [$buffer findITerm X] connect $net
+    [$gate findITerm CLK] connect $net
+    set flops [spare_flops_of $gate]
+    set target [dict get $targets $port]
+    set chosen ""
+    foreach level [lsearch -all $ancestors *] {
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect [lindex $ancestors $level]
+      estimate_parasitics -placement
+      set arrival [tcl::mathfunc::max {*}[lmap flop $flops {clock_pin_arrival $flop}]]
+      set chosen [list $level $arrival]
+      # Higher nets come only earlier.
+      if {$arrival <= $target} {
+        break
+      }
+    }
+    lassign $chosen level arrival
+    utl::info FLW 149 [format "%s: fed from %s, %d levels above the leaf of %s, flip-flops at %.3f ns against the %s registers' mean of %.3f ns." \
+      [$gate getName] [[lindex $ancestors $level] getName] [expr {$level + 1}] [$register getName] $arrival $port $target]
   }
-  open_spare_enables
-  utl::info FLW 146 "Put [llength $detached_spare_gates] spare clock gates back on their clock ports' nets, with open enables, to join the tree."
+  utl::info FLW 146 "Hung $count spare clock gates on the trees above their nearest registers."
 }
 
 proc before_clock_tree {} {
   global sram_masters sram_clock_pins detached_sram_clocks
-  rejoin_spare_gates
   separate_scan_enables
   set detached_sram_clocks {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -669,6 +728,7 @@ proc after_clock_tree {} {
   global detached_sram_clocks sram_clock_buffer sram_clock_lead
   split_wide_clock_nets
   balance_core_taps
+  hang_spare_gates
   tap_slices
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $sram_clock_buffer]
@@ -888,17 +948,9 @@ proc balance_core_taps {} {
       [mean_arrival $registers]]
   }
 
-  # Clock gates fed from above. The spare gates stay where the tree builder
-  # put them. Each fed from above hangs a buffer's input and a long wire on
-  # a leaf net, and with 76 of them the top's registers came 0.15 ns later
-  # on the final database than without (run rel2-d3 against rel2-d2).
-  # Buffers behind each spare gate bring its flip-flops to the registers'
-  # mean instead (attach_spare_gates).
+  # Clock gates fed from above.
   set gate_count 0
   foreach gate $gates {
-    if {[string match spare_* [$gate getName]]} {
-      continue
-    }
     set registers [gated_registers $gate]
     if {![llength $registers]} {
       continue
