@@ -337,7 +337,10 @@ finding was taken into the plan (specification, Spare cells).
      - Clusters are placed band by band from the floorplan's rows, in the smallest grid
        that reaches every point of a band, and the counts are restated from the run.
      - The figures' largest distance from a logic cell to the nearest spare cell, at
-       most 150 um at each level; seen to fail with one group removed (179.8 um)
+       most 150 um at each level; seen to fail with one group removed (179.8 um). The
+       cells by kind tell logic from the clock tree and repair buffers, whose
+       distance is reported; the kinds were seen to fail on an empty and on a
+       foreign synthesized netlist
    * - REL2-3
      - The clock procedures and the clock figures skip a cell that drives no net, so
        spare flip-flops with open outputs escape balancing and the spread figure. A
@@ -370,6 +373,10 @@ finding was taken into the plan (specification, Spare cells).
      - medium
      - Each group's flip-flops hang on a clock gate of the group's own, enable tied
        low, fed from the clock of the registers around it at the depth of their gates.
+       At the top each gate is hung after the taps are balanced, on the lowest tree
+       net above its nearest ungated register that brings its flip-flops by the
+       registers' mean, and buffers behind the gate take them to the mean (runs
+       ``rel2-d2`` to ``rel2-d4``).
      - The figures' check that every spare flip-flop lies behind its group's gate and
        the gate in its clock's tree
    * - REL2-7

@@ -512,6 +512,26 @@ commit named. An empty cell means the run does not give the figure.
      - 0
      - 0
      - 303,344
+   * - rel2-d3
+     - 8326b54
+     - ``dse_top`` with spares
+     - spare gates on the tree as sinks; figures FAIL (spread 0.657 ns)
+     - +0.562 (flow)
+     - 0
+     - +0.085 (flow, fast)
+     - 
+     - 
+     - 
+   * - rel2-d4
+     - f5a2d40
+     - ``dse_top`` with spares
+     - tree stage: spare gates hung after the taps; ``clk_core`` 1.752 to 2.039 ns (estimated)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - bench-m4
      - 2e3fdb5
      - RTL at 26
@@ -601,4 +621,4 @@ Records
 - ``signoff-3``, ``top-r7``, ``signoff-4``, ``top-r8`` and ``signoff-5``: A short under a fixed clock trunk, and release 1.0
 - ``clock-t1``, ``clock-t2``, ``slice-s6``, ``top-r9``, ``top-r10``, ``slice-s7``, ``top-r11``, ``slice-s8``, ``top-r12`` and ``signoff-6``: The designed clk_core distribution, the trunk re-route and release 1.1
 - ``eco-p1``, ``eco-e1`` to ``eco-e11``, ``eco-s1`` and ``signoff-7``: ECO 1 on release 1.1's top, and release 1.2
-- ``rel2-d1`` and ``rel2-d2``: Release 2.0 development: spare cells and the flow items
+- ``rel2-d1`` to ``rel2-d4``: Release 2.0 development: spare cells and the flow items

@@ -1,5 +1,5 @@
-Release 2.0 development: spare cells and the flow items (rel2-d1, rel2-d2)
-===========================================================================
+Release 2.0 development: spare cells and the flow items (rel2-d1 to rel2-d4)
+=============================================================================
 
 These runs build both levels with ECO 1 in the RTL, the spare cells of the
 specification's Spare cells section and the flow changes of its section Flow changes
@@ -258,3 +258,92 @@ nearest early net above the functional gates. The picture shows the groups (ECO
 blocks green, clusters yellow):
 
 .. image:: rel2-d2_dse_top_spares.png
+
+Top spare gates on the tree (rel2-d3)
+-------------------------------------
+
+Commit 8326b54. The slice of this session's working build (the flow of rel2-d2's
+slice) and the top's placement and scan stages of d47b5fa, which 8326b54 does not
+change, then the top's tree, repair, route and finish stages run by hand
+(``flow/stages/cts.tcl`` and the next stages with ``BLOCK=dse_top``). The top put the
+spare gates back on their clock ports' nets before its trunk was built, so that the
+``clk_core`` taps took them as sinks and ``balance_core_taps`` fed each from a net above
+like a functional gate, and the trees of ``clk_pix`` and ``hclk`` took theirs as sinks.
+The tree stage sized its buffers with the spare enables open, where before it had read
+``-inf`` arrivals from the spare flip-flops (FLW-0035 ``registers clocked -inf to
+2.141 ns``).
+
+At the tree stage (placement estimates, slow), the spare flip-flops lay among the
+registers: ``clk_core`` 1.831 to 2.141 ns with the spares at 1.923 to 2.083 ns, and the
+spares of ``clk_pix`` and ``hclk`` at most 0.064 ns after their latest register. The
+main route ended with no violation, and the finish stage's report gave setup +0.562
+ns (slow) and hold +0.085 ns (fast). The trunk shares passed (``clk_core`` worst path
+95.3%, to ``sram_clock_4``; ``clk_pix`` 97.9%; ``hclk`` 98.5%). The figures failed:
+
+::
+
+    figure spare_largest_distance 366.7 um
+    FAIL reach: wire14624 is 366.7 um from the nearest spare (spare_c71_a21oi_1_0), more than 150 um, and 44 logic cells in all lie beyond that
+    figure clk_core_slow_register_insertion_mean 2.177 ns
+    figure clk_core_slow_all_register_insertion_min 1.711 ns
+    figure clk_core_slow_all_register_insertion_max 2.368 ns
+    figure clk_core_slow_all_register_spread 0.657 ns
+
+- Reach. The 44 cells beyond 150 um were repair buffers on long nets. The logic's
+  largest distance was 125.1 um once the figures gave cells by kind (commit 62b4895),
+  and the rule is judged on logic and other added cells (specification, Spare
+  cells). Cells by kind: logic 13,465, spares 1,199, ties 1,063 (371 of them the
+  spares'), clock tree 1,064, repair buffers 6,029, fill 170,176, antenna diodes 539.
+- Clock. The top's registers came 0.15 ns later than in rel2-d2 (mean 2.177 against
+  2.028 ns), against the slices' least insertion (1.711 ns), and the spread reached
+  0.657 ns.
+
+The 76 ``clk_core`` spare gates fed from above hung their buffers' inputs and long
+wires on leaf nets. A second tree stage on the same database (commit 62b4895) left
+the spare gates where the tree builder put them: the estimated mean stayed at 2.002
+ns (2.003 before), and one ECO block's flip-flops came at 2.263 ns. The buffers were
+therefore not the cause. Both trials gave the taps' target as 1.880 ns.
+
+Top spare gates hung after the taps (rel2-d4)
+---------------------------------------------
+
+Commit f5a2d40, tree stage only, on the same database. The spare gates stay off the
+clock while the tree is built, as in the slice, and are hung once the taps are
+balanced (``hang_spare_gates`` in ``flow/dse_top/clock.tcl``):
+
+::
+
+    [INFO FLW-0120] Balancing 15 taps and 10 clock gates of clk_core to 1.726 ns at slow (estimated).
+    [INFO FLW-0146] Hung 86 spare clock gates on the trees above their nearest registers.
+    [INFO FLW-0145] Spare clock gates, pass 2: largest gap to the registers' mean 0.074 ns, 105 delay buffers so far.
+
+The taps' target fell from 1.880 to 1.726 ns: as sinks, the spare gates had made the
+taps' trees span the far groups. Measured on the tree stage's database with the spare
+enables opened (placement estimates, slow):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - clock
+     - registers, min / mean / max (ns)
+     - spare flip-flops, min / max (ns)
+     - rel2-d3 registers, min / mean / max (ns)
+   * - ``clk_core``
+     - 1.752 / 1.876 / 2.039
+     - 1.812 / 1.998
+     - 1.831 / 2.003 / 2.141
+   * - ``clk_pix``
+     - 0.605 / 0.618 / 0.692
+     - 0.676 / 0.692
+     - 0.693 / 0.708 / 0.772
+   * - ``hclk``
+     - 0.607 / 0.634 / 0.677
+     - 0.649 / 0.677
+     - 0.704 / 0.728 / 0.773
+
+Each gate joins the lowest net above its nearest ungated register's leaf at which its
+flip-flops arrive by the registers' mean. The steps between levels are coarse, so most
+gates come early at that net (``spare_c82``: 1.435 ns against 1.725 ns, three levels
+above the leaf), and the buffers behind the gate take them to the mean. This flow is
+the release run's.
