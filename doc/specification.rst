@@ -879,7 +879,7 @@ slot, valid and chain control.
      - 20
    * - ``dse_top``
      - 3
-     - 83
+     - 82
 
 Placement. The groups are placed by query from the floorplan and the global placement,
 and not by coordinates. The floorplan cuts the rows under every macro and its halo,
@@ -891,11 +891,13 @@ spread of a legalized group and the later moves of the logic. The ECO blocks the
 their places, and a grid point goes again where every 10 um bin of logic cells that it
 reaches is reached by another group too. In the slice the band is the whole core, and
 the grid is 5 x 5 at 134.5 um pitch, of which the ECO block at the centre makes five
-points redundant. At the top the bands give 83 clusters beside the three ECO blocks
-(run ``rel2-d2``): 74 on ``clk_core``, 6 on ``clk_pix`` and 3 on ``hclk``. The count
-follows the global placement, which decides where logic lies, so a placement change
-can move it by a cluster or two (84 in an earlier placement of the same netlist),
-and the table is restated from the release run. The flow writes every group's name,
+points redundant. At the top the bands give 82 clusters beside the three ECO blocks in
+the release run (``signoff-8``): 73 on ``clk_core``, 6 on ``clk_pix`` and 3 on
+``hclk``. The count follows the global placement, which decides where logic lies and
+starts from the slices' views, so a placement change can move it by a cluster or two
+(83 in runs ``rel2-d2`` to ``rel2-d4``, with the slice of the flow before the release,
+and 84 in an earlier placement of the same netlist), and the table is
+restated from the release run. The flow writes every group's name,
 kind, place and clock to ``reports/spares.txt`` of each level.
 
 Rules:

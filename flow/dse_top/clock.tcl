@@ -453,16 +453,17 @@ proc separate_scan_enables {} {
 # each gate itself once the taps are balanced. The gate gets a buffer beside
 # it, whose input joins a net of the tree above the nearest register that
 # no gate clocks: the lowest above that register's leaf at which the gate's
-# flip-flops arrive no later than the mean of the clock's registers. The
-# long wire to the buffer is then part of a net that feeds buffers only,
-# which the router takes on the trunk layers, and no leaf net gets it. The
+# flip-flops arrive no later than the mean of the clock's registers, among
+# the nets with room under the fanout limit of 8. The long wire to the
+# buffer is then part of a net that feeds buffers only, which the router
+# takes on the trunk layers, and no leaf net gets it. The
 # buffers behind the gate (attach_spare_gates) then bring its flip-flops up
 # to the mean. The enables stay open for the timer until the tree stage
 # has sized its buffers.
 set spare_hang_buffer sg13g2_buf_2
 
 proc hang_spare_gates {} {
-  global detached_spare_gates spare_hang_buffer
+  global detached_spare_gates spare_hang_buffer spare_clock_fanout
   set block [ord::get_db_block]
   open_spare_enables
   set_propagated_clock [all_clocks]
@@ -508,6 +509,11 @@ proc hang_spare_gates {} {
     set target [dict get $targets $port]
     set chosen ""
     foreach level [lsearch -all $ancestors *] {
+      # A net whose loads reach the fanout limit takes no more.
+      set tree_net [lindex $ancestors $level]
+      if {[llength [keep_where iterm [$tree_net getITerms] {![$iterm isOutputSignal]}]] >= $spare_clock_fanout} {
+        continue
+      }
       set input [$buffer findITerm A]
       if {[$input getNet] ne "NULL"} {
         $input disconnect
@@ -520,6 +526,9 @@ proc hang_spare_gates {} {
       if {$arrival <= $target} {
         break
       }
+    }
+    if {$chosen eq ""} {
+      utl::error FLW 148 "No tree net above [$register getName] has room under the fanout limit for [$gate getName]."
     }
     lassign $chosen level arrival
     utl::info FLW 149 [format "%s: fed from %s, %d levels above the leaf of %s, flip-flops at %.3f ns against the %s registers' mean of %.3f ns." \
