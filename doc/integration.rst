@@ -25,7 +25,9 @@ outline, the pins, the floorplan, the clock plan and the constraints of release 
 For chip software ``DROP_COUNT`` behaves as in release 1.2. The slice's and the top's
 views will be rebuilt, so every timing figure, the port budgets' mean arrivals and the
 power of this section come from the release run, which has not been made. No release
-2.0 view is handed off yet.
+2.0 view is handed off yet. In run ``signoff-8`` (the run records, Release 2.0 run) the
+slice was signed off and the top was not; the slice's figures there are setup +2.833
+ns, hold +0.113 ns and 23.731 mW, with the outline and pins of release 1.1.
 
 The spares let a later change be made in the metal and via layers alone. Each group
 (specification, Spare cells) holds gates, flip-flops behind a clock gate of its own,

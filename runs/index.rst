@@ -532,6 +532,16 @@ commit named. An empty cell means the run does not give the figure.
      - 
      - 
      - 
+   * - signoff-8
+     - f5a2d40
+     - both levels with spares
+     - make signoff, clean checkout, --record: slice PASS; top FAIL (fanout) and figures FAIL (cluster count)
+     - +2.833; +0.515
+     - 0
+     - +0.113; +0.108 (fast)
+     - 0
+     - 0
+     - 303,747; 404,065
    * - bench-m4
      - 2e3fdb5
      - RTL at 26
@@ -622,3 +632,4 @@ Records
 - ``clock-t1``, ``clock-t2``, ``slice-s6``, ``top-r9``, ``top-r10``, ``slice-s7``, ``top-r11``, ``slice-s8``, ``top-r12`` and ``signoff-6``: The designed clk_core distribution, the trunk re-route and release 1.1
 - ``eco-p1``, ``eco-e1`` to ``eco-e11``, ``eco-s1`` and ``signoff-7``: ECO 1 on release 1.1's top, and release 1.2
 - ``rel2-d1`` to ``rel2-d4``: Release 2.0 development: spare cells and the flow items
+- ``signoff-8``: Release 2.0 run: both levels with spares from a clean checkout

@@ -24,8 +24,11 @@ Releases 1.0 to 1.2 were signed off with the testbench of their own commits.
 
 Main is on its way to release 2.0, the next build of both levels' base layers: the
 change of release 1.2 is in `rtl/dse_ahb_regs.sv`, `tb/dse_tb.sv` is release 1.2's
-bench, and `eco/` and the level `dse_top_eco1` have left main. No release 2.0 layout
-is signed off yet; the figures below are release 1.2's.
+bench, `eco/` and the level `dse_top_eco1` have left main, and both levels carry spare
+cells. In run `signoff-8` (`make signoff` from a clean checkout of f5a2d40) the slice
+gave SIGNOFF PASS and the top failed one sign-off check (fanout) and its figures (the
+cluster count against the specification), both fixed in e980584; release 2.0 is not
+declared, and the figures below are release 1.2's.
 
 The RTL is frozen at 26 disparities a slice (see the specification, RTL freeze), with a
 680.40 um square slice and a 3,659.04 x 1,829.52 um top. A row takes five strip passes
@@ -150,31 +153,35 @@ yet, and the figures above stay release 1.2's):
   `rtl/dse_ahb_regs.sv`; `tb/dse_tb.sv` is release 1.2's bench; the hold bench
   (`make drop-hold`) runs on the RTL and on the top's final netlist; `eco/` and the
   level `dse_top_eco1` have left main.
-- Built, in development runs only (the run record Release 2.0 development): spare cells at both levels
-  (specification, Spare cells) with their figures (`scripts/spare_figures.tcl` in
-  `make figures-*`, `make spare-image-*`), each block's own ECO file, held trunks
-  written as the router reads them, narrow trunk windows first, the check that refuses
-  a net and a cell of one name, the top's own tree sizing procedure and one list
-  filter. The slice of run `rel2-d2` (commit 12518b4) ends its main route with no
-  violation and passes every sign-off check but `record`, with setup +2.941 ns, hold
-  +0.105 ns and 23.695 mW.
-- The top of `rel2-d2` ends its main route with no violation, but its figures fail:
-  45 cells that the flow adds after the spares lie up to 513.7 um from a spare, the
-  spread of every `clk_core` register is 0.528 ns against 0.50 ns, and the feed and
-  delay nets of far spare gates fall under the trunk share, all from the spare gates'
-  attachment to the clock. No sign-off run of that top was made.
-- Open: the release run of both levels; the cell figures by kind (logic, spares, ties,
-  clock tree, repair buffers, fill); the third attempt at the mean `clk_core` register
-  insertion; the top's spare flip-flops whose gates cannot be brought down to the
-  registers' mean (largest gap 0.396 ns at the tree stage of `rel2-d2`).
+- Built: spare cells at both levels (specification, Spare cells) with their figures
+  (`scripts/spare_figures.tcl` in `make figures-*`, which also gives the cells by kind:
+  logic, spares, ties, clock tree, repair buffers, other added cells, fill and antenna
+  diodes), `make spare-image-*`, each block's own ECO file, held trunks written as the
+  router reads them, narrow trunk windows first, the check that refuses a net and a
+  cell of one name, the top's own tree sizing procedure and one list filter. The
+  top's spare gates are hung on its tree after the taps are balanced (runs `rel2-d2`
+  to `rel2-d4` in the run record Release 2.0 development).
+- Run `signoff-8` (the run record Release 2.0 run): the slice gave SIGNOFF PASS with
+  every project script passing: setup +2.833 ns, hold +0.113 ns, 23.731 mW, 21 spare
+  groups, every logic cell within 127.4 um of a spare. Its setup is 0.005 ns short of
+  the release's target of release 1.2's within 0.05 ns (`signoff/pending`). Both main
+  routes ended with no violation.
+- The top of `signoff-8` failed the fanout items (spare feed buffers on full tree
+  nets) and the figures' cluster count (82 against the specification's 83); commit
+  e980584 fixes both. Its other figures, not signed off: setup +0.515 ns, hold +0.108
+  ns, 135.03 mW, `clk_core` mean insertion 2.018 ns, skew 0.731 / 0.314 ns from two
+  host reset synchronizer registers 0.30 ns ahead of the rest, worst trunk path 92.6%.
+  These miss release 2.0's setup target and release 1.1's clock targets, and are in
+  `signoff/pending` as open.
+- Open: the top's rebuild and sign-off on e980584, the release runs of both levels,
+  `make slice-model-check` and `make handoff` on them, the AHB-Lite port margins (not
+  measured since the ECO timing script left main), and the integration notes' figures
+  of release 2.0.
 - The sign-off bench does not reach the hold of `DROP_COUNT` at 65,535, since it may
   not load the count registers; `make drop-hold` stands in (`signoff/pending`, a
   `tool:` row), and `make bench-wrap` reaches the hold by real drops.
-- Release 1.2's `hclk` and AHB-Lite margins (0.024 ns and 0.070 ns less setup than
-  release 1.1's on the inputs and outputs) become release 2.0's target of release
-  1.1's margins within 0.05 ns.
 - The mean `clk_core` register insertion of release 1.1 (2.006 ns against 2.0 ns)
-  stays in `signoff/pending`.
+  stays in `signoff/pending`, with its third attempt.
 
 Closed: the RTL at 26 disparities a slice, the model, the bench with its tests at the
 ports, coverage and mutants (every survivor caught or shown equivalent in the bench's
