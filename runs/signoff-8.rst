@@ -149,3 +149,10 @@ Their cause was not found in this session. The worst ``clk_core`` trunk path end
 spares 1,186, ties 1,059, clock tree 1,011, repair buffers 5,832, fill 170,563,
 antenna diodes 550. The logic's largest distance to a spare is 125.2 um; repair
 buffers on long nets lie up to 385.6 um away.
+
+The top of this run (``final.png`` of its GDS stage, and ``flow/stages/spare_image.tcl``
+on its final database; ECO blocks green, clusters yellow):
+
+.. image:: signoff-8_dse_top_route.png
+
+.. image:: signoff-8_dse_top_spares.png
