@@ -373,9 +373,9 @@ finding was taken into the plan (specification, Spare cells).
      - medium
      - Each group's flip-flops hang on a clock gate of the group's own, enable tied
        low, fed from the clock of the registers around it at the depth of their gates.
-       At the top each gate is hung after the taps are balanced, on the lowest tree
-       net above its nearest ungated register that brings its flip-flops by the
-       registers' mean, and buffers behind the gate take them to the mean (runs
+       At the top each gate is hung once the tree is done, on the lowest tree net
+       with room above its nearest ungated register that brings its flip-flops by
+       the registers' mean, and buffers behind the gate take them to the mean (runs
        ``rel2-d2`` to ``rel2-d4``).
      - The figures' check that every spare flip-flop lies behind its group's gate and
        the gate in its clock's tree

@@ -938,10 +938,15 @@ Rules:
   built, the gates became sinks of the taps' trees, which then spanned the far groups
   too: the taps' target rose from 1.726 to 1.880 ns and the top's registers came
   0.15 ns later (run ``rel2-d3``). The top therefore takes the gates off the clock
-  like the slice and, once the taps are balanced, gives each gate a buffer beside it
+  like the slice and, once the tree is done (taps, slices, SRAMs and port registers),
+  gives each gate a buffer beside it
   whose input joins a net of the tree above the nearest register that no gate
   clocks: the lowest net above that register's leaf at which the gate's flip-flops
-  arrive no later than the mean of the clock's registers. The long wire to the
+  arrive no later than the mean of the clock's registers, on a net with room under
+  the fanout limit of 8. The gates come last so that they take no room that a
+  functional tap needs: in run ``signoff-8`` a gate's buffer took the net above the
+  host reset registers, whose port tap then went a level higher and clocked them
+  0.30 ns ahead of the rest. The long wire to the
   buffer is then part of a net that feeds buffers only, which the router takes on the
   trunk layers, and no leaf net gets it. The buffers behind the gate then bring its
   flip-flops to the mean, as in the slice.

@@ -450,7 +450,7 @@ proc separate_scan_enables {} {
 # rel2-d2). Left on the clock while the tree was built, the gates became
 # sinks of the taps' trees, which then spanned the far groups too, and the
 # top's registers came 0.15 ns later (run rel2-d3). The top therefore hangs
-# each gate itself once the taps are balanced. The gate gets a buffer beside
+# each gate itself once the tree is done. The gate gets a buffer beside
 # it, whose input joins a net of the tree above the nearest register that
 # no gate clocks: the lowest above that register's leaf at which the gate's
 # flip-flops arrive no later than the mean of the clock's registers, among
@@ -737,7 +737,6 @@ proc after_clock_tree {} {
   global detached_sram_clocks sram_clock_buffer sram_clock_lead
   split_wide_clock_nets
   balance_core_taps
-  hang_spare_gates
   tap_slices
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $sram_clock_buffer]
@@ -823,6 +822,12 @@ proc after_clock_tree {} {
   }
   utl::info FLW 63 "Gave [dict size $taps] SRAMs a clock buffer on the register tree."
   align_port_registers
+  # The spare gates come last, so that they take no room under the fanout
+  # limit that a functional tap needs: in run signoff-8 a spare gate's
+  # buffer took the net two levels above the host reset registers, and the
+  # port register alignment went a level further up and clocked them 0.30
+  # ns ahead of every other clk_core register.
+  hang_spare_gates
 }
 
 # BALANCE OF THE TAPS
