@@ -144,7 +144,10 @@ Figures of this top, which is not signed off (sign-off run and figures script):
 The slow skew comes from two registers of the host reset synchronizer
 (``u_host_reset_sync.stage[0]`` and ``host_reset_n``) at 1.575 ns, 0.30 ns ahead of every
 other ``clk_core`` register, read on the final database with the spare enables open.
-Their cause was not found in this session. The worst ``clk_core`` trunk path ends at
+``spare_c14``'s feed buffer had taken ``clknet_1_1_0_clock_broadcast_3_0_net``, two
+levels above their leaf, so the port register alignment that followed tapped them three
+levels up (FLW-0071: ``clock 1.836 ns, now 1.377 ns, against a mean of 1.767 ns, tap 3
+levels up``). Commit 9b50c77 hangs the spare gates after the port registers' taps. The worst ``clk_core`` trunk path ends at
 ``clock_spare_delayed_77``, a spare gate's delay chain. Cells by kind: logic 13,465,
 spares 1,186, ties 1,059, clock tree 1,011, repair buffers 5,832, fill 170,563,
 antenna diodes 550. The logic's largest distance to a spare is 125.2 um; repair
