@@ -454,7 +454,8 @@ proc separate_scan_enables {} {
 # it, whose input joins a net of the tree above the nearest register that
 # no gate clocks: the lowest above that register's leaf at which the gate's
 # flip-flops arrive no later than the mean of the clock's registers, among
-# the nets with room under the fanout limit of 8. The long wire to the
+# the nets with room under the fanout limit of 8. Where every net above the
+# nearest register is full, the next nearest register's nets are tried. The long wire to the
 # buffer is then part of a net that feeds buffers only, which the router
 # takes on the trunk layers, and no leaf net gets it. The
 # buffers behind the gate (attach_spare_gates) then bring its flip-flops up
@@ -496,10 +497,9 @@ proc hang_spare_gates {} {
     if {![dict exists $leaves $port]} {
       utl::error FLW 148 "No register of $port hangs below a tree buffer, to hang [$gate getName] near."
     }
-    set nearest [lindex [lsort -real -index 0 [lmap leaf [dict get $leaves $port] {
+    set ranked [lsort -real -index 0 [lmap leaf [dict get $leaves $port] {
       list [manhattan $gate [lindex $leaf 0]] $leaf
-    }]] 0 1]
-    lassign $nearest register ancestors
+    }]]
     set buffer [place_buffer clock_spare_feed_[incr count] $spare_hang_buffer \
       {*}[lmap value [$gate getLocation] {ord::dbu_to_microns $value}]]
     set net [clock_net clock_spare_fed_$count]
@@ -507,32 +507,49 @@ proc hang_spare_gates {} {
     [$gate findITerm CLK] connect $net
     set flops [spare_flops_of $gate]
     set target [dict get $targets $port]
+    # The nearest registers first; where every net above one is full, the
+    # next. A net tried once is not tried again.
     set chosen ""
-    foreach level [lsearch -all $ancestors *] {
-      # A net whose loads reach the fanout limit takes no more.
-      set tree_net [lindex $ancestors $level]
-      if {[llength [keep_where iterm [$tree_net getITerms] {![$iterm isOutputSignal]}]] >= $spare_clock_fanout} {
-        continue
+    set tried {}
+    foreach entry [lrange $ranked 0 31] {
+      lassign [lindex $entry 1] register ancestors
+      foreach level [lsearch -all $ancestors *] {
+        # A net whose loads reach the fanout limit takes no more.
+        set tree_net [lindex $ancestors $level]
+        if {[dict exists $tried $tree_net]
+            || [llength [keep_where iterm [$tree_net getITerms] {![$iterm isOutputSignal]}]] >= $spare_clock_fanout} {
+          continue
+        }
+        dict set tried $tree_net 1
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} {
+          $input disconnect
+        }
+        $input connect $tree_net
+        estimate_parasitics -placement
+        set arrival [tcl::mathfunc::max {*}[lmap flop $flops {clock_pin_arrival $flop}]]
+        if {$chosen eq "" || $arrival < [lindex $chosen 1]} {
+          set chosen [list $tree_net $arrival $register [expr {$level + 1}]]
+        }
+        # Higher nets come only earlier.
+        if {$arrival <= $target} {
+          set chosen [list $tree_net $arrival $register [expr {$level + 1}]]
+          break
+        }
       }
-      set input [$buffer findITerm A]
-      if {[$input getNet] ne "NULL"} {
-        $input disconnect
-      }
-      $input connect [lindex $ancestors $level]
-      estimate_parasitics -placement
-      set arrival [tcl::mathfunc::max {*}[lmap flop $flops {clock_pin_arrival $flop}]]
-      set chosen [list $level $arrival]
-      # Higher nets come only earlier.
-      if {$arrival <= $target} {
+      if {$chosen ne "" && [lindex $chosen 1] <= $target} {
         break
       }
     }
     if {$chosen eq ""} {
-      utl::error FLW 148 "No tree net above [$register getName] has room under the fanout limit for [$gate getName]."
+      utl::error FLW 148 "No tree net above the 32 registers nearest [$gate getName] has room under the fanout limit."
     }
-    lassign $chosen level arrival
+    lassign $chosen tree_net arrival register levels
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $tree_net
     utl::info FLW 149 [format "%s: fed from %s, %d levels above the leaf of %s, flip-flops at %.3f ns against the %s registers' mean of %.3f ns." \
-      [$gate getName] [[lindex $ancestors $level] getName] [expr {$level + 1}] [$register getName] $arrival $port $target]
+      [$gate getName] [$tree_net getName] $levels [$register getName] $arrival $port $target]
   }
   utl::info FLW 146 "Hung $count spare clock gates on the trees above their nearest registers."
 }
