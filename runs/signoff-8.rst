@@ -159,3 +159,12 @@ on its final database; ECO blocks green, clusters yellow):
 .. image:: signoff-8_dse_top_route.png
 
 .. image:: signoff-8_dse_top_spares.png
+
+Record
+------
+
+The slice's figures in ``runs/signoff.csv`` come from a second sign-off run of the
+slice with ``--record`` on the same databases (``make signoff-run-dse_slice
+SIGNOFF_RECORD=--record`` in the run's clone), which again gave SIGNOFF PASS with the
+same figures; the first run's file was overwritten in the clone before it was copied.
+The top's rows stay release 1.2's until a top is signed off.

@@ -1,17 +1,17 @@
 name,figure,value
 dse_slice,bench_row_cycles,4615
-dse_slice,cell_area_um2,298855
+dse_slice,cell_area_um2,303747
 dse_slice,core_area_um2,452471
 dse_slice,die_area_um2,462944
 dse_slice,excepted_endpoints,0
 dse_slice,exceptions,1
-dse_slice,hold_slack_ns,0.112665
+dse_slice,hold_slack_ns,0.112944
 dse_slice,period_ns,8.474
-dse_slice,power_mw,24.0908
-dse_slice,setup_slack_ns,2.88805
+dse_slice,power_mw,23.731
+dse_slice,setup_slack_ns,2.83342
 dse_slice,synth_cells,14630
 dse_slice,timed_endpoints,14016
-dse_slice,wire_length_um,551138
+dse_slice,wire_length_um,562646
 dse_top,bench_row_cycles,4615
 dse_top,cell_area_um2,385164
 dse_top,core_area_um2,6.65263e+06
