@@ -455,7 +455,8 @@ proc separate_scan_enables {} {
 # no gate clocks: the lowest above that register's leaf at which the gate's
 # flip-flops arrive no later than the mean of the clock's registers, among
 # the nets with room under the fanout limit of 8. Where every net above the
-# nearest register is full, the next nearest register's nets are tried. The long wire to the
+# nearest register is full, the next nearest register's nets are tried, up
+# to the clock port's own net, which feeds the root buffer alone. The long wire to the
 # buffer is then part of a net that feeds buffers only, which the router
 # takes on the trunk layers, and no leaf net gets it. The
 # buffers behind the gate (attach_spare_gates) then bring its flip-flops up
@@ -482,8 +483,8 @@ proc hang_spare_gates {} {
       continue
     }
     set ancestors [tree_ancestors [[$inst findITerm CLK] getNet] [[$block findBTerm $port] getNet]]
-    if {[llength $ancestors] > 2} {
-      dict lappend leaves $port [list $inst [lrange $ancestors 1 end-1]]
+    if {[llength $ancestors] > 1} {
+      dict lappend leaves $port [list $inst [lrange $ancestors 1 end]]
     }
   }
   set targets {}
