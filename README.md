@@ -27,8 +27,9 @@ change of release 1.2 is in `rtl/dse_ahb_regs.sv`, `tb/dse_tb.sv` is release 1.2
 bench, `eco/` and the level `dse_top_eco1` have left main, and both levels carry spare
 cells. In run `signoff-8` (`make signoff` from a clean checkout of f5a2d40) the slice
 gave SIGNOFF PASS and the top failed one sign-off check (fanout) and its figures (the
-cluster count against the specification), both fixed in e980584; release 2.0 is not
-declared, and the figures below are release 1.2's.
+cluster count against the specification). Commits e980584 to 7f30b91 change both and
+hang the top's spare gates after its port register taps; no top of those commits is
+signed off yet. Release 2.0 is not declared, and the figures below are release 1.2's.
 
 The RTL is frozen at 26 disparities a slice (see the specification, RTL freeze), with a
 680.40 um square slice and a 3,659.04 x 1,829.52 um top. A row takes five strip passes
@@ -167,13 +168,14 @@ yet, and the figures above stay release 1.2's):
   the release's target of release 1.2's within 0.05 ns (`signoff/pending`). Both main
   routes ended with no violation.
 - The top of `signoff-8` failed the fanout items (spare feed buffers on full tree
-  nets) and the figures' cluster count (82 against the specification's 83); commit
-  e980584 fixes both. Its other figures, not signed off: setup +0.515 ns, hold +0.108
-  ns, 135.03 mW, `clk_core` mean insertion 2.018 ns, skew 0.731 / 0.314 ns from two
-  host reset synchronizer registers 0.30 ns ahead of the rest, worst trunk path 92.6%.
-  These miss release 2.0's setup target and release 1.1's clock targets, and are in
-  `signoff/pending` as open.
-- Open: the top's rebuild and sign-off on e980584, the release runs of both levels,
+  nets) and the figures' cluster count (82 against the specification's 83). Its other
+  figures, not signed off: setup +0.515 ns, hold +0.108 ns, 135.03 mW, `clk_core`
+  mean insertion 2.018 ns, skew 0.731 / 0.314 ns from two host reset synchronizer
+  registers that a spare gate's buffer pushed 0.30 ns ahead of the rest, worst trunk
+  path 92.6%. These miss release 2.0's setup target and release 1.1's clock targets,
+  and are in `signoff/pending` as open. Commits e980584 to 7f30b91 restate the
+  cluster count and hang the spare gates on nets with room, after the port taps.
+- Open: the top's rebuild and sign-off on those commits, the release runs of both levels,
   `make slice-model-check` and `make handoff` on them, the AHB-Lite port margins (not
   measured since the ECO timing script left main), and the integration notes' figures
   of release 2.0.
