@@ -1,4 +1,4 @@
-Release 2.0 development: spare cells and the flow items (rel2-d1 to rel2-d4)
+Release 2.0 development: spare cells and the flow items (rel2-d1 to rel2-d5)
 =============================================================================
 
 These runs build both levels with ECO 1 in the RTL, the spare cells of the
@@ -347,3 +347,29 @@ flip-flops arrive by the registers' mean. The steps between levels are coarse, s
 gates come early at that net (``spare_c82``: 1.435 ns against 1.725 ns, three levels
 above the leaf), and the buffers behind the gate take them to the mean. This flow is
 the release run's.
+
+Top spare gates after the port taps (rel2-d5)
+---------------------------------------------
+
+Commit 7f30b91, in run ``signoff-8``'s clone: the top's tree, repair and route stages
+run by hand (``flow/stages/*.tcl`` with ``BLOCK=dse_top``) on that run's scan-stage
+database, with the slice of ``signoff-8``. The spare gates are hung after the SRAM and
+port register taps, on nets with room under the fanout limit (then the next nearest
+registers' nets, then the port's net). Two earlier starts of the tree stage stopped
+with FLW-0148, where every net near a ``clk_pix`` spare gate was full (9b50c77 and
+47b37de). This time the host reset registers kept their own tap: only one group of
+port registers got a clock buffer (FLW-0071, ``core_released``), against two in
+``signoff-8``.
+
+At the tree stage, with the spare enables open (placement estimates, slow),
+``clk_core`` lay at 1.715 to 2.040 ns (mean 1.886 ns) with the spare flip-flops at 1.853
+to 1.979 ns. The ``clk_pix`` spares came up to 0.818 ns, against 0.673 to 0.818 ns for
+the clock's registers, and the ``hclk`` spares up to 0.704 ns, within that clock's range.
+The buffers behind the spare gates took the largest gap to the mean from 0.520 to
+0.059 ns in three passes, with 152 delay buffers. Global route gave setup +0.560 ns,
+and -0.089 ns after hold repair (slow). The main route ended with no violation, as
+did the three antenna rounds.
+
+The finish stage, the figures, the trunk shares and a sign-off run of this top were
+not run before this session's work had to land. The top's sign-off on these commits
+is open.
