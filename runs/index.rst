@@ -545,10 +545,10 @@ commit named. An empty cell means the run does not give the figure.
    * - rel2-d5
      - 7f30b91
      - ``dse_top`` with spares
-     - tree, repair and route by hand: spare gates after the port taps; main route 0 violations
-     - +0.560 (global route)
+     - tree to finish by hand: spare gates after the port taps; main route 0 violations
+     - +0.689 (flow)
      - 0
-     - 
+     - +0.100 (flow, fast)
      - 
      - 
      - 

@@ -370,6 +370,9 @@ The buffers behind the spare gates took the largest gap to the mean from 0.520 t
 and -0.089 ns after hold repair (slow). The main route ended with no violation, as
 did the three antenna rounds.
 
-The finish stage, the figures, the trunk shares and a sign-off run of this top were
-not run before this session's work had to land. The top's sign-off on these commits
-is open.
+The finish stage then ended each of its routes with no violation, and its report
+gave setup +0.689 ns at slow and hold +0.100 ns at fast (the flow's estimate on
+extracted parasitics; ``signoff-8``'s top read +0.379 and +0.066 ns there and +0.515 and
++0.108 ns in its sign-off run). The figures, the trunk shares and a sign-off run of
+this top were not finished before this session's work had to land, so the top's
+sign-off on these commits is open.
