@@ -193,6 +193,12 @@ scanshift-dse_top: $(TOP)/final.v $(TOP)/scan_chains.txt $(SLICE)/final.v $(SLIC
 # The top with the slices' netlists and parasitics, at the slow and the
 # fast corner, in both modes.
 .PHONY: flat-timing
+# hclk and the AHB-Lite ports against release 2.0's margin target, on the
+# top's final layout with the slices' views.
+.PHONY: ahb-margins
+ahb-margins: $(TOP)/final.odb $(TOP)/final_slow.spef $(TOP)/final_fast.spef $(SLICE)/dse_slice_slow.lib $(SLICE)/dse_slice_fast.lib
+	bash scripts/ahb_margins/run.sh $(TOP) constraints/dse_top/func.sdc build/ahb_margins/report.txt
+
 flat-timing: $(TOP)/final.v $(SLICE)/final.v $(TOP)/final_slow.spef $(TOP)/final_fast.spef $(SLICE)/final_slow.spef $(SLICE)/final_fast.spef
 	bash scripts/flat_timing/run.sh $^
 
@@ -216,7 +222,7 @@ signoff-run-dse_slice signoff-run-dse_top: signoff-run-%:
 signoff-run-dse_slice: backend-dse_slice
 signoff-run-dse_top: backend-dse_top
 signoff-scripts-dse_slice: xcheck xcheck-synth scanshift-dse_slice figures-dse_slice trunk-dse_slice
-signoff-scripts-dse_top: xcheck-final scanshift-dse_top flat-timing figures-dse_top trunk-dse_top reserved-gds-dse_top drop-hold
+signoff-scripts-dse_top: xcheck-final scanshift-dse_top flat-timing figures-dse_top trunk-dse_top reserved-gds-dse_top drop-hold ahb-margins
 
 signoff:
 	$(MAKE) -j 2 backend-dse_slice synth-dse_top
