@@ -53,3 +53,11 @@ set hold_margin 0.05                 ;# ns, the fast corner's RC spread and the 
 # repair before detailed routing keeps that much more.
 set route_hold_margin 0.11
 set setup_margin 0.0
+# The repair after the tree keeps a margin near release 1.2's sign-off
+# setup slack (+2.888 ns), so that the slack that placement leaves is not
+# lost to a few weak paths. In run signoff-8 the worst path (+2.833 ns at
+# sign-off, +2.671 ns on this stage's placement estimate) ran through two
+# sg13g2_buf_1 fanout buffers at 55 and 61 fF, which a margin of 0.0 left
+# alone. At 2.75 ns the repair resizes those two cells and nothing else,
+# and sign-off read +2.973 ns (development run rel2-d6).
+set repair_setup_margin 2.75

@@ -19,7 +19,13 @@ report_corner_timing cts $build/reports/cts.txt
 # TIMING REPAIR
 # Both corners are loaded, so hold is repaired at the fast corner without
 # breaking setup at the slow one.
-repair_timing -setup -setup_margin $setup_margin
+# A block may give this repair a setup margin of its own, in
+# repair_setup_margin; the later repairs keep setup_margin.
+if {[info exists repair_setup_margin]} {
+  repair_timing -setup -setup_margin $repair_setup_margin
+} else {
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 
 set_cell_padding
