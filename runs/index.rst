@@ -552,6 +552,16 @@ commit named. An empty cell means the run does not give the figure.
      - 
      - 
      - 
+   * - rel2-d6
+     - 6c4a89e
+     - ``dse_slice`` with spares
+     - scan stage to views, 4 threads, repair setup margin 2.75 ns; sign-off timing only
+     - +2.973
+     - 0
+     - +0.113 (fast)
+     - 
+     - 
+     - 
    * - bench-m4
      - 2e3fdb5
      - RTL at 26
@@ -641,5 +651,5 @@ Records
 - ``signoff-3``, ``top-r7``, ``signoff-4``, ``top-r8`` and ``signoff-5``: A short under a fixed clock trunk, and release 1.0
 - ``clock-t1``, ``clock-t2``, ``slice-s6``, ``top-r9``, ``top-r10``, ``slice-s7``, ``top-r11``, ``slice-s8``, ``top-r12`` and ``signoff-6``: The designed clk_core distribution, the trunk re-route and release 1.1
 - ``eco-p1``, ``eco-e1`` to ``eco-e11``, ``eco-s1`` and ``signoff-7``: ECO 1 on release 1.1's top, and release 1.2
-- ``rel2-d1`` to ``rel2-d5``: Release 2.0 development: spare cells and the flow items
+- ``rel2-d1`` to ``rel2-d6``: Release 2.0 development: spare cells and the flow items
 - ``signoff-8``: Release 2.0 run: both levels with spares from a clean checkout

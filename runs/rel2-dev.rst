@@ -1,4 +1,4 @@
-Release 2.0 development: spare cells and the flow items (rel2-d1 to rel2-d5)
+Release 2.0 development: spare cells and the flow items (rel2-d1 to rel2-d6)
 =============================================================================
 
 These runs build both levels with ECO 1 in the RTL, the spare cells of the
@@ -388,5 +388,91 @@ did the trunk shares:
 Against release 1.1's clock targets, the slow skew (0.398 of 0.40 ns) and the worst
 trunk path (95.9% of 95%) are met. The fast skew (0.210 against 0.20 ns), the spread of
 every ``clk_core`` register (0.561 against 0.50 ns) and the mean insertion (2.082
-against 2.0 ns) are missed. No sign-off run of this top was made before this session's
-work had to land, so the top's sign-off on these commits is open.
+against 2.0 ns) are missed. No sign-off run of this top was made.
+
+Where the top's register insertion comes from (tree stage probe)
+----------------------------------------------------------------
+
+The tree stage of commit 7d23a24 run again on ``rel2-d5``'s scan-stage database (4
+threads) with a report added after each step: the mean late arrival of the registers
+below each tap, and of every ``clk_core`` register, on placement estimates at slow.
+The probe is a scratch copy of ``flow/stages/cts.tcl`` and ``flow/dse_top/clock.tcl``,
+not committed. It stopped at ``report_cts`` (its build folder had no ``reports/``),
+after the spare delay chains, so legalization and buffer sizing were not probed
+apart; ``rel2-d5``'s own tree-stage and routed databases give the last two rows, read
+over every ``clk_core`` register but the spare flip-flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - after
+     - mean (ns)
+     - what it changes
+   * - the tree builder
+     - 1.649
+     - taps from 1.101 (``clock_merge_3_7``, 5 registers) to 1.673 ns
+   * - ``split_wide_clock_nets``
+     - 1.688
+     -
+   * - ``balance_core_taps``
+     - 1.705
+     - every tap within 1.671 to 1.760 ns of the target 1.708 ns
+   * - ``tap_slices``
+     - 1.802
+     - +0.097 ns at every tap: the four slice clock buffers sit beside the slices'
+       pins and hang their wires, up to about 1.4 mm, on ``clock_spine``
+   * - SRAM clock taps
+     - 1.831
+     - +0.079 ns on broadcast tap 1, +0.050 ns on tap 0, 0 on tap 7
+   * - ``align_port_registers``
+     - 1.831
+     -
+   * - ``hang_spare_gates``
+     - 1.899
+     - +0.172 ns on broadcast tap 5, +0.144 ns on tap 7, +0.125 ns on tap 2, +0.011 ns
+       on merge tap 0: the feed buffers' wires load the nets that they hang on
+   * - spare delay chains
+     - 1.904
+     -
+   * - legalization and sizing (``rel2-d5``'s ``4_cts.odb``)
+     - 1.885
+     - taps from 1.763 to 1.990 ns
+   * - extraction after routing (``rel2-d5``'s routed stage)
+     - 2.083
+     - +0.06 ns (broadcast tap 7) to +0.30 ns (``u_merge.merge_clk``); +0.27 ns on
+       broadcast taps 1 and 2, which hold 858 of the top's registers
+
+The taps are balanced before three steps that add load to the tree. Those steps put
++0.19 ns on the mean and spread the taps by 0.23 ns again. Extraction adds 0.06 to
+0.30 ns more, unevenly. The latest taps at sign-off parasitics, broadcast 1 and 2
+(2.239 and 2.244 ns), set the all-register spread (0.561 ns against the slices'
+earliest register at 1.739 ns) and most of the skew. The fix suggested by this record,
+not tried yet: balance once the slices, SRAMs and spare gates are hung, and feed the
+slices through buffers beside the spine rather than by wires from it.
+
+Slice repair with a setup margin (rel2-d6)
+-------------------------------------------
+
+``signoff-8``'s slice missed release 2.0's setup target by 0.005 ns (+2.833 ns
+against release 1.2's +2.888 ns less 0.05 ns). Its worst path, from
+``group_census[24]`` to ``cost[18].distance[4]``, leaves the register through two
+``sg13g2_buf_1`` fanout buffers (``fanout3599`` at 61 fF, 0.417 ns, and
+``place3560`` at 55 fF, 0.470 ns); the next path had +2.877 ns. The repair after the
+tree ran at a setup margin of 0.0, so it left them alone.
+
+Run ``rel2-d6``: ``signoff-8``'s slice from the scan stage with
+``repair_setup_margin`` 2.75 ns in ``flow/dse_slice/clock.tcl`` (committed as
+6c4a89e), ``make backend-dse_slice`` at 4 threads, then ``signoff run
+signoff/dse_slice.toml --only timing``:
+
+::
+
+    [INFO RSZ-0094] Found 9 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 2 instances: 2 up, 0 up match, 0 down, 0 VT
+    [INFO FLW-0030] repair slow: setup WNS 2.838 ns, TNS 0.000 ns; hold WNS 0.187 ns, TNS 0.000 ns
+    [INFO FLW-0030] final slow: setup WNS 2.714 ns, TNS 0.000 ns; hold WNS 0.335 ns, TNS 0.000 ns
+    figures: period_ns=8.474 setup_slack_ns=2.9735 hold_slack_ns=0.11301 timed_endpoints=14016 exceptions=1 excepted_endpoints=0
+
+Sign-off setup rose from +2.833 to +2.973 ns, and hold stayed at +0.113 ns. The
+release runs use 8 threads, so their routes differ from this run's.
