@@ -879,7 +879,7 @@ slot, valid and chain control.
      - 20
    * - ``dse_top``
      - 3
-     - 82
+     - 83
 
 Placement. The groups are placed by query from the floorplan and the global placement,
 and not by coordinates. The floorplan cuts the rows under every macro and its halo,
@@ -891,13 +891,14 @@ spread of a legalized group and the later moves of the logic. The ECO blocks the
 their places, and a grid point goes again where every 10 um bin of logic cells that it
 reaches is reached by another group too. In the slice the band is the whole core, and
 the grid is 5 x 5 at 134.5 um pitch, of which the ECO block at the centre makes five
-points redundant. At the top the bands give 82 clusters beside the three ECO blocks in
-the release run (``signoff-8``): 73 on ``clk_core``, 6 on ``clk_pix`` and 3 on
+points redundant. At the top the bands give 83 clusters beside the three ECO blocks in
+the release run (``signoff-10``): 74 on ``clk_core``, 6 on ``clk_pix`` and 3 on
 ``hclk``. The count follows the global placement, which decides where logic lies and
-starts from the slices' views, so a placement change can move it by a cluster or two
-(83 in runs ``rel2-d2`` to ``rel2-d4``, with the slice of the flow before the release,
-and 84 in an earlier placement of the same netlist), and the table is
-restated from the release run. The flow writes every group's name,
+starts from the slices' views, so a placement change can move it by a cluster or two:
+82 in runs ``signoff-8`` and ``signoff-9``, with the slice before its repair margin,
+83 in runs ``rel2-d2`` to ``rel2-d4``, with the slice of the flow before
+those, and 84 in an earlier placement of the same netlist. The table is restated from
+the release run. The flow writes every group's name,
 kind, place and clock to ``reports/spares.txt`` of each level.
 
 Rules:
@@ -1033,6 +1034,14 @@ open are fixed at their causes.
 - Clock loads. A flip-flop counts as a load of the clock tree whether or not its
   output drives a net (``is_clock_load``), so spare flip-flops are balanced and
   measured.
+- Slice setup margin. The repair after the tree ran at a setup margin of 0.0, so it
+  left paths that placement had made slow but not failing. In run ``signoff-8`` the
+  slice's worst path (+2.833 ns, 0.005 ns short of release 2.0's target) left a
+  register through two ``sg13g2_buf_1`` fanout buffers at 55 and 61 fF. The slice's
+  repair now keeps a margin of 2.75 ns (``repair_setup_margin`` in
+  ``flow/dse_slice/clock.tcl``), which resizes those two cells and no other, and
+  sign-off setup is +2.973 ns (run ``rel2-d6``). The later repairs keep the margin of
+  0.0.
 
 RTL freeze
 ----------
