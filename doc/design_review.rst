@@ -348,8 +348,11 @@ finding was taken into the plan (specification, Spare cells).
      - medium
      - The procedures and figures count every flip-flop clock pin as a register
        (``is_clock_load`` in ``flow/lib/clock.tcl``).
-     - The clock figures list the spare flip-flops among the registers, and the
-       spread and skew targets hold with them
+     - The clock figures list the spare flip-flops among the registers and judge the
+       spread and skew with them; on the release top (``signoff-10``) both miss
+       release 1.1's targets, since the taps are balanced before the slice, SRAM
+       and spare feed taps load the tree (tree stage probe, run records, Release
+       2.0 development; ``signoff/pending``)
    * - REL2-4
      - An open output gets no access point from the router, and a wire along the one
        Metal2 track over a flip-flop's Q bar takes it for good.

@@ -7,9 +7,10 @@ macros. What is seen at its ports and registers is specified in the interface no
 ("Saskatoon-DSE interface"), and its structure in the specification
 ("Saskatoon-DSE specification").
 
-Release 1.2 is release 1.1's top with one engineering change, ECO 1, and the same
-slices (see Release 1.2 below). The figures below come from run ``signoff-5`` (release
-1.0): ``make signoff`` at commit 47572c4 from an empty ``build/``, which built both
+Release 2.0 rebuilds both levels and gives its figures in the section Release 2.0
+below. Release 1.2 is release 1.1's top with one engineering change, ECO 1, and the
+same slices (see Release 1.2 below). The figures of the later sections come from run
+``signoff-5`` (release 1.0): ``make signoff`` at commit 47572c4 from an empty ``build/``, which built both
 levels with 26 disparities a slice, ran the release sign-off run of each (``signoff
 run --release``) and the project's scripts, and from the scripts run afterwards on the
 same databases (``make slice-model-check``, ``make reserved-gds-dse_slice``, ``make
@@ -17,23 +18,75 @@ reserved-gds-dse_top``, ``make handoff``), except where a table or paragraph nam
 later run. Each table names the report that a figure comes from. ``signoff`` is the
 sign-off run of a level, and the other sources are the project's scripts.
 
-Release 2.0 (in development)
-----------------------------
+Release 2.0
+-----------
 
 Release 2.0 rebuilds both levels with ECO 1 in the RTL and spare cells, and keeps the
 outline, the pins, the floorplan, the clock plan and the constraints of release 1.1.
-For chip software ``DROP_COUNT`` behaves as in release 1.2. The slice's and the top's
-views will be rebuilt, so every timing figure, the port budgets' mean arrivals and the
-power of this section come from the release run, which has not been made. No release
-2.0 view is handed off yet. In run ``signoff-8`` (the run records, Release 2.0 run) the
-slice was signed off and the top was not; the slice's figures there are setup +2.833
-ns, hold +0.113 ns and 23.731 mW, with the outline and pins of release 1.1.
+For chip software ``DROP_COUNT`` behaves as in release 1.2. Both levels' views are
+rebuilt (run ``signoff-10``, the run records, Release 2.0): the slice's LEF keeps its
+680.40 um square and 156 pins, the top's its 3,659.04 x 1,829.52 um and 174 pins, and
+the Liberty views, netlists, SPEF and the hand-off SDC (``make handoff``) are new.
+
+What a chip integrated with release 1.2 must take again, from the release run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 2.0 (``signoff-10``)
+     - release 1.2 (``signoff-7``)
+   * - slice setup at slow / hold at fast (sign-off)
+     - +2.973 / +0.113 ns
+     - +2.888 / +0.113 ns
+   * - top setup at slow / hold at fast (sign-off)
+     - +0.634 / +0.107 ns
+     - +0.698 / +0.114 ns
+   * - flat timing, func: setup at slow / hold at fast
+     - +0.471 / +0.094 ns
+     - hold +0.077 ns
+   * - ``hclk`` setup; AHB-Lite output margin (``make ahb-margins``)
+     - 4.438 ns; 5.122 ns
+     - 4.219 ns; 4.999 ns
+   * - power on the workload, typical
+     - slice 23.731 mW, top 137.23 mW
+     - slice 24.09 mW, top 137.51 mW
+
+Port budgets count from the mean clock arrival that the sign-off runs compute for
+each domain. These means move, so a chip timed to release 1.2's arrivals times its
+ports again with the hand-off SDC of this release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - domain, slow / fast (ns)
+     - release 2.0 (``signoff-10``)
+     - release 1.2 (``signoff-7``)
+   * - ``clk_core`` at the top
+     - 2.037 / 0.930
+     - 1.889 / 0.836
+   * - ``clk_pix``
+     - 0.637 / 0.258
+     - 0.584 / 0.243
+   * - ``hclk``
+     - 0.587 / 0.245
+     - 0.577 / 0.243
+
+The ``clk_core`` mean at the top comes 0.15 ns later at slow and 0.09 ns later at fast:
+``disp_ready``'s capture comes later by as much, which the chip gains in setup and
+loses in hold, and the ``disp_*`` outputs and the core clock's ``scan_out`` pins change
+later, which it gains in hold and loses in setup. The top's ``clk_core`` registers spread further (skew
+0.618 ns at slow against 0.371 ns), inside the top; the block's ports see the means
+above. The least SRAM clock lead is 0.164 ns at slow and 0.069 ns at fast.
 
 The spares let a later change be made in the metal and via layers alone. Each group
 (specification, Spare cells) holds gates, flip-flops behind a clock gate of its own,
-and tie cells, named ``spare_<group>_<cell>``. A change reconnects a spare's inputs
-from its tie to the logic, routes its open output, whose Metal2 track was kept free,
-and, for a flip-flop, ties its group's clock gate enable to the enable of the
+and tie cells, named ``spare_<group>_<cell>``: one ECO block and 20 clusters in each
+slice, three ECO blocks and 83 clusters at the top. A change reconnects a spare's
+inputs from its tie to the logic, routes its open output, whose Metal2 track was kept
+free, and, for a flip-flop, ties its group's clock gate enable to the enable of the
 pipeline that it joins or high. No cell moves and no clock net is rerouted. The top's
 views then change only where the change's nets run.
 

@@ -965,7 +965,7 @@ Rules:
 - The spare flip-flops and four-input gates take one site of padding on each side like
   every other such cell, and every manufacturability rule holds with them.
 
-Cost, measured in run ``signoff-8`` (the slice signed off, the top not yet):
+Cost, measured in the release run ``signoff-10``:
 
 .. list-table::
    :header-rows: 1
@@ -976,23 +976,21 @@ Cost, measured in run ``signoff-8`` (the slice signed off, the top not yet):
      - ``dse_top``
    * - spare cells and their ties
      - 300 and 93, 5,321.6 um2
-     - 1,186 and 367, 20,994.4 um2
+     - 1,199 and 371, 21,223.0 um2
    * - share of the cell area
-     - 1.8% of 303,747 um2
-     - 5.2% of 404,065 um2
+     - 1.8% of 303,751 um2
+     - 5.2% of 410,860 um2
    * - utilization of the core
      - 67.1% (release 1.2: 66.1%)
-     - 57.3% (release 1.2: 54.7%)
+     - 57.4% (release 1.2: 54.7%)
    * - power on the workload, typical
      - 23.731 mW (release 1.2: 24.09 mW)
-     - 135.03 mW (release 1.2: 137.51 mW)
+     - 137.23 mW (release 1.2: 137.51 mW)
 
 The spares' gates never switch, and their flip-flops see no clock edge, so their power
 is their leakage and the clock that reaches each group's clock gate (and, at the top,
-the buffer that feeds it). The power of both levels fell against
-release 1.2 with the new trees, so the spares' own share is not separated in these
-figures. The top's figures are those of a layout that failed its fanout check (run
-record Release 2.0 run).
+the buffer that feeds it). The power of both levels moved against release 1.2 with the
+new trees, so the spares' own share is not separated in these figures.
 
 Flow changes of release 2.0
 ---------------------------

@@ -562,6 +562,36 @@ commit named. An empty cell means the run does not give the figure.
      - 
      - 
      - 
+   * - signoff-9
+     - 73cb065
+     - both levels with spares
+     - make signoff, clean checkout, --record: slice PASS; top FAIL (parasitics: one tie net extracted in two parts)
+     - +2.833; +0.627
+     - 0
+     - +0.113; +0.114 (fast)
+     - 0
+     - 0
+     - 303,747; 405,270
+   * - signoff-10
+     - 6c4a89e
+     - both levels with spares
+     - make signoff, clean checkout, --record: slice PASS, top PASS; figures FAIL (cluster count), restated in 7495a2b
+     - +2.973; +0.634
+     - 0
+     - +0.113; +0.107 (fast)
+     - 0
+     - 0
+     - 303,751; 410,860
+   * - rel2-d7
+     - ae70025 + working copy
+     - ``dse_top`` with spares
+     - tree to finish by hand: slice and spare feed buffers beside their nets' drivers; clock figures only
+     - +0.585 (flow)
+     - 0
+     - +0.101 (flow, fast)
+     - 
+     - 
+     - 
    * - bench-m4
      - 2e3fdb5
      - RTL at 26
@@ -651,5 +681,7 @@ Records
 - ``signoff-3``, ``top-r7``, ``signoff-4``, ``top-r8`` and ``signoff-5``: A short under a fixed clock trunk, and release 1.0
 - ``clock-t1``, ``clock-t2``, ``slice-s6``, ``top-r9``, ``top-r10``, ``slice-s7``, ``top-r11``, ``slice-s8``, ``top-r12`` and ``signoff-6``: The designed clk_core distribution, the trunk re-route and release 1.1
 - ``eco-p1``, ``eco-e1`` to ``eco-e11``, ``eco-s1`` and ``signoff-7``: ECO 1 on release 1.1's top, and release 1.2
-- ``rel2-d1`` to ``rel2-d6``: Release 2.0 development: spare cells and the flow items
+- ``rel2-d1`` to ``rel2-d7``: Release 2.0 development: spare cells and the flow items
 - ``signoff-8``: Release 2.0 run: both levels with spares from a clean checkout
+- ``signoff-9``: Release 2.0 run: the top with its spare gates hung after the port taps
+- ``signoff-10``: Release 2.0: both levels signed off from a clean checkout

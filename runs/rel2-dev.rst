@@ -1,4 +1,4 @@
-Release 2.0 development: spare cells and the flow items (rel2-d1 to rel2-d6)
+Release 2.0 development: spare cells and the flow items (rel2-d1 to rel2-d7)
 =============================================================================
 
 These runs build both levels with ECO 1 in the RTL, the spare cells of the
@@ -476,3 +476,48 @@ signoff/dse_slice.toml --only timing``:
 
 Sign-off setup rose from +2.833 to +2.973 ns, and hold stayed at +0.113 ns. The
 release runs use 8 threads, so their routes differ from this run's.
+
+Slice clock buffers beside the spine's driver (rel2-d7)
+-------------------------------------------------------
+
+The probe above put 0.097 ns on every register at ``tap_slices``. Run ``rel2-d7`` (commit ae70025 with a working copy) tried
+the first half of its fix on ``rel2-d5``'s scan-stage database, by hand at 4 threads
+with the tree, repair, route and finish stages of ``flow/stages``: each slice's clock
+buffer, and each spare gate's feed buffer, stands beside the driver of the tree net
+that feeds it (a procedure ``place_beside_driver`` in a working copy of
+``flow/dse_top/clock.tcl``, not committed), so that the net carries the buffer's
+input pin and the buffer drives the long wire. At the tree stage (placement
+estimates, slow) the slice taps then added 0.018 ns to the top's mean instead of
+0.097 ns, and the spare feeds 0.008 ns instead of 0.068 ns; the mean after sizing was
+1.740 ns against 1.885 ns. The outer slices came 0.36 to 0.40 ns after the top's mean,
+as their buffers drive about 1.1 mm of wire, and ``sg13g2_buf_16`` took 0.04 ns off
+that while it put 0.018 ns on the top. Read on global-route estimates, the mean fell
+from 1.957 to 1.806 ns and the spread from 0.507 to 0.451 ns.
+
+On the final database (extracted, clock figures script):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``clk_core``
+     - ``rel2-d7``
+     - ``rel2-d5``
+   * - mean register insertion, slow (ns)
+     - 1.870
+     - 2.082
+   * - register skew, slow / fast (ns)
+     - 0.638 / 0.258
+     - 0.398 / 0.210
+   * - every register, slow (spread, ns)
+     - 0.647
+     - 0.561
+   * - slices' insertion, slow (ns)
+     - 1.768 to 1.882
+     - 1.898 to 1.926
+
+The mean meets release 1.1's 2.0 ns for the first time, but the earliest registers
+(1.618 ns) and the latest (2.256 ns) lie further apart than before, so the skew and
+the spread miss by more. The change is not taken into the release. Both halves of the
+fix are needed: balance the taps once everything that loads the tree is hung, and
+judge the balance on parasitics nearer the routed ones.
