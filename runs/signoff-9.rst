@@ -37,9 +37,10 @@ its routed SPEF: 0 partially annotated drivers).
 A trial on this top's final database, not committed: each segment with another path's
 point strictly inside it was cut there (5,057 nets on the top), and the net still
 extracted in two parts, so the cut is not the cure and the cause is not known yet. The
-flat timing script, which allows up to 10 unannotated drivers, counted this one and
-passed; it should fail on a partly annotated net, and the row in ``signoff/pending``
-says so.
+flat timing script, which then allowed up to 10 unannotated drivers, counted this one
+and passed. After release 2.0 it allows none (commit after b1dffaf): run again on this
+top's databases it fails in all four sessions (``1 drivers without parasitics, more
+than 0``), and on ``signoff-10``'s it passes.
 
 Every project script of the top passed: the four-state check on the final netlists,
 the scan shift of all 16 chains, flat timing (setup +0.470 ns, hold +0.312 ns, func

@@ -28,9 +28,12 @@ slice_netlist=$(absolute "$2")
 declare -A top_spef=([slow]=$(absolute "$3") [fast]=$(absolute "$4"))
 declare -A slice_spef=([slow]=$(absolute "$5") [fast]=$(absolute "$6"))
 
-# Each session counts the drivers of nets that no SPEF annotates, and more
-# than this many fail the run.
-max_unannotated=${MAX_UNANNOTATED:-10}
+# Each session counts the drivers with loads whose nets no SPEF annotates,
+# or annotates in part, and more than this many fail the run. None is
+# allowed, as in sign-off's parasitics check: at the former allowance of 10
+# the run passed run signoff-9's top, whose tie net spare_c44_tied_1
+# extracted in two parts and failed sign-off.
+max_unannotated=${MAX_UNANNOTATED:-0}
 threads=4
 
 # TOOLS AND FILES

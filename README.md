@@ -171,9 +171,10 @@ Missed, in `signoff/pending` with their attempts:
   not load the count registers; `make drop-hold` stands in (a `tool:` row), and `make
   bench-wrap` reaches the hold by real drops.
 
-Weaknesses found and listed: flat timing allows up to 10 drivers without parasitics
-and passed `signoff-9`'s partly extracted net, and the flow does not yet check its
-own extraction for partly annotated nets.
+Weaknesses found: flat timing allowed up to 10 drivers without parasitics and passed
+`signoff-9`'s partly extracted net; after the release it allows none, and fails on
+that top and passes on the release top. The flow does not yet check its own
+extraction for partly annotated nets (`signoff/pending`).
 
 Closed: the RTL at 26 disparities a slice, the model, the bench with its tests at the
 ports, coverage and mutants (every survivor caught or shown equivalent in the bench's
