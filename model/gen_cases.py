@@ -447,16 +447,24 @@ def write_all(folder, verbose=False):
                 print(line)
 
 
-def compare(fresh, kept):
+# Folders of tests/cases that other checks of the project own, which this
+# generator neither writes nor compares.
+OTHER_INPUTS = {
+    "ahb_margins": "bad-input constraints of scripts/ahb_margins",
+}
+
+
+def compare(fresh, kept, top=True):
     """Names of files that differ, are missing or are extra."""
     differ = []
     comparison = filecmp.dircmp(fresh, kept)
-    differ += [f"{fresh.name}/{name}" for name in comparison.left_only + comparison.right_only + comparison.diff_files]
+    extra = [name for name in comparison.right_only if not (top and name in OTHER_INPUTS)]
+    differ += [f"{fresh.name}/{name}" for name in comparison.left_only + extra + comparison.diff_files]
     for name in comparison.common_files:
         if not filecmp.cmp(fresh / name, kept / name, shallow=False):
             differ.append(f"{fresh.name}/{name}")
     for name in comparison.common_dirs:
-        differ += compare(fresh / name, kept / name)
+        differ += compare(fresh / name, kept / name, top=False)
     return sorted(set(differ))
 
 
