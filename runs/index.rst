@@ -575,7 +575,7 @@ commit named. An empty cell means the run does not give the figure.
    * - signoff-10
      - 6c4a89e
      - both levels with spares
-     - make signoff, clean checkout, --record: slice PASS, top PASS; figures FAIL (cluster count), restated in 7495a2b
+     - make signoff, clean checkout, --record: slice PASS, top PASS; figures FAIL (cluster count), restated in 7495a2b; release runs at 8f66960
      - +2.973; +0.634
      - 0
      - +0.113; +0.107 (fast)

@@ -14,11 +14,15 @@ spare table alone:
 
 The slice's new views moved the top's global placement, and the bands gave one more
 ``clk_core`` cluster (74, with 6 on ``clk_pix`` and 3 on ``hclk``). Commit 7495a2b
-restates the table from this run and adds the figures to ``runs/signoff.csv``. It
-changes no input of any stage, so in the same clone, after ``git pull``, ``make signoff
-SIGNOFF_RECORD=--release`` rebuilt nothing and ran both levels' sign-off as release
-runs and every project script again (below). ``make slice-model-check`` and ``make
-handoff`` then passed on the same databases.
+restates the table from this run and adds the figures to ``runs/signoff.csv``. A
+release run at that commit was stopped during the slice's sign-off, since ``make ci``
+failed there: ``gen_cases --check`` took the AHB-Lite margin script's constraints in
+``tests/cases/ahb_margins`` for a stray case (from 7d23a24 on). Commit 8f66960 mends
+the check, after bfaf6e5 made flat timing allow no driver without parasitics. None of
+these commits changes an input of any stage, so in the same clone, after ``git
+pull``, ``make signoff SIGNOFF_RECORD=--release`` at 8f66960 rebuilt nothing and ran
+both levels' sign-off as release runs and every project script again (below). ``make
+slice-model-check`` and ``make handoff`` passed on the same databases.
 
 Slice
 -----
@@ -138,12 +142,34 @@ SPEF: 0 partly annotated drivers).
 
 .. image:: signoff-10_dse_top_spares.png
 
+Release runs
+------------
+
+``make signoff SIGNOFF_RECORD=--release`` at 8f66960 in the same clone, with an empty
+HOME, took 2,350 s and rebuilt no database:
+
+::
+
+    SIGNOFF PASS dse_slice: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS dse_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The ``record`` check passed at both levels (15 and 16 figures within 2% of
+``runs/signoff.csv``). Every project script passed: at the slice the four-state checks,
+the scan shift and the figures; at the top the four-state check on the final
+netlists, the scan shift of all 16 chains, flat timing (with no driver allowed
+without parasitics), the reserved Metal5 tracks, the figures (``FIGURES PASS``, 83
+clusters against the restated table), ``make ahb-margins`` and the hold bench of
+``DROP_COUNT``. The trunk shares were not run again, since their reports were current
+from the record run, where they passed. ``make ci`` passed on a clean clone of
+8f66960 with an empty HOME in 1,124 s.
+
 After the run
 -------------
 
-``make slice-model-check`` (186 s): every one of 1,160 pin checks within its tolerance,
-model minus flat slack -0.024 to +0.318 ns at slow setup (0.45 ns), -0.158 to +0.138 ns
-at slow hold (0.26 ns), -0.010 to +0.106 ns at fast setup (0.16 ns) and -0.065 to
+In the same clone at 7495a2b, whose scripts for these targets equal 8f66960's: ``make
+slice-model-check`` (186 s) kept every one of 1,160 pin checks within its tolerance,
+model minus flat slack -0.024 to +0.318 ns at slow setup (0.45 ns), -0.158 to +0.138
+ns at slow hold (0.26 ns), -0.010 to +0.106 ns at fast setup (0.16 ns) and -0.065 to
 +0.069 ns at fast hold (0.10 ns). ``make handoff`` (19 s) wrote GDS, LEF (156 and 174
 pins, the outlines of release 1.2), Liberty and SPEF at three corners, netlist and
 both modes' SDC of each level.

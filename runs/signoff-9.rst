@@ -38,7 +38,7 @@ A trial on this top's final database, not committed: each segment with another p
 point strictly inside it was cut there (5,057 nets on the top), and the net still
 extracted in two parts, so the cut is not the cure and the cause is not known yet. The
 flat timing script, which then allowed up to 10 unannotated drivers, counted this one
-and passed. After release 2.0 it allows none (commit after b1dffaf): run again on this
+and passed. Since bfaf6e5 it allows none: run again on this
 top's databases it fails in all four sessions (``1 drivers without parasitics, more
 than 0``), and on ``signoff-10``'s it passes.
 

@@ -10,7 +10,7 @@ configuration on AHB-Lite.
 
 ![Routed top of release 2.0, run signoff-10 at commit 6c4a89e](runs/signoff-10_dse_top_route.png)
 
-**Release 2.0 is commit 7495a2b; release 1.2 is commit 548e4f9; release 1.1 is commit
+**Release 2.0 is commit 8f66960; release 1.2 is commit 548e4f9; release 1.1 is commit
 773f00b; release 1.0 is commit 47572c4.** Release 2.0 rebuilds both levels from the
 RTL: the change of release 1.2 (`DROP_COUNT` holds at 65,535, and an accepted read
 clears it; interface note, Drop count) is in `rtl/dse_ahb_regs.sv`, the testbench is
@@ -20,9 +20,9 @@ floorplan, clock plan and the three manufacturability rules are release 1.1's. I
 `signoff-10`, `make signoff` from a clean checkout of 6c4a89e with an empty `build/` and
 an empty HOME gave SIGNOFF PASS at `dse_slice` and `dse_top` and recorded the figures;
 7495a2b restates the specification's spare cluster count from that run and adds the
-record, and `make signoff SIGNOFF_RECORD=--release` at 7495a2b on the same databases
-gave SIGNOFF PASS at both levels in release runs with every project script passing
-(the run records, Release 2.0). `make slice-model-check` and `make handoff` passed on
+record, 8f66960 mends `make ci`'s case check, and `make signoff SIGNOFF_RECORD=--release`
+at 8f66960 on the same databases gave SIGNOFF PASS at both levels in release runs with
+every project script passing (the run records, Release 2.0). `make slice-model-check` and `make handoff` passed on
 those databases.
 
 Release 1.2 was made as a functional ECO on release 1.1's routed top (specification,
@@ -41,35 +41,35 @@ clocks, below the sensor's nominal 1,500.
 ## Targets
 
 Release 2.0, run `signoff-10` (sign-off runs, the project's scripts and the figures
-script on the databases built from 6c4a89e, release runs at 7495a2b):
+script on the databases built from 6c4a89e, release runs at 8f66960):
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV, 0.25 ns uncertainty | 8.474 ns | slice setup +2.973 ns, hold +0.113 ns; top setup +0.634 ns, hold +0.107 ns; both modes | signoff-10, 7495a2b |
-| core setup and hold against release 1.2 (release 2.0) | within 0.05 ns of +2.888 / +0.113 ns (slice) and +0.698 / +0.114 ns (top), or better | slice met (+0.085 / 0.000 ns); top hold met (-0.007 ns); top setup 0.064 ns under release 1.2's, 0.014 ns short, missed (`signoff/pending`) | signoff-10, 7495a2b |
-| row time, full width | at most 4,700 core cycles | 4,615 | signoff-10, 7495a2b |
-| placed cells, both levels | about 72,000 | 89,211 (4 x 16,488 in the slices and 23,259 at the top, fill left out) | signoff-10, 7495a2b |
-| die area | slice at most 462,945 um2, top at most 6,694,287 um2 (the declared outlines) | 462,944 um2; 6,694,287 um2 | signoff-10, 7495a2b |
-| starting utilization | slice 62%, top 56% | slice 61.7%, top 55.7% | signoff-10, 7495a2b |
-| outline | slice square, top 2:1 | 680.40 um square; 3,659.04 x 1,829.52 um; 156 and 174 pins, as release 1.2 | signoff-10, 7495a2b |
-| static IR drop | 1.5% a level | slice 0.090%, top 0.126%, fed at the next level's straps | signoff-10, 7495a2b |
-| padding, Metal5 reservation, pin sides, macro orientation, channels | as the specification | met at both levels on the routed databases (figures script); no Metal5 shape on a reserved track in either GDS | signoff-10, 7495a2b |
-| clock trunks on Metal4/Metal5 | at least 90% of every trunk path (release 1.1: at least 95%) | worst paths: slice 96.5%; top `clk_core` 96.6%, `clk_pix` 97.9%, `hclk` 97.6% | signoff-10, 7495a2b |
-| SRAM clock ahead of its capture registers | every SRAM, both corners (release 1.1: at least 0.05 ns) | every SRAM, least lead 0.164 ns at slow and 0.069 ns at fast | signoff-10, 7495a2b |
-| DRC, LVS, antennas | clean | clean at both levels, the top with the slices and SRAMs as black boxes | signoff-10, 7495a2b |
-| slew, capacitance, fanout | within limits | met at both levels (sign-off's electrical check) | signoff-10, 7495a2b |
-| scan shift through every chain | pass | slice 3 chains and the top's 16 chains pass | signoff-10, 7495a2b |
-| flat timing across the hierarchy | met (release 1.1: hold at least +0.05 ns) | met in both modes at both corners: setup +0.471 ns at slow, hold +0.094 ns at fast; chain-hop hold at least +0.410 ns at fast | signoff-10, 7495a2b |
-| slice timing model against flat timing | within its stated tolerances | every slice pin within them (largest +0.318 of 0.45 ns, slow setup) | signoff-10, 7495a2b |
-| bench, coverage, mutants, gate-level runs | pass | pass at both levels, 24 of 24 gate-level runs each; every surviving mutant shown equivalent | signoff-10, 7495a2b |
-| power on the workload, typical corner | top not more than release 1.0's 140.07 mW; release 2.0: at most 2% above release 1.2's (24.09 and 137.51 mW) | slice 23.731 mW; top 137.23 mW (clock network 14.38 mW), estimate | signoff-10, 7495a2b |
-| `hclk` setup, AHB-Lite port margins (release 2.0) | within 0.05 ns of release 1.1's (4.243 ns on the inputs, 5.069 ns on the outputs) | 4.438 ns on the inputs, 5.122 ns on the outputs; hold 0.109 and 0.200 ns (`make ahb-margins`) | signoff-10, 7495a2b |
-| spare cells (release 2.0) | as the specification plans them, every logic cell within 150 um of a group, inputs tied, outputs open with a free access point, no spare flip-flop in a chain | slice 1 ECO block and 20 clusters (300 cells, 93 ties), top 3 and 83 (1,199 cells, 371 ties); every logic cell within 127.4 and 125.3 um; all inputs tied, all outputs open over a free track, none in a chain | signoff-10, 7495a2b |
+| core clock, slow corner with 5% OCV, 0.25 ns uncertainty | 8.474 ns | slice setup +2.973 ns, hold +0.113 ns; top setup +0.634 ns, hold +0.107 ns; both modes | signoff-10, 8f66960 |
+| core setup and hold against release 1.2 (release 2.0) | within 0.05 ns of +2.888 / +0.113 ns (slice) and +0.698 / +0.114 ns (top), or better | slice met (+0.085 / 0.000 ns); top hold met (-0.007 ns); top setup 0.064 ns under release 1.2's, 0.014 ns short, missed (`signoff/pending`) | signoff-10, 8f66960 |
+| row time, full width | at most 4,700 core cycles | 4,615 | signoff-10, 8f66960 |
+| placed cells, both levels | about 72,000 | 89,211 (4 x 16,488 in the slices and 23,259 at the top, fill left out) | signoff-10, 8f66960 |
+| die area | slice at most 462,945 um2, top at most 6,694,287 um2 (the declared outlines) | 462,944 um2; 6,694,287 um2 | signoff-10, 8f66960 |
+| starting utilization | slice 62%, top 56% | slice 61.7%, top 55.7% | signoff-10, 8f66960 |
+| outline | slice square, top 2:1 | 680.40 um square; 3,659.04 x 1,829.52 um; 156 and 174 pins, as release 1.2 | signoff-10, 8f66960 |
+| static IR drop | 1.5% a level | slice 0.090%, top 0.126%, fed at the next level's straps | signoff-10, 8f66960 |
+| padding, Metal5 reservation, pin sides, macro orientation, channels | as the specification | met at both levels on the routed databases (figures script); no Metal5 shape on a reserved track in either GDS | signoff-10, 8f66960 |
+| clock trunks on Metal4/Metal5 | at least 90% of every trunk path (release 1.1: at least 95%) | worst paths: slice 96.5%; top `clk_core` 96.6%, `clk_pix` 97.9%, `hclk` 97.6% | signoff-10, 8f66960 |
+| SRAM clock ahead of its capture registers | every SRAM, both corners (release 1.1: at least 0.05 ns) | every SRAM, least lead 0.164 ns at slow and 0.069 ns at fast | signoff-10, 8f66960 |
+| DRC, LVS, antennas | clean | clean at both levels, the top with the slices and SRAMs as black boxes | signoff-10, 8f66960 |
+| slew, capacitance, fanout | within limits | met at both levels (sign-off's electrical check) | signoff-10, 8f66960 |
+| scan shift through every chain | pass | slice 3 chains and the top's 16 chains pass | signoff-10, 8f66960 |
+| flat timing across the hierarchy | met (release 1.1: hold at least +0.05 ns) | met in both modes at both corners: setup +0.471 ns at slow, hold +0.094 ns at fast; chain-hop hold at least +0.410 ns at fast | signoff-10, 8f66960 |
+| slice timing model against flat timing | within its stated tolerances | every slice pin within them (largest +0.318 of 0.45 ns, slow setup) | signoff-10, 8f66960 |
+| bench, coverage, mutants, gate-level runs | pass | pass at both levels, 24 of 24 gate-level runs each; every surviving mutant shown equivalent | signoff-10, 8f66960 |
+| power on the workload, typical corner | top not more than release 1.0's 140.07 mW; release 2.0: at most 2% above release 1.2's (24.09 and 137.51 mW) | slice 23.731 mW; top 137.23 mW (clock network 14.38 mW), estimate | signoff-10, 8f66960 |
+| `hclk` setup, AHB-Lite port margins (release 2.0) | within 0.05 ns of release 1.1's (4.243 ns on the inputs, 5.069 ns on the outputs) | 4.438 ns on the inputs, 5.122 ns on the outputs; hold 0.109 and 0.200 ns (`make ahb-margins`) | signoff-10, 8f66960 |
+| spare cells (release 2.0) | as the specification plans them, every logic cell within 150 um of a group, inputs tied, outputs open with a free access point, no spare flip-flop in a chain | slice 1 ECO block and 20 clusters (300 cells, 93 ties), top 3 and 83 (1,199 cells, 371 ties); every logic cell within 127.4 and 125.3 um; all inputs tied, all outputs open over a free track, none in a chain | signoff-10, 8f66960 |
 | main route of each level (release 2.0) | ends with no violation | slice 0; top 1, a short of an SRAM tie net with a reserved Metal5 track, which the antenna round's route mended; missed (`signoff/pending`) | signoff-10, 6c4a89e |
-| top `clk_core` skew, slow / fast | at most 0.40 / 0.20 ns (release 1.1) | 0.618 / 0.341 ns, missed (release 1.2: 0.371 / 0.147); in `signoff/pending` | signoff-10, 7495a2b |
-| top `clk_core` mean register insertion, slow | at most 2.0 ns (release 1.1) | 2.161 ns, missed (release 1.2: 2.006); in `signoff/pending` | signoff-10, 7495a2b |
-| every `clk_core` register, top and slices, slow | within 0.50 ns (release 1.1) | 1.715 to 2.523 ns (0.808 ns), missed (release 1.2: 0.496); in `signoff/pending` | signoff-10, 7495a2b |
-| hold of `DROP_COUNT` at 65,535 | reached on RTL and netlist | `make drop-hold` passes on the RTL and the top's final netlist; the sign-off bench may not load the count, so it does not reach the hold (`signoff/pending`, a `tool:` row) | signoff-10, 7495a2b |
+| top `clk_core` skew, slow / fast | at most 0.40 / 0.20 ns (release 1.1) | 0.618 / 0.341 ns, missed (release 1.2: 0.371 / 0.147); in `signoff/pending` | signoff-10, 8f66960 |
+| top `clk_core` mean register insertion, slow | at most 2.0 ns (release 1.1) | 2.161 ns, missed (release 1.2: 2.006); in `signoff/pending` | signoff-10, 8f66960 |
+| every `clk_core` register, top and slices, slow | within 0.50 ns (release 1.1) | 1.715 to 2.523 ns (0.808 ns), missed (release 1.2: 0.496); in `signoff/pending` | signoff-10, 8f66960 |
+| hold of `DROP_COUNT` at 65,535 | reached on RTL and netlist | `make drop-hold` passes on the RTL and the top's final netlist; the sign-off bench may not load the count, so it does not reach the hold (`signoff/pending`, a `tool:` row) | signoff-10, 8f66960 |
 
 Figures come from the runs named, recorded in `runs/`.
 
@@ -135,14 +135,17 @@ Other targets:
 
 ## Status
 
-Release 2.0 is declared on commit 7495a2b (run `signoff-10`, the run records,
+Release 2.0 is declared on commit 8f66960 (run `signoff-10`, the run records,
 Release 2.0). Its layouts were built by `make signoff SIGNOFF_RECORD=--record` from a
 clean checkout of 6c4a89e, which gave SIGNOFF PASS at both levels; every project
 script passed but the figures script, which failed on the specification's count of
 the top's coverage clusters alone (83 placed against 82 in the table). Commit 7495a2b
-restates that count and adds the record, and changes no build input, so `make signoff
-SIGNOFF_RECORD=--release` at 7495a2b reused every database and gave SIGNOFF PASS at
-both levels in release runs with every project script passing. The previous run
+restates that count and adds the record; bfaf6e5 lets flat timing allow no driver
+without parasitics, and 8f66960 lets `make ci`'s case check leave the AHB-Lite margin
+script's test inputs alone, which had failed it since 7d23a24. None of them changes a
+build input, so `make signoff SIGNOFF_RECORD=--release` at 8f66960 reused every
+database and gave SIGNOFF PASS at both levels in release runs with every project
+script passing. The previous run
 (`signoff-9`, 73cb065) failed at the top on one tie net that extracted in two parts.
 
 Done in release 2.0: the saturating `DROP_COUNT` in the RTL with release 1.2's bench;
