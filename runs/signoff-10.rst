@@ -163,6 +163,17 @@ clusters against the restated table), ``make ahb-margins`` and the hold bench of
 from the record run, where they passed. ``make ci`` passed on a clean clone of
 8f66960 with an empty HOME in 1,124 s.
 
+Clean release run
+-----------------
+
+``make signoff SIGNOFF_RECORD=--release`` then ran once more on a fresh clone of
+8f66960 with an empty ``build/`` and an empty HOME, 8 threads a stage, and took 5,053
+s. It rebuilt both levels to the same layouts (``final.def`` MD5 12a73d3a... at the
+top and 6e968cd3... at the slice, equal to this run's) and gave ``SIGNOFF PASS
+dse_slice: 29 passed`` and ``SIGNOFF PASS dse_top: 31 passed`` as release runs, with
+every project script passing and exit status 0: the same figures (slice +2.973 /
++0.113 ns and 23.731 mW, top +0.634 / +0.107 ns and 137.23 mW).
+
 After the run
 -------------
 

@@ -22,7 +22,9 @@ an empty HOME gave SIGNOFF PASS at `dse_slice` and `dse_top` and recorded the fi
 7495a2b restates the specification's spare cluster count from that run and adds the
 record, 8f66960 mends `make ci`'s case check, and `make signoff SIGNOFF_RECORD=--release`
 at 8f66960 on the same databases gave SIGNOFF PASS at both levels in release runs with
-every project script passing (the run records, Release 2.0). `make slice-model-check` and `make handoff` passed on
+every project script passing (the run records, Release 2.0). A second `make signoff
+SIGNOFF_RECORD=--release` from a clean checkout of 8f66960 with an empty `build/` and an
+empty HOME (5,053 s) rebuilt the same layouts and gave the same verdicts and figures. `make slice-model-check` and `make handoff` passed on
 those databases.
 
 Release 1.2 was made as a functional ECO on release 1.1's routed top (specification,
