@@ -135,7 +135,6 @@ module dse_ahb_regs (
 
   logic core_released;
   logic core_reset_n;
-  logic event_reset_n;
 
   dse_sync u_core_reset_sync (
     .clk   (hclk),
@@ -145,7 +144,6 @@ module dse_ahb_regs (
   );
 
   assign core_reset_n = core_released | scan_mode;
-  assign event_reset_n = hresetn & core_reset_n;
 
   // FRAME SNAPSHOT
 
@@ -181,22 +179,33 @@ module dse_ahb_regs (
 
   // DROPPED ROWS
 
+  logic        core_running;  // the core reset, synchronized into hclk
   logic        drop_synced;
   logic        drop_seen;
-  logic [1:0]  settle;        // edges since hresetn, up to 3
+  logic [2:0]  settle;        // edges since hresetn or the core reset, up to 5
   logic        drop;
   logic        row_dropped;
   logic [15:0] drop_count;
 
-  dse_sync u_drop_sync (
+  dse_sync u_core_state_sync (
     .clk   (hclk),
-    .rst_n (event_reset_n),
+    .rst_n (hresetn),
+    .d     (core_reset_n),
+    .q     (core_running)
+  );
+
+  // A reset of the core alone returns its toggle to zero. The toggle takes
+  // four stages to reach the compare and the core reset two, so the compare
+  // is held before the toggle's change arrives.
+  dse_sync #(.STAGES(4)) u_drop_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
     .d     (drop_event),
     .q     (drop_synced)
   );
 
-  always_ff @(posedge hclk or negedge event_reset_n) begin
-    if (!event_reset_n) begin
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       drop_seen <= 1'b0;
     end else begin
       drop_seen <= drop_synced;
@@ -204,17 +213,19 @@ module dse_ahb_regs (
   end
 
   // After hresetn alone the core's toggle may already be high, so the first
-  // change out of the synchronizer is not a drop. Changes are ignored until
-  // the synchronizer and drop_seen have both settled.
+  // change out of the synchronizer is not a drop. After either reset,
+  // changes are ignored until the synchronizer and drop_seen have settled.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      settle <= 2'd0;
-    end else if (settle != 2'd3) begin
-      settle <= settle + 2'd1;
+      settle <= 3'd0;
+    end else if (!core_running) begin
+      settle <= 3'd0;
+    end else if (settle != 3'd5) begin
+      settle <= settle + 3'd1;
     end
   end
 
-  assign drop = (settle == 2'd3) & (drop_synced != drop_seen);
+  assign drop = core_running & (settle == 3'd5) & (drop_synced != drop_seen);
 
   logic clear;
   logic count_read;

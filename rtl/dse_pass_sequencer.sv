@@ -112,6 +112,8 @@ module dse_pass_sequencer
   logic [1:0]          hold_count;
   logic                capture_start;
   logic                capture_use_reset;
+  logic                reuse_ok;        // the last capture may serve the next frame
+  logic [5:0]          reuse_age;
   logic                frame_enable;
   logic [SIZE_BITS-1:0] in_width;
   logic [SIZE_BITS-1:0] in_height;
@@ -150,7 +152,11 @@ module dse_pass_sequencer
         CAPTURE_IDLE: begin
           if (capture_start) begin
             host_reset_seen <= ~host_reset_n;
-            capture_state <= CAPTURE_REQUEST;
+            if (reuse_ok && host_reset_n) begin
+              capture_state <= CAPTURE_DONE;
+            end else begin
+              capture_state <= CAPTURE_REQUEST;
+            end
           end
         end
         CAPTURE_REQUEST: begin
@@ -211,6 +217,31 @@ module dse_pass_sequencer
     end
   end
 
+  // CAPTURE REUSE
+  // The core takes nothing from the pixel FIFO while a pix_sof waits for its
+  // capture, and two captures back to back would fill it. A frame taken
+  // within 48 cycles after a capture that ended without hresetn therefore
+  // keeps that capture's values, which are younger than the 1 us that a
+  // write is given before a frame.
+  localparam logic [5:0] REUSE_CYCLES = 6'd48;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reuse_ok <= 1'b0;
+      reuse_age <= '0;
+    end else if ((capture_state == CAPTURE_HOLD) && (hold_count == 2'd0)) begin
+      reuse_ok <= ~host_reset_now;
+      reuse_age <= '0;
+    end else begin
+      if (!host_reset_n || (reuse_age == REUSE_CYCLES)) begin
+        reuse_ok <= 1'b0;
+      end
+      if (reuse_age != REUSE_CYCLES) begin
+        reuse_age <= reuse_age + 1'b1;
+      end
+    end
+  end
+
   // FRAME INPUT
   // The head pixel's line and column follow from the last pixel taken. A
   // frame's pix_sof stays at the head until its configuration is captured.
@@ -227,6 +258,9 @@ module dse_pass_sequencer
   logic                     census_complete; // the latest census row is complete
   logic                     row_begins;
   logic                     row_completes;
+  logic                     line_begun;      // the line being taken has begun its census row
+  logic                     short_ends;      // a line in the window ended before pixel 4
+  logic                     census_advance;
 
   assign frame_opening = (capture_state == CAPTURE_DONE) & frame_enable;
 
@@ -269,6 +303,12 @@ module dse_pass_sequencer
   assign census_bank = census_started[0] ^ (head_column != SIZE_BITS'(4));
   assign row_begins = feed & census_window & (head_column == SIZE_BITS'(4));
   assign row_completes = feed & census_window & (head_column == in_width - 1'b1);
+
+  // A line of fewer than five pixels begins no census. Its census row is
+  // counted when the next line starts, so that later rows keep their own
+  // sequence numbers.
+  assign short_ends = feed & pixel_sol & in_taking & ~frame_opening & (in_line >= SIZE_BITS'(4)) & ~line_begun;
+  assign census_advance = row_begins | short_ends;
   assign input_cut = in_taking & (capture_start | pixel_reset);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -278,6 +318,7 @@ module dse_pass_sequencer
       in_column <= '0;
       census_started <= '0;
       census_complete <= 1'b0;
+      line_begun <= 1'b0;
     end else begin
       if (input_cut) begin
         in_taking <= 1'b0;
@@ -290,11 +331,16 @@ module dse_pass_sequencer
         in_line <= head_line;
         in_column <= head_column;
       end
-      if (row_begins) begin
+      if (census_advance) begin
         census_started <= census_started + 1'b1;
         census_complete <= 1'b0;
       end else if (row_completes) begin
         census_complete <= 1'b1;
+      end
+      if (row_begins) begin
+        line_begun <= 1'b1;
+      end else if (feed && (head_column == '0)) begin
+        line_begun <= 1'b0;
       end
     end
   end
@@ -321,7 +367,7 @@ module dse_pass_sequencer
         end
         if (row_completes && (census_started[0] != bank[0])) begin
           bank_timed[bank] <= 1'b1;
-        end else if (capture_start || (row_begins && (census_started[0] == bank[0]))) begin
+        end else if (capture_start || (census_advance && (census_started[0] == bank[0]))) begin
           bank_timed[bank] <= 1'b0;
         end
       end
@@ -381,7 +427,7 @@ module dse_pass_sequencer
       end
       if (frame_begin) begin
         out_active <= 1'b1;
-        out_cut <= 1'b0;
+        out_cut <= input_cut;  // a cut in this cycle belongs to the frame begun
       end else if (frame_end) begin
         out_active <= 1'b0;
       end else if (out_active && ((input_cut && !pending) || (capture_start && pending))) begin
@@ -729,6 +775,8 @@ module dse_pass_sequencer
   assign tracker_busy = |tracker_eol;
 
   // ROW TIME
+  // E counts only the cycles in which the pipeline advances, so that a
+  // receiver stall after a row's last read does not make later rows late.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_timer <= '0;
@@ -737,7 +785,7 @@ module dse_pass_sequencer
     end else begin
       if (turn_search) begin
         row_timer <= '0;
-      end else if (row_timer != '1) begin
+      end else if (advance && (row_timer != '1)) begin
         row_timer <= row_timer + 1'b1;
       end
       if (frame_begin) begin

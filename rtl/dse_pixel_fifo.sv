@@ -33,9 +33,10 @@ module dse_pixel_fifo (
   logic read_reset_n;
   logic pixel_side_released;
 
-  // Each raw reset enters both release synchronizers, so either one clears
-  // both sides of the FIFO, and the write side counts its three edges from
-  // the later of the two releases.
+  // Either raw reset clears the write side, which counts its three edges
+  // from the later of the two releases. The read side is cleared by the core
+  // reset alone and learns of the pixel reset through u_pixel_state_sync, so
+  // that the core sees it and the emptying of the FIFO on one edge.
   assign either_reset_n = rst_pix_n & rst_core_n;
 
   dse_sync u_write_reset_sync (
@@ -49,7 +50,7 @@ module dse_pixel_fifo (
 
   dse_sync u_read_reset_sync (
     .clk   (clk_core),
-    .rst_n (either_reset_n),
+    .rst_n (rst_core_n),
     .d     (1'b1),
     .q     (read_released)
   );
@@ -58,7 +59,7 @@ module dse_pixel_fifo (
 
   dse_sync u_pixel_state_sync (
     .clk   (clk_core),
-    .rst_n (rst_pix_n),
+    .rst_n (read_reset_n),
     .d     (write_released),
     .q     (pixel_side_released)
   );
@@ -72,8 +73,12 @@ module dse_pixel_fifo (
   logic [POINTER_BITS-1:0] read_gray;
   logic [POINTER_BITS-1:0] read_gray_synced;
 
+  // The write pointer returns to zero at once when the pixel side is reset,
+  // which changes several bits. Its synchronizer has a third stage, so that
+  // u_pixel_state_sync, two stages from the same reset, holds the read side
+  // before a mixed value can reach it.
   for (genvar i = 0; i < POINTER_BITS; i++) begin : g_pointer_sync
-    dse_sync u_write_gray_sync (
+    dse_sync #(.STAGES(3)) u_write_gray_sync (
       .clk   (clk_core),
       .rst_n (read_reset_n),
       .d     (write_gray[i]),
@@ -137,10 +142,14 @@ module dse_pixel_fifo (
   logic                    load;
 
   assign read_pointer_next = read_pointer + 1'b1;
-  assign load = (write_gray_synced != read_gray) & (~head_valid | out_pop);
+  assign load = ~out_pixel_reset & (write_gray_synced != read_gray) & (~head_valid | out_pop);
 
   always_ff @(posedge clk_core or negedge read_reset_n) begin
     if (!read_reset_n) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+      head_valid <= 1'b0;
+    end else if (out_pixel_reset) begin
       read_pointer <= '0;
       read_gray <= '0;
       head_valid <= 1'b0;

@@ -61,9 +61,13 @@ module dse_top
 
   // CORE RESETS
   // The core reset is released through a synchronizer, which scan_mode holds
-  // released. The hresetn copy only qualifies the configuration capture.
+  // released. The hresetn copy only qualifies the configuration capture. It
+  // is caught by a flop that hresetn clears and then passes a synchronizer
+  // that only the core reset clears, so that every core register sees it on
+  // the same edge.
   logic core_released;
   logic rst_core_sync_n;
+  logic host_released;
   logic host_reset_n;
 
   dse_sync u_core_reset_sync (
@@ -79,6 +83,13 @@ module dse_top
     .clk   (clk_core),
     .rst_n (hresetn),
     .d     (1'b1),
+    .q     (host_released)
+  );
+
+  dse_sync u_host_state_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_sync_n),
+    .d     (host_released),
     .q     (host_reset_n)
   );
 

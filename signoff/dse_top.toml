@@ -81,25 +81,30 @@ reason = "no writable register field reaches above bit 10, and reserved bits are
 # released.
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_req", "cfg_ack", "drop_event", "frame_active"]
+from = ["cfg_req", "cfg_ack", "frame_active"]
 reason = "toggles and levels, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_pixel_fifo.g_pointer_sync[*].u_write_gray_sync.d", "u_pixel_fifo.g_pointer_sync[*].u_read_gray_sync.d"]
-reason = "Gray pointers of the pixel FIFO, one bit changing a write or a read"
+from = ["drop_event"]
+stages = 4
+reason = "the drop toggle, into a four-stage synchronizer, so that it reaches the compare after the core reset's own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_fifo.g_pointer_sync[*].u_write_gray_sync.d"]
+stages = 3
+reason = "Gray write pointer of the pixel FIFO, one bit changing a write; a third stage, so that a pixel reset's jump to zero reaches the read side after u_pixel_state_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_fifo.g_pointer_sync[*].u_read_gray_sync.d"]
+reason = "Gray read pointer of the pixel FIFO, one bit changing a read"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_pixel_fifo.u_pixel_state_sync.d"]
 reason = "the pixel side's release, a level brought into clk_core"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_pix_n"]
-to = ["u_pixel_fifo.pixel_side_released", "u_pixel_fifo.read_released", "u_pixel_fifo.u_pixel_state_sync.stage", "u_pixel_fifo.u_read_reset_sync.stage"]
-modes = ["func"]
-reason = "asserted asynchronously and released through synchronizers in clk_core"
 
 [[crossing]]
 scheme = "reset"
@@ -111,9 +116,9 @@ reason = "asserted asynchronously and released through synchronizers in hclk and
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["host_reset_n", "u_host_reset_sync.stage"]
+to = ["host_released", "u_host_reset_sync.stage"]
 modes = ["func"]
-reason = "asserted asynchronously and released through a synchronizer in clk_core"
+reason = "asserted asynchronously and released through a synchronizer in clk_core, whose output enters the capture through u_host_state_sync"
 
 [[crossing]]
 scheme = "qualified"
