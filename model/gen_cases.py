@@ -408,6 +408,9 @@ def cases():
 
     # a frame tall enough for rows on both sides of a short line in its middle
     case.add(planes_scene(case.rng, 14, 128, 100), disp_max=100)
+
+    # a frame with rows enough after a long stall at the end of row 3 to show that they keep pace again
+    case.add(planes_scene(case.rng, 16, 256, 511))
     built.append(case)
 
     # configuration capture against hresetn
@@ -420,6 +423,9 @@ def cases():
     case = Case("pixel_reset", 111)
     for _ in range(2):
         case.add(planes_scene(case.rng, 10, 128, 127), disp_max=127)
+
+    # a frame whose first pairs are sent alone, right before the whole frame
+    case.add(planes_scene(case.rng, 13, 79, 103), disp_max=103, uniqueness=3)
     built.append(case)
 
     # frames of the longest height in which nearly every row is dropped, enough of them for DROP_COUNT to reach its hold

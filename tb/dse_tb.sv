@@ -535,6 +535,29 @@ module dse_tb;
     pixels_busy--;
   endtask
 
+  // Drives the first pairs of line 0 of a frame, pix_sof on the first, and returns after the last.
+  task automatic send_head(input int frame, input int serial, input int pairs);
+    int base;
+    base = field(frame, F_PIXELS);
+    for (int line = 0; line < STAMP_LINES; line++) begin
+      census_start[serial % SERIALS][line] = NEVER;
+      line_done[serial % SERIALS][line] = NEVER;
+    end
+    for (int column = 0; column < pairs; column++) begin
+      @(posedge clk_pix);
+      #(SKEW);
+      pix_valid = 1'b1;
+      pix_sof = column == 0;
+      pix_sol = column == 0;
+      pix_ref = pixel_words[base + column][15:8];
+      pix_tgt = pixel_words[base + column][7:0];
+      tag_serial = serial;
+      tag_line = 0;
+      tag_column = column;
+      tag_width = field(frame, F_WIDTH);
+    end
+  endtask
+
   always @(posedge clk_pix) begin
     if (pix_valid && tag_column >= 0 && tag_line < STAMP_LINES) begin
       if (tag_column == 4) census_start[tag_serial % SERIALS][tag_line] <= core_cycles;
@@ -591,6 +614,7 @@ module dse_tb;
   int cut_serial;
   int cut_least;
   int cut_most;
+  int restart_serial;  // a frame that a second disp_sof may start again, once
   int drops_definite;
   int drops_possible;
   longint row_cycles_most;
@@ -722,11 +746,22 @@ module dse_tb;
     return rx_serial == cut_serial && rx_column == 0 && rx_row >= cut_least && rx_row <= cut_most;
   endfunction
 
+  // A frame cut short by the next pix_sof may have sent only its border rows 0 and 1, which look the same as
+  // those of the next frame.
+  function automatic bit restart_allowed();
+    return rx_serial == restart_serial && rx_column == 0 && rx_row <= 2;
+  endfunction
+
   function automatic void take_word(input logic [15:0] data, input bit sof, input bit eol, input longint accepted);
     rx_words++;
     if (sof && rx_active) begin
-      if (!cut_allowed())
+      if (restart_allowed()) begin
+        restart_serial = -1;
+        expected_frames.push_front('{frame: rx_frame, serial: rx_serial});
+        $display("note %0.1f ns: frame %0d starts again after %0d rows", $realtime, rx_serial, rx_row);
+      end else if (!cut_allowed()) begin
         complain($sformatf("disp_sof at frame %0d row %0d column %0d of %0d rows", rx_serial, rx_row, rx_column, rx_height));
+      end
       end_frame();
     end
     if (!rx_active) begin
@@ -1633,6 +1668,7 @@ module dse_tb;
     int serial;
     int release_clocks;
     int height;
+    int lengths [2] = '{1, 4};
     stall_ns = (2.0 * field(0, F_LINE) - field(0, F_WIDTH) + 16.0) * PIXEL_PERIOD;
     run_frame(0, 1'b0);
     wait_position(0, 3, field(0, F_WIDTH) / 2, frame_ns(0) + drain_ns(0));
@@ -1741,6 +1777,52 @@ module dse_tb;
     loose_serial = -1;
     loose_last = STAMP_LINES;
     check_drops(1'b0);
+
+    // A stall of more than two line periods after the last census read of row 3, before its last word is written to
+    // the output buffer. The last pass sends one word a cycle, so that window lies about 44 words before the end of
+    // the row. Rows 4 and 5 may be lost, and every other row of this frame and the next must be exact.
+    height = field(5, F_HEIGHT);
+    serial = next_serial;
+    run_frame(5, 1'b0);
+    wait_position(serial, 3, field(5, F_WIDTH) - 44, frame_ns(5) + drain_ns(5));
+    ready_force_low = 1'b1;
+    #(2.2 * line_ns(5));
+    ready_force_low = 1'b0;
+    wait_pixels_done();
+    run_frame(5);
+    wait_output(drain_ns(5));
+    for (int row = 0; row < height; row++) begin
+      if ((row < 4 || row > 5) && row_result[serial % SERIALS][row] != ROW_EXACT)
+        complain($sformatf("row %0d of a frame stalled at the end of row 3 is not exact", row));
+      if (row_result[(serial + 1) % SERIALS][row] != ROW_EXACT)
+        complain($sformatf("row %0d of the frame after a stall at the end of a row is not exact", row));
+    end
+    check_drops(1'b0);
+    if (drop_flag) clear_row_dropped();
+
+    // Line 5 of frame 4 with one pair, then with four, each frame followed by a whole one. Rows 3 to 7 are not judged.
+    foreach (lengths[trial]) begin
+      height = field(4, F_HEIGHT);
+      serial = next_serial;
+      loose_serial = serial;
+      loose_row = 3;
+      loose_last = 7;
+      short_line = 5;
+      short_length = lengths[trial];
+      run_frame(4);
+      short_line = -1;
+      run_frame(4);
+      wait_output(drain_ns(4));
+      for (int row = 0; row < height; row++) begin
+        if ((row < 3 || row > 7) && row_result[serial % SERIALS][row] != ROW_EXACT)
+          complain($sformatf("row %0d of a frame whose line 5 has %0d pairs is not exact", row, lengths[trial]));
+        if (row_result[(serial + 1) % SERIALS][row] != ROW_EXACT)
+          complain($sformatf("row %0d of the frame after a line of %0d pairs is not exact", row, lengths[trial]));
+      end
+      loose_serial = -1;
+      loose_last = STAMP_LINES;
+      check_drops(1'b0);
+    end
   endtask
 
   task automatic test_capture();
@@ -1834,6 +1916,7 @@ module dse_tb;
 
     waiting_frame_dropped();
     early_sof();
+    tiny_frames();
   endtask
 
   // Frame 0 is held at the output by disp_ready, frame 1 is taken in full and waits, and the pix_sof of a third
@@ -1922,6 +2005,37 @@ module dse_tb;
     loose_serial = -1;
     loose_last = STAMP_LINES;
     check_drops(1'b1);
+  endtask
+
+  // Frames of one to five pairs, each followed by a whole frame whose pix_sof comes zero to two clocks after the last
+  // pair. The short frame may send its border rows 0 and 1, and the whole frame must then come out once, exact.
+  task automatic tiny_frames();
+    int pairs [10] = '{1, 1, 2, 2, 2, 3, 4, 5, 5, 5};
+    int idle [10] = '{0, 2, 0, 1, 2, 1, 0, 0, 1, 2};
+    int next;
+
+    cut_serial = -1;
+    program_frame(2);
+    #2000;
+    foreach (pairs[trial]) begin
+      next = next_serial + 1;
+      expect_frame(2, next);
+      restart_serial = next;
+      send_head(2, next_serial, pairs[trial]);
+      next_serial += 2;
+      fork
+        send_frame(2, next, idle[trial]);
+      join_none
+      #1;
+      wait_pixels_done();
+      wait_output(drain_ns(2));
+      for (int row = 0; row < field(2, F_HEIGHT); row++)
+        if (row_result[next % SERIALS][row] != ROW_EXACT)
+          complain($sformatf("row %0d of the frame after a frame of %0d pairs and %0d idle clocks is not exact", row,
+                             pairs[trial], idle[trial]));
+      restart_serial = -1;
+      check_drops(1'b1);
+    end
   endtask
 
   // Frames in which nearly every row is dropped. The first are checked frame by frame, then DROP_COUNT is left unread
@@ -2056,6 +2170,7 @@ module dse_tb;
     cut_serial = -1;
     cut_least = 0;
     cut_most = 0;
+    restart_serial = -1;
     drops_definite = 0;
     drops_possible = 0;
     row_cycles_most = 0;
