@@ -71,7 +71,7 @@ xcheck-final: build/dse_top/final.v build/dse_slice/final.v
 scanshift-dse_slice: build/dse_slice/final.v build/dse_slice/scan_chains.txt
 	bash scripts/scanshift/run.sh dse_slice $^
 
-ci: model-check xcheck bench-check
+ci: model-check xcheck bench-check reset-split
 	$(MAKE) place-dse_slice
 	$(MAKE) check-floorplan-dse_slice
 	$(MAKE) early-dse_slice
@@ -274,3 +274,10 @@ drop-hold-rtl:
 
 drop-hold: drop-hold-rtl $(TOP)/final.v $(SLICE)/final.v
 	DROP_HOLD_DIR=$(CURDIR)/build/drop_hold/netlist bash tb/drop_hold.sh netlist $(TOP)/final.v $(SLICE)/final.v
+
+# Each lone reset with one edge split between the registers it reaches, on
+# the RTL. The bench forces registers inside the design, so it stays out of
+# the sign-off bench.
+.PHONY: reset-split
+reset-split:
+	RESET_SPLIT_DIR=$(CURDIR)/build/reset_split bash tb/reset_split.sh .
