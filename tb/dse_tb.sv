@@ -195,6 +195,10 @@ module dse_tb;
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam logic [1:0] SEQ = 2'b11;
   localparam int COUNT_HOLD = 65535;
+  // A stall begun when the receiver has taken 457 words of a row halts the pipeline on the target read of column
+  // 512 (found by sweeping the start with the row store's half select left running through stalls). The stalls
+  // start at words 449 to 464, to leave room for a few cycles' change on either side.
+  localparam int HALF_STALL_COLUMN = 449;
 
   // DROP COUNT BOOKKEEPING
   int drops_read;        // sum of every DROP_COUNT read that the slave accepted
@@ -947,6 +951,7 @@ module dse_tb;
     // The line period is sized for 55% ready in the last pass, so no row may be lost above it.
     if (percent >= 55) begin
       check_drops(1'b1);
+      half_crossing_stalls();
       return;
     end
     check_drops(1'b0);
@@ -958,6 +963,35 @@ module dse_tb;
     if (!drop_flag) complain("no row was dropped with disp_ready high 40% of the time");
     else clear_row_dropped();
     if (rows_skipped == 0) complain("no row was skipped at its start with disp_ready high 40% of the time");
+  endtask
+
+  // Frame 2 twice, with one short stall in each searched row, each row's a column later than the last, so that one
+  // of them halts the pipeline as the target read crosses from column 511 to 512, where the row store's macro half
+  // changes. A stall of 40 cycles costs no row.
+  task automatic half_crossing_stalls();
+    int serial;
+    int offset;
+    int first_column;
+    first_column = HALF_STALL_COLUMN;
+    ready_mode = READY_ALWAYS;
+    offset = 0;
+    for (int trial = 0; trial < 2; trial++) begin
+      serial = next_serial;
+      run_frame(2, 1'b0);
+      for (int row = 2; row <= field(2, F_HEIGHT) - 3; row++) begin
+        wait_position(serial, row, first_column + offset, frame_ns(2) + drain_ns(2));
+        ready_force_low = 1'b1;
+        wait_core(40);
+        ready_force_low = 1'b0;
+        offset++;
+      end
+      wait_pixels_done();
+      wait_output(drain_ns(2));
+      for (int row = 0; row < field(2, F_HEIGHT); row++)
+        if (row_result[serial % SERIALS][row] != ROW_EXACT)
+          complain($sformatf("row %0d of frame %0d, stalled near the macro half boundary, is not exact", row, serial));
+    end
+    check_drops(1'b1);
   endtask
 
   task automatic test_resets();
