@@ -302,6 +302,15 @@ of ``tb/dse_tb.sv`` and by ``make drop-hold`` on the RTL and on the top's final
 netlist. ECO-2 and ECO-5 concerned the change on release 1.1's routed top and stand
 as the record of release 1.2.
 
+The fix of ECO-4 left a split: ``rst_core_n`` cleared the synchronizer and
+``drop_seen`` asynchronously, at slightly different times, while the count sampled
+their compare. From release 2.0.1 both are cleared by ``hresetn`` alone, the toggle
+passes four stages, and the core reset reaches the compare through a two-stage
+synchronizer that holds it until the toggle has settled (specification, Levels,
+clocks, resets and modes). ``make reset-split`` forces the old split on the RTL and
+checks that the count stays unchanged; bench run ``ahb`` still covers the cases in
+the table.
+
 Release 2.0 review
 ------------------
 

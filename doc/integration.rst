@@ -651,8 +651,8 @@ synchronizers' outputs released.
 Throughput
 ----------
 
-With the slices built at 26 disparities, a full-width row takes 4,615 core cycles.
-The pixel source must therefore give each line at least 1,452 pixel clocks, or rows
+With the slices built at 26 disparities, a full-width row takes 4,616 core cycles.
+The pixel source must therefore give each line at least 1,453 pixel clocks, or rows
 are dropped as the interface note describes (and counted in ``DROP_COUNT``). The
 receiver on the disparity port must keep ``disp_ready`` high often enough for the
 line period chosen. The interface note gives the least rate.

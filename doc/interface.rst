@@ -142,8 +142,11 @@ are searched during the first lines of the next one. A ``pix_sof`` that comes be
 Pairs after the first ``WIDTH`` of a line, and lines after the first ``HEIGHT`` of a
 frame, are ignored. Pairs that arrive before the first accepted ``pix_sof`` are
 ignored. A line shorter than ``WIDTH`` or a frame shorter than ``HEIGHT`` gives
-undefined disparities for the rows whose census window it touches, and the engine
-starts afresh at the next ``pix_sof``.
+undefined disparities, which may be sent as a dropped and counted row, for the rows
+whose census window it touches. The other rows of the frame keep their disparities,
+and the engine starts afresh at the next ``pix_sof``. The core has taken all ``HEIGHT``
+lines when it takes pair ``WIDTH`` - 1 of line ``HEIGHT`` - 1, so a frame whose last
+line is short is cut by the next ``pix_sof``.
 
 Disparity output
 ----------------
@@ -277,7 +280,9 @@ gives the two-cycle ``ERROR`` response to:
 - a write to ``ID`` or ``DROP_COUNT``,
 - a write to ``WIDTH`` or ``HEIGHT`` of a value outside its legal range.
 
-A transfer answered with ``ERROR`` changes no register. ``IDLE`` and ``BUSY`` transfers,
+A transfer refused in its address phase (address, ``hsize``, or a write to ``ID`` or
+``DROP_COUNT``) gets the two-cycle ``ERROR`` with no wait state. A transfer answered
+with ``ERROR`` changes no register. ``IDLE`` and ``BUSY`` transfers,
 and cycles with ``hsel`` or ``hready`` low, are answered ``OKAY`` and do nothing.
 ``hburst`` and ``hprot`` are ignored. A read that follows a write to the same register
 returns the new value.
@@ -286,7 +291,7 @@ returns the new value.
 When a drop and a write of 1 to ``ROW_DROPPED`` reach the register in the same
 ``hclk`` cycle, the bit stays set. ``FRAME_ACTIVE`` is high from the start of a frame
 until its last row has been written to the output buffer, delayed by up to four
-``hclk`` cycles.
+``hclk`` cycles. A frame captured with ``ENABLE`` = 0 does not raise it.
 
 Drop count
 ----------
@@ -310,10 +315,13 @@ The count is left as it is by:
 - reads of the other registers.
 
 Writes to ``DROP_COUNT`` and ``ID`` are refused with ``ERROR`` and change nothing.
-``hresetn`` clears the count, and ``rst_core_n`` and ``rst_pix_n`` leave it. The
-``hclk`` side of the drop toggle is reset by ``rst_core_n`` through its reset
-synchronizer, and ignores the toggle for three ``hclk`` cycles after ``hresetn``, so
-neither reset alone counts a drop that did not happen.
+``hresetn`` clears the count, and ``rst_core_n`` and ``rst_pix_n`` leave it. A reset
+of the core returns its drop toggle to zero. The ``hclk`` side sees that reset through
+a synchronizer before the toggle's change arrives, and ignores the toggle from then
+until nine ``hclk`` cycles after ``rst_core_n`` is released. After ``hresetn`` it
+ignores the toggle until its synchronizer has settled (Resets). Neither reset alone
+therefore counts a drop that did not happen. A drop in the three ``hclk`` cycles before ``rst_core_n``
+is asserted may be missing from ``DROP_COUNT``.
 
 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,14 +340,22 @@ it.
 Configuration of a frame
 ------------------------
 
-The register values are captured by the core once a frame, within 16 core cycles after
-it takes the frame's ``pix_sof``. A value that was written at least 1 us before the
-frame's ``pix_sof`` is used for the whole frame, and writes after the capture wait for
-the next frame. A frame captured with ``ENABLE`` = 0 is ignored and gives no output.
+The register values are captured by the core once a frame. The core takes the frame's
+``pix_sof`` from the pixel FIFO 5 to 6 core cycles after the ``clk_pix`` edge that
+samples it when no earlier pair waits in the FIFO, and later when pairs do. The
+capture ends 10 to 12 core cycles after the take, and within 1 us of that ``clk_pix``
+edge. A frame taken within 48 core cycles after the end of the previous capture keeps
+that capture's values, and its own capture ends at the take, unless the core has seen
+``hresetn`` since, which it does from three core cycles after the assertion. A value that was written at least 1 us before the frame's
+``pix_sof`` is used for the whole frame, and writes after the capture wait for the
+next frame. A frame captured with ``ENABLE`` = 0 is ignored: it gives no output and
+does not raise ``FRAME_ACTIVE``.
 
-If ``hresetn`` is asserted at any time from the frame's ``pix_sof`` to the end of the
-capture, the frame uses the reset values of every register. The core never uses a
-mixture of two configurations.
+If ``hresetn`` is asserted at any time from the take of the frame's ``pix_sof`` to three
+core cycles before the end of the capture, the frame uses the reset values of every
+register. An ``hresetn`` released at least six core cycles before the take leaves the
+frame with the registers as they stand at its capture, and one released later may
+count as asserted at the take. The core never uses a mixture of two configurations.
 
 Row time and dropped rows
 -------------------------
@@ -355,9 +371,9 @@ emits the row. A pass that would stream nothing is left out. A row therefore tak
 
 core cycles, where F (about 20) is the fill of one pass, plus the cycles that
 ``disp_ready`` is low during the last pass. For ``W`` = 1024 and ``D`` = 511 the
-workload run measures 4,615 cycles, against 4,768 in one line period of 1,500 pixel
+workload run measures 4,616 cycles, against 4,768 in one line period of 1,500 pixel
 clocks. The least line period at which no row is dropped with ``disp_ready`` always
-high is therefore 1,452 pixel clocks.
+high is therefore 1,453 pixel clocks.
 
 With a line period of ``L`` core cycles, rows keep pace as long as ``disp_ready`` is
 high on average in at least ``(W + 2) / (L - N + W + 2)`` of the cycles of each last
@@ -370,9 +386,11 @@ needed again when the census of row y+2 starts, when the core takes pixel 4 of i
 line y+4. The core measures that interval, from the completion of a census row to the
 start of the row two later, and keeps the last measured value ``A``. It also keeps the
 length ``E`` of the last row it searched to the end, from the start of its first pass
-to the writing of its last result into the output buffer. Both are forgotten when the
-output starts a new frame, because the line period may change between frames, so no
-row is skipped at its start until both have been measured in that frame.
+to the writing of its last result into the output buffer, counted in the cycles in
+which the output buffer lets the pipeline advance. Both are forgotten when the output
+starts a new frame, because the line period may change between frames, so no row is
+skipped at its start until both have been measured in that frame. A turn within two
+core cycles of a new ``A`` or ``E`` may be judged with the values before it.
 
 - Skip at start. When a row's turn comes ``lag`` cycles after its census completed, and
   ``lag + E > A``, the row is skipped.
@@ -390,9 +408,10 @@ Frame end
 
 A frame ends normally when row H-1 has been sent. It is cut short by a ``pix_sof``
 or a reset of the pixel domain that comes before the core has taken all ``HEIGHT``
-lines of it. The row being sent is then finished through its ``disp_eol``, with its
-remaining words computed as usual, and the later rows of that frame are not sent at
-all. They are not counted as dropped. The next word sent carries ``disp_sof``. A pixel
+lines of it. The row whose search or skip has begun when the core takes the cutting
+``pix_sof``, or sees the pixel reset, is then finished through its ``disp_eol``, with
+its remaining words computed as usual, and the later rows of that frame are not sent
+at all. They are not counted as dropped. The next word sent carries ``disp_sof``. A pixel
 reset after the last line has been taken leaves the frame to finish.
 
 Rows 0 and 1 of a frame are sent as soon as the output starts the frame. A frame waits

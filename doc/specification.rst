@@ -49,13 +49,13 @@ emits every pixel, and taps above 511 are masked.
    * - 26 (built)
      - 1,026 + 922 + 818 + 714 + 1,026 = 4,506
      - 5
-     - 4,615 measured
+     - 4,616 measured
 
 At 32 the row leaves about 880 cycles of the 4,700-cycle goal for stalls of the output
 port. At 24 a row needs six passes, and the goal is missed. At 26, the size we build
-(see Cell counts), five passes cover 520 disparities, and the bench measures 4,615
+(see Cell counts), five passes cover 520 disparities, and the bench measures 4,616
 cycles (``FIGURE row_cycles``) on a full-width workload. The engine then keeps pace
-with line periods of at least 1,452 pixel clocks, below the sensor's nominal 1,500.
+with line periods of at least 1,453 pixel clocks, below the sensor's nominal 1,500.
 
 Levels, clocks, resets and modes
 --------------------------------
@@ -96,18 +96,28 @@ The three clocks are unrelated. Every crossing has a synchronizer or a qualified
 transfer, and the constraints bound each with ``set_max_delay -ignore_clock_latency``
 of one core period together with ``set_false_path -hold``. The crossings are:
 
-- the pixel FIFO, with Gray pointers through two-flop synchronizers in both
-  directions, and each side's reset synchronized into the other side;
+- the pixel FIFO, with Gray pointers through synchronizers in both directions (three
+  flops into the core, two into ``clk_pix``), and each side's reset synchronized into
+  the other side. Either reset clears the write side. The read side is cleared by the
+  core reset alone, and learns of the pixel reset from a synchronizer of the write
+  side's release, on which it empties the FIFO, so that every core register sees the
+  pixel reset on the same edge. The write pointer's third stage keeps its jump to
+  zero at a pixel reset from reaching the read side before that synchronizer;
 - the configuration snapshot, a qualified transfer. The core toggles a request, the
   ``hclk`` side copies the programmed registers into a snapshot register and echoes the
   toggle, and the core captures the snapshot when the synchronized echo matches. The
   snapshot holds still while it is captured, because it changes only when a new request
   is served;
-- the drop event toggle and the frame-active level from the core to ``hclk``;
-- the release of ``hresetn`` into the core, through a reset synchronizer. The core
-  uses it to reject a snapshot captured while ``hresetn`` was asserted, since the
-  reset changes the snapshot asynchronously (interface note, Configuration of a
-  frame).
+- the drop event toggle, through four flops, and the frame-active level, through two,
+  from the core to ``hclk``. The core reset returns the toggle to zero, so the
+  ``hclk`` side sees that reset through a two-flop synchronizer of the core reset's
+  own release synchronizer, and ignores the toggle from then until it has settled
+  again (interface note, Drop count);
+- ``hresetn`` into the core, caught by a reset synchronizer that ``hresetn`` clears
+  and passed on through a second synchronizer that only the core reset clears, so
+  that every core register sees it on the same edge. The core uses it to reject a
+  snapshot captured while ``hresetn`` was asserted, since the reset changes the
+  snapshot asynchronously (interface note, Configuration of a frame).
 
 ``rst_core_n`` and ``rst_pix_n`` are released through synchronizers in their own
 domains. The AHB-Lite slave uses ``hresetn`` directly, because AMBA releases it in step
@@ -161,7 +171,12 @@ edge).
 The census units run in the core domain. A pixel arrives every 3.18 core cycles on
 average and needs one read and one write of its column (32 bits holding the four older
 rows), so the census units take at most one pixel every two cycles and the pixel FIFO
-absorbs the rest.
+absorbs the rest. The core takes nothing from the FIFO while a frame's ``pix_sof``
+waits at its head for the configuration capture, 10 to 12 core cycles. Two captures
+back to back, after a frame of a few pairs, would hold it long enough to fill it. A
+frame taken within 48 core cycles after a capture that ended without ``hresetn``
+therefore keeps that capture's values. They are younger than the 1 us that the
+interface note gives a write before a frame (Configuration of a frame).
 
 Row scheduling
 ~~~~~~~~~~~~~~
@@ -171,10 +186,15 @@ y+2 pass. Row y can be searched once it is complete, and it must be finished bef
 the census of row y+2 starts in the same bank. At the nominal line timing this leaves
 6,281 core cycles after the row's census completes. The sequencer measures the
 interval on the real input (the last value ``A``) and the length ``E`` of the last row
-it searched, and skips a row at its start when its lag plus ``E`` exceeds ``A``. A row
-that is still searched when the census of row y+2 starts is aborted at once and its
-remaining words are sent invalid. Both cost one counted row, and a late row does not
-make the following rows late. The interface note gives the exact rules.
+it searched, counted in the cycles in which the pipeline advances, and skips a row at
+its start when its lag plus ``E`` exceeds ``A``. A row that is still searched when the
+census of row y+2 starts is aborted at once and its remaining words are sent invalid.
+Both cost one counted row, and a late row does not make the following rows late. The
+interface note gives the exact rules.
+
+A census row takes its sequence number when its line reaches pixel 4. A line of fewer
+than five pixels takes it when the next line starts, so the rows after a short line
+still read their own census rows.
 
 Slice
 -----

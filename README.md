@@ -87,8 +87,9 @@ The test command, which CI runs, is
     make ci
 
 It checks the reference model and the generated test cases, runs the four-state
-reset check, runs the bench with coverage and mutants on the RTL, places the slice
-and holds it to the floorplan targets, and runs the early sign-off of both levels.
+reset check, runs the bench with coverage and mutants on the RTL, runs the forcing
+bench of the reset crossings, places the slice and holds it to the floorplan targets,
+and runs the early sign-off of both levels.
 
 Other targets:
 
@@ -101,6 +102,7 @@ Other targets:
 | `make backend-dse_slice`, `make backend-dse_top` | scan, clock tree, routing, finishing, GDS and views of a level |
 | `make signoff-dse_slice`, `make signoff-dse_top` | a level's whole sign-off run |
 | `make signoff` | both levels from a clean checkout to GDS and views, the two sign-off runs and the project's scripts on each level |
+| `make reset-split` | each lone reset with one clock edge split between the registers it reaches, forced on the RTL, checked at the ports |
 | `make drop-hold`, `make drop-hold-rtl` | the hold of `DROP_COUNT` at 65,535 on the RTL and on the top's final netlist (or on the RTL alone), from loaded count registers |
 | `make xcheck-final` | the four-state reset check on the final netlists of both levels |
 | `make scanshift-dse_slice`, `make scanshift-dse_top` | the scan shift simulation through every chain of the routed netlist |
@@ -125,7 +127,7 @@ Other targets:
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module a file, package `dse_pkg` |
-| `tb/` | the self-checking top-level testbench of release 1.2 and the hold bench of `DROP_COUNT` |
+| `tb/` | the self-checking top-level testbench, the hold bench of `DROP_COUNT` and the forcing bench of the reset crossings |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by level, mode, clock and interface |
 | `flow/` | the Tcl flow library, stage scripts and per-block setup |
