@@ -5,9 +5,14 @@ buffer_antenna_pins $build/reports/routed_antennas.txt sg13g2_buf_8
 # SLEW AND CAPACITANCE
 # A buffer inserted now is routed again and extracted only by sign-off, so
 # the repair keeps margins: in the first top at 26 disparities one such
-# buffer still left an SRAM data pin 0.04 ns over its slew limit.
+# buffer still left an SRAM data pin 0.04 ns over its slew limit. In the
+# first top of release 2.0.1 two sg13g2_buf_1 load buffers of this repair
+# left SRAM pins 0.04 and 0.22 ns over, so its buffers have a drive of 2 or
+# more.
 set repair_options {-slew_margin 20 -cap_margin 20}
+set_dont_use sg13g2_buf_1
 repair_design {*}$repair_options
+unset_dont_use sg13g2_buf_1
 buffer_slew_violations slow sg13g2_buf_4
 
 # TIMING
@@ -20,8 +25,23 @@ buffer_slew_violations slow sg13g2_buf_4
 repair_timing -setup -setup_margin 0.60
 repair_timing -hold -hold_margin 0.10
 
+# AHB-LITE OUTPUTS
+# The register read mux reaches hrdata with about 5 ns to spare, which no
+# repair margin reaches, so a placement can string it through cells of the
+# least drive: the first top of release 2.0.1 gave 4.974 ns, under the
+# target of 5.019 ns (release 1.1's 5.069 ns less 0.05 ns). For one repair
+# the outputs carry a maximum delay that leaves them 5.2 ns against their
+# budget. The output budget (8.3 ns) and the setup uncertainty (0.25 ns) are
+# subtracted from it, so it is 3.65 ns of arrival at the port.
+set ahb_outputs [get_ports {hrdata* hreadyout hresp}]
+set_max_delay 12.2 -to $ahb_outputs
+repair_timing -setup -setup_margin 0
+unset_path_exceptions -to $ahb_outputs
+
 # Hold repair adds small buffers, and at commit ee0397e one of them left a
 # pass state macro's A_ADDR[8] at 0.70 ns against its 0.595 ns, so slew is
 # repaired once more after it.
+set_dont_use sg13g2_buf_1
 repair_design {*}$repair_options
+unset_dont_use sg13g2_buf_1
 buffer_slew_violations slow sg13g2_buf_4
