@@ -1,5 +1,5 @@
 name,figure,value
-dse_slice,bench_row_cycles,4615
+dse_slice,bench_row_cycles,4616
 dse_slice,cell_area_um2,303751
 dse_slice,core_area_um2,452471
 dse_slice,die_area_um2,462944
@@ -7,22 +7,22 @@ dse_slice,excepted_endpoints,0
 dse_slice,exceptions,1
 dse_slice,hold_slack_ns,0.11301
 dse_slice,period_ns,8.474
-dse_slice,power_mw,23.7309
+dse_slice,power_mw,23.7308
 dse_slice,setup_slack_ns,2.97345
 dse_slice,synth_cells,14630
 dse_slice,timed_endpoints,14016
 dse_slice,wire_length_um,562648
-dse_top,bench_row_cycles,4615
-dse_top,cell_area_um2,410860
+dse_top,bench_row_cycles,4616
+dse_top,cell_area_um2,407413
 dse_top,core_area_um2,6.65263e+06
 dse_top,die_area_um2,6.69429e+06
-dse_top,excepted_endpoints,288
-dse_top,exceptions,26
-dse_top,hold_slack_ns,0.107333
+dse_top,excepted_endpoints,280
+dse_top,exceptions,24
+dse_top,hold_slack_ns,0.110217
 dse_top,max_delays_ns,8.474
 dse_top,period_ns,8.474
-dse_top,power_mw,137.225
-dse_top,setup_slack_ns,0.633731
-dse_top,synth_cells,14783
-dse_top,timed_endpoints,18185
-dse_top,wire_length_um,2.15152e+06
+dse_top,power_mw,135.046
+dse_top,setup_slack_ns,0.647556
+dse_top,synth_cells,14758
+dse_top,timed_endpoints,18288
+dse_top,wire_length_um,2.13689e+06
