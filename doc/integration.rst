@@ -7,8 +7,9 @@ macros. What is seen at its ports and registers is specified in the interface no
 ("Saskatoon-DSE interface"), and its structure in the specification
 ("Saskatoon-DSE specification").
 
-Release 2.0 rebuilds both levels and gives its figures in the section Release 2.0
-below. Release 1.2 is release 1.1's top with one engineering change, ECO 1, and the
+Release 2.0.1 mends five defects of release 2.0 and lays the top out again (section
+Release 2.0.1). Release 2.0 rebuilds both levels and gives its figures in the section
+Release 2.0 below. Release 1.2 is release 1.1's top with one engineering change, ECO 1, and the
 same slices (see Release 1.2 below). The figures of the later sections come from run
 ``signoff-5`` (release 1.0): ``make signoff`` at commit 47572c4 from an empty ``build/``, which built both
 levels with 26 disparities a slice, ran the release sign-off run of each (``signoff
@@ -17,6 +18,70 @@ same databases (``make slice-model-check``, ``make reserved-gds-dse_slice``, ``m
 reserved-gds-dse_top``, ``make handoff``), except where a table or paragraph names a
 later run. Each table names the report that a figure comes from. ``signoff`` is the
 sign-off run of a level, and the other sources are the project's scripts.
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 changes the top's RTL and layout and keeps the slice, the outline, the
+pins, the floorplan, the clock plan and the constraints of release 2.0 (run
+``signoff-12``, the run records, Release 2.0.1). The slice's views are release 2.0's.
+The top's LEF keeps its outline and 174 pins, and its Liberty views, netlist, SPEF and
+hand-off SDC (``make handoff``) are new.
+
+For chip software and the chip's pixel source, the interface note now states:
+
+- a long ``disp_ready`` stall costs at most the rows whose turn or census bank it
+  meets, since the row time ``E`` counts only the cycles in which the pipeline
+  advances (Row time and dropped rows);
+- a line shorter than ``WIDTH`` leaves the other rows of its frame and the next frame
+  whole (Pixel input);
+- two ``pix_sof`` close together give at most the border rows of the first frame and
+  then the second frame whole; a frame taken within 48 core cycles after the previous
+  capture keeps that capture's values (Configuration of a frame);
+- each reset alone acts in the other domains only through synchronizers, so
+  ``rst_core_n`` alone changes neither ``ROW_DROPPED`` nor ``DROP_COUNT`` (Drop count,
+  Resets);
+- the ``hresetn`` window of a capture, counted from the core's take of ``pix_sof``,
+  and when a frame's lines count as taken.
+
+What a chip integrated with release 2.0 must take again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 2.0.1 (``signoff-12``)
+     - release 2.0 (``signoff-10``)
+   * - top setup at slow / hold at fast (sign-off)
+     - +0.648 / +0.110 ns
+     - +0.634 / +0.107 ns
+   * - flat timing, func: setup at slow / hold at fast
+     - +0.487 / +0.074 ns
+     - +0.471 / +0.094 ns
+   * - ``hclk`` setup; AHB-Lite output margin (``make ahb-margins``)
+     - 4.454 ns; 5.167 ns
+     - 4.438 ns; 5.122 ns
+   * - power on the workload, typical, top
+     - 135.05 mW
+     - 137.23 mW
+   * - mean clock arrival at slow / fast, ``clk_core`` at the top
+     - 2.083 / 0.952 ns
+     - 2.037 / 0.930 ns
+   * - the same, ``clk_pix``
+     - 0.590 / 0.249 ns
+     - 0.637 / 0.258 ns
+   * - the same, ``hclk``
+     - 0.653 / 0.265 ns
+     - 0.587 / 0.245 ns
+   * - least SRAM clock lead, slow / fast
+     - 0.163 / 0.063 ns
+     - 0.164 / 0.069 ns
+
+The port budgets count from these means, so a chip timed to release 2.0's arrivals
+times its ports again with the hand-off SDC of this release. The spare groups keep
+their plan (one ECO block and 20 clusters in each slice, three ECO blocks and 83
+clusters at the top), on the new placement at the top.
 
 Release 2.0
 -----------

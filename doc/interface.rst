@@ -320,8 +320,8 @@ of the core returns its drop toggle to zero. The ``hclk`` side sees that reset t
 a synchronizer before the toggle's change arrives, and ignores the toggle from then
 until nine ``hclk`` cycles after ``rst_core_n`` is released. After ``hresetn`` it
 ignores the toggle until its synchronizer has settled (Resets). Neither reset alone
-therefore counts a drop that did not happen. A drop in the three ``hclk`` cycles before ``rst_core_n``
-is asserted may be missing from ``DROP_COUNT``.
+therefore counts a drop that did not happen. A drop in the three ``hclk`` cycles
+before ``rst_core_n`` is asserted may be missing from ``DROP_COUNT``.
 
 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,9 +346,9 @@ samples it when no earlier pair waits in the FIFO, and later when pairs do. The
 capture ends 10 to 12 core cycles after the take, and within 1 us of that ``clk_pix``
 edge. A frame taken within 48 core cycles after the end of the previous capture keeps
 that capture's values, and its own capture ends at the take, unless the core has seen
-``hresetn`` since, which it does from three core cycles after the assertion. A value that was written at least 1 us before the frame's
-``pix_sof`` is used for the whole frame, and writes after the capture wait for the
-next frame. A frame captured with ``ENABLE`` = 0 is ignored: it gives no output and
+``hresetn`` since, which it does from three core cycles after the assertion. A value
+that was written at least 1 us before the frame's ``pix_sof`` is used for the whole
+frame, and writes after the capture wait for the next frame. A frame captured with ``ENABLE`` = 0 is ignored: it gives no output and
 does not raise ``FRAME_ACTIVE``.
 
 If ``hresetn`` is asserted at any time from the take of the frame's ``pix_sof`` to three

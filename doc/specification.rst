@@ -912,8 +912,8 @@ their places, and a grid point goes again where every 10 um bin of logic cells t
 reaches is reached by another group too. In the slice the band is the whole core, and
 the grid is 5 x 5 at 134.5 um pitch, of which the ECO block at the centre makes five
 points redundant. At the top the bands give 83 clusters beside the three ECO blocks in
-the release run (``signoff-10``): 74 on ``clk_core``, 6 on ``clk_pix`` and 3 on
-``hclk``. The count follows the global placement, which decides where logic lies and
+the release runs of releases 2.0 and 2.0.1 (``signoff-10``, ``signoff-12``): 74 on
+``clk_core``, 6 on ``clk_pix`` and 3 on ``hclk`` in ``signoff-10``. The count follows the global placement, which decides where logic lies and
 starts from the slices' views, so a placement change can move it by a cluster or two:
 82 in runs ``signoff-8`` and ``signoff-9``, with the slice before its repair margin,
 83 in runs ``rel2-d2`` to ``rel2-d4``, with the slice of the flow before
@@ -985,7 +985,7 @@ Rules:
 - The spare flip-flops and four-input gates take one site of padding on each side like
   every other such cell, and every manufacturability rule holds with them.
 
-Cost, measured in the release run ``signoff-10``:
+Cost, measured in the release runs ``signoff-10`` (slice) and ``signoff-12`` (top):
 
 .. list-table::
    :header-rows: 1
@@ -999,13 +999,13 @@ Cost, measured in the release run ``signoff-10``:
      - 1,199 and 371, 21,223.0 um2
    * - share of the cell area
      - 1.8% of 303,751 um2
-     - 5.2% of 410,860 um2
+     - 5.2% of 407,413 um2
    * - utilization of the core
      - 67.1% (release 1.2: 66.1%)
      - 57.4% (release 1.2: 54.7%)
    * - power on the workload, typical
      - 23.731 mW (release 1.2: 24.09 mW)
-     - 137.23 mW (release 1.2: 137.51 mW)
+     - 135.05 mW (release 1.2: 137.51 mW)
 
 The spares' gates never switch, and their flip-flops see no clock edge, so their power
 is their leakage and the clock that reaches each group's clock gate (and, at the top,

@@ -592,6 +592,26 @@ commit named. An empty cell means the run does not give the figure.
      - 
      - 
      - 
+   * - signoff-11
+     - 908d6c0
+     - release 2.0.1, the top laid out anew
+     - make signoff, --record: slice PASS, top FAIL (electrical, three SRAM pin slews); ahb-margins FAIL (4.974 ns)
+     - +2.973; +0.648
+     - 0
+     - +0.113; +0.110 (fast)
+     - 0
+     - 0
+     - 303,751; 407,344
+   * - signoff-12
+     - 6d5ad00
+     - release 2.0.1 with the ECO stage's slew and AHB-Lite repairs
+     - make signoff, --record: slice PASS, top PASS, every project script passing; release runs at 11552bd
+     - +2.973; +0.648
+     - 0
+     - +0.113; +0.110 (fast)
+     - 0
+     - 0
+     - 303,751; 407,413
    * - bench-m4
      - 2e3fdb5
      - RTL at 26
@@ -685,3 +705,4 @@ Records
 - ``signoff-8``: Release 2.0 run: both levels with spares from a clean checkout
 - ``signoff-9``: Release 2.0 run: the top with its spare gates hung after the port taps
 - ``signoff-10``: Release 2.0: both levels signed off from a clean checkout
+- ``signoff-11`` and ``signoff-12``: Release 2.0.1: the five defects of release 2.0 mended and both levels signed off
