@@ -112,7 +112,10 @@ module dse_pass_sequencer
   logic [1:0]          hold_count;
   logic                capture_start;
   logic                capture_use_reset;
-  logic                reuse_ok;        // the last capture may serve the next frame
+  logic                capture_end;     // a capture that asked the hclk side, or met hresetn, ends
+  logic                reuse_open;      // the last capture ended fewer than REUSE_CYCLES cycles ago
+  logic                reuse_clean;     // and the core has not seen hresetn since
+  logic                reuse_reset;     // the frame taken now takes the reset values at once
   logic [5:0]          reuse_age;
   logic                frame_enable;
   logic [SIZE_BITS-1:0] in_width;
@@ -152,7 +155,7 @@ module dse_pass_sequencer
         CAPTURE_IDLE: begin
           if (capture_start) begin
             host_reset_seen <= ~host_reset_n;
-            if (reuse_ok && host_reset_n) begin
+            if (reuse_open) begin
               capture_state <= CAPTURE_DONE;
             end else begin
               capture_state <= CAPTURE_REQUEST;
@@ -202,7 +205,7 @@ module dse_pass_sequencer
       in_height <= HEIGHT_RESET;
       in_disp_max <= DISP_MAX_RESET;
       in_uniqueness <= UNIQUENESS_RESET;
-    end else if (capture_use_reset) begin
+    end else if (capture_use_reset || reuse_reset) begin
       frame_enable <= 1'b0;
       in_width <= WIDTH_RESET;
       in_height <= HEIGHT_RESET;
@@ -220,23 +223,30 @@ module dse_pass_sequencer
   // CAPTURE REUSE
   // The core takes nothing from the pixel FIFO while a pix_sof waits for its
   // capture, and two captures back to back would fill it. A frame taken
-  // within 48 cycles after a capture that ended without hresetn therefore
-  // keeps that capture's values, which are younger than the 1 us that a
-  // write is given before a frame.
+  // within 48 cycles after the end of a capture therefore asks nothing of the
+  // hclk side: it keeps that capture's values, or takes the reset values if
+  // the core has seen hresetn since, and its capture ends at the take. The
+  // values kept are younger than the 1 us that a write is given before a
+  // frame, and a write that the reset values leave out came after that
+  // hresetn, less than 1 us before the frame.
   localparam logic [5:0] REUSE_CYCLES = 6'd48;
+
+  assign capture_end = capture_use_reset | ((capture_state == CAPTURE_HOLD) & (hold_count == 2'd0));
+  assign reuse_open = reuse_age != REUSE_CYCLES;
+  assign reuse_reset = capture_start & reuse_open & ~(reuse_clean & host_reset_n);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reuse_ok <= 1'b0;
-      reuse_age <= '0;
-    end else if ((capture_state == CAPTURE_HOLD) && (hold_count == 2'd0)) begin
-      reuse_ok <= ~host_reset_now;
+      reuse_clean <= 1'b0;
+      reuse_age <= REUSE_CYCLES;
+    end else if (capture_end) begin
+      reuse_clean <= ~host_reset_now;
       reuse_age <= '0;
     end else begin
-      if (!host_reset_n || (reuse_age == REUSE_CYCLES)) begin
-        reuse_ok <= 1'b0;
+      if (!host_reset_n) begin
+        reuse_clean <= 1'b0;
       end
-      if (reuse_age != REUSE_CYCLES) begin
+      if (reuse_open) begin
         reuse_age <= reuse_age + 1'b1;
       end
     end
