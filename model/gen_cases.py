@@ -271,9 +271,11 @@ class Case:
         self.rng = np.random.RandomState(seed)
         self.frames = []
 
-    def add(self, images, disp_max=511, uniqueness=2, enable=1, period=None, vblank=None):
+    def add(self, images, disp_max=511, uniqueness=2, enable=1, period=None, vblank=None, height=None):
+        """A frame of the images; height, when given, is the HEIGHT programmed, of which the images hold the first lines."""
         reference, target = images
-        height, width = reference.shape
+        lines, width = reference.shape
+        height = height or lines
         period = period or line_period(width, disp_max)
         vblank = vblank or max(2 * period, 160)
         expected = dse_model.disparity_map(reference, target, disp_max, uniqueness)
@@ -417,6 +419,10 @@ def cases():
     case = Case("capture", 110)
     for _ in range(2):
         case.add(planes_scene(case.rng, 8, 64, 60), disp_max=60, uniqueness=5)
+
+    # the first five lines of a frame of the reset values, so that CTRL alone written after hresetn gives it; rows 0
+    # to 2 depend on these lines alone, and lines come as fast as the 1,024 pairs allow
+    case.add(planes_scene(case.rng, 5, 1024, 511), period=1088, height=768)
     built.append(case)
 
     # pixel reset while a row is held at the output

@@ -6,6 +6,7 @@ module dse_tb;
   localparam real BUS_PERIOD = 16.666;
   localparam real WATCHDOG_NS = 4.0e6;
   localparam real LONG_WATCHDOG_NS = 1.0e8;  // the DROP_COUNT hold by real drops, outside the signoff bench
+  localparam real CAPTURE_WATCHDOG_NS = 2.5e7;  // the capture run's 60 trials of five lines of 1,024 pairs
 
   // Processes started from initial blocks drive 1 ns after an edge and sample outputs 1 ns later. The
   // simulator runs nonblocking assignments in initial blocks as blocking ones, so driving on the edge would race.
@@ -134,6 +135,7 @@ module dse_tb;
   initial begin
     #1;
     if (test_name == "drop_wrap") #(LONG_WATCHDOG_NS);
+    else if (test_name == "capture") #(CAPTURE_WATCHDOG_NS);
     else #(WATCHDOG_NS);
     finish_now("watchdog: the run did not finish");
   end
@@ -1908,6 +1910,99 @@ module dse_tb;
       queue_read(UNIQUENESS, 32'd2);
       bus_execute();
     end
+    check_drops(1'b1);
+    capture_pairs();
+  endtask
+
+  // Frames of two to four pairs, each followed by a frame whose pix_sof comes on the next clk_pix edge, with hresetn
+  // asserted 8 to 14 core cycles after the edge that samples the first pix_sof in steps of half a cycle, and 15 to 21
+  // cycles after it in steps of a cycle, late enough for some second frames to be taken before the core sees it,
+  // released on the second hclk edge after it, and CTRL = 1 written in the first cycle after the release. The
+  // registers hold the reset values and ENABLE 1 before, so the second frame runs with them or is ignored. Of its 768
+  // lines only the first five are sent, and rows 0 to 2 of it, if it runs, must be exact: a pair of line 0 lost in
+  // the pixel FIFO while it is not read shows in row 2. The frame then waits for line 5 until the next trial's pix_sof
+  // cuts it.
+  task automatic capture_pairs();
+    localparam int FRAME = 2;
+    localparam int ROWS = 3;
+    int head;
+    int second;
+    int used;
+    int ignored;
+    int inexact;
+    real limit;
+    real hresetn_cycles;
+
+    cut_serial = -1;
+    used = 0;
+    ignored = 0;
+    pixels_lines = 5;
+    for (int pairs = 2; pairs <= 4; pairs++) begin
+      for (int step = 0; step < 20; step++) begin
+        hresetn_cycles = step <= 12 ? 8.0 + 0.5 * step : 2.0 + step;
+        program_frame(FRAME);
+        #2000;
+        head = next_serial++;
+        second = next_serial++;
+        expect_frame(FRAME, second);
+        restart_serial = second;
+        fork
+          begin
+            send_head(FRAME, head, pairs);
+            send_frame(FRAME, second, 0);
+          end
+        join_none
+        wait (tag_serial == head);
+        @(posedge clk_pix);
+        #(hresetn_cycles * core_period);
+        hresetn = 1'b0;
+        @(posedge hclk);
+        bus_ops.delete();
+        queue_write(CTRL, 32'd1);
+        bus_execute(1'b1);
+        drop_flag = 1'b0;
+        wait_pixels_done();
+        limit = $realtime + 2.0 * line_ns(FRAME) + 20000.0;
+        while (!(rx_active && rx_serial == second && rx_row >= ROWS) && $realtime < limit) @(posedge clk_core);
+
+        if (rx_active && rx_serial == second && (rx_row >= ROWS || restart_serial != second)) begin
+          // the second frame ran
+          used++;
+          inexact = 0;
+          for (int row = 0; row < ROWS; row++)
+            if (row_result[second % SERIALS][row] != ROW_EXACT) begin
+              inexact++;
+              complain($sformatf("row %0d of the frame after %0d pairs, hresetn %0.1f cycles after pix_sof, is not exact",
+                                 row, pairs, hresetn_cycles));
+            end
+          if (rx_row != ROWS || rx_column != 0)
+            complain($sformatf("the frame after %0d pairs stopped at row %0d column %0d, not after row %0d", pairs, rx_row,
+                               rx_column, ROWS - 1));
+          $display("note: %0d pairs, hresetn %0.1f cycles after pix_sof: the second frame ran, %0d of rows 0 to %0d not exact",
+                   pairs, hresetn_cycles, inexact, ROWS - 1);
+        end else if (rx_active && rx_serial == second && rx_row <= 2 && rx_column == 0) begin
+          // the short frame's border rows, taken as the second frame's first rows, and the second frame ignored
+          ignored++;
+          for (int row = 0; row < rx_row; row++)
+            if (!row_blank[second % SERIALS][row])
+              complain($sformatf("border row %0d of a frame of %0d pairs has valid words", row, pairs));
+          $display("note: %0d pairs, hresetn %0.1f cycles after pix_sof: the second frame was ignored after %0d border rows",
+                   pairs, hresetn_cycles, rx_row);
+        end else if (!rx_active && expected_frames.size() != 0 && expected_frames[0].serial == second) begin
+          ignored++;
+          void'(expected_frames.pop_front());
+          $display("note: %0d pairs, hresetn %0.1f cycles after pix_sof: the second frame was ignored", pairs, hresetn_cycles);
+        end else begin
+          complain($sformatf("after %0d pairs and hresetn %0.1f cycles after pix_sof, frame %0d is at row %0d column %0d",
+                             pairs, hresetn_cycles, rx_serial, rx_row, rx_column));
+        end
+        rx_active = 1'b0;
+        expected_frames.delete();
+        restart_serial = -1;
+      end
+    end
+    pixels_lines = 0;
+    $display("note: %0d second frames ran and %0d were ignored", used, ignored);
     check_drops(1'b1);
   endtask
 
