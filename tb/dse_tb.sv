@@ -6,7 +6,7 @@ module dse_tb;
   localparam real BUS_PERIOD = 16.666;
   localparam real WATCHDOG_NS = 4.0e6;
   localparam real LONG_WATCHDOG_NS = 1.0e8;  // the DROP_COUNT hold by real drops, outside the signoff bench
-  localparam real CAPTURE_WATCHDOG_NS = 2.5e7;  // the capture run's 60 trials of five lines of 1,024 pairs
+  localparam real CAPTURE_WATCHDOG_NS = 1.2e7;  // the capture run's 60 trials of up to five lines of 1,024 pairs
 
   // Processes started from initial blocks drive 1 ns after an edge and sample outputs 1 ns later. The
   // simulator runs nonblocking assignments in initial blocks as blocking ones, so driving on the edge would race.
@@ -1918,10 +1918,11 @@ module dse_tb;
   // asserted 8 to 14 core cycles after the edge that samples the first pix_sof in steps of half a cycle, and 15 to 21
   // cycles after it in steps of a cycle, late enough for some second frames to be taken before the core sees it,
   // released on the second hclk edge after it, and CTRL = 1 written in the first cycle after the release. The
-  // registers hold the reset values and ENABLE 1 before, so the second frame runs with them or is ignored. Of its 768
-  // lines only the first five are sent, and rows 0 to 2 of it, if it runs, must be exact: a pair of line 0 lost in
-  // the pixel FIFO while it is not read shows in row 2. The frame then waits for line 5 until the next trial's pix_sof
-  // cuts it.
+  // registers hold the reset values and ENABLE 1 before, so the second frame runs with them or is ignored.
+  // FRAME_ACTIVE, read once its line 1 has begun, tells which. An ignored frame's pixels stop there, and it may send
+  // nothing more than the short frame's blank border rows. Of a frame that runs, only the first five of its 768 lines
+  // are sent, and its rows 0 to 2 must be exact: a pair of line 0 lost in the pixel FIFO while it is not read shows
+  // in row 2. The frame then waits for line 5 until the next trial's pix_sof cuts it.
   task automatic capture_pairs();
     localparam int FRAME = 2;
     localparam int ROWS = 3;
@@ -1932,6 +1933,7 @@ module dse_tb;
     int inexact;
     real limit;
     real hresetn_cycles;
+    logic [31:0] status;
 
     cut_serial = -1;
     used = 0;
@@ -1961,13 +1963,15 @@ module dse_tb;
         queue_write(CTRL, 32'd1);
         bus_execute(1'b1);
         drop_flag = 1'b0;
-        wait_pixels_done();
-        limit = $realtime + 2.0 * line_ns(FRAME) + 20000.0;
-        while (!(rx_active && rx_serial == second && rx_row >= ROWS) && $realtime < limit) @(posedge clk_core);
+        while (!(tag_serial == second && tag_line >= 1)) @(posedge clk_pix);
+        bus_read(STATUS, status);
 
-        if (rx_active && rx_serial == second && (rx_row >= ROWS || restart_serial != second)) begin
-          // the second frame ran
+        if (status[1]) begin
+          // the second frame runs
           used++;
+          wait_pixels_done();
+          limit = $realtime + 2.0 * line_ns(FRAME) + 20000.0;
+          while (!(rx_active && rx_serial == second && rx_row >= ROWS) && $realtime < limit) @(posedge clk_core);
           inexact = 0;
           for (int row = 0; row < ROWS; row++)
             if (row_result[second % SERIALS][row] != ROW_EXACT) begin
@@ -1975,26 +1979,33 @@ module dse_tb;
               complain($sformatf("row %0d of the frame after %0d pairs, hresetn %0.1f cycles after pix_sof, is not exact",
                                  row, pairs, hresetn_cycles));
             end
-          if (rx_row != ROWS || rx_column != 0)
+          if (!rx_active || rx_serial != second || rx_row != ROWS || rx_column != 0)
             complain($sformatf("the frame after %0d pairs stopped at row %0d column %0d, not after row %0d", pairs, rx_row,
                                rx_column, ROWS - 1));
           $display("note: %0d pairs, hresetn %0.1f cycles after pix_sof: the second frame ran, %0d of rows 0 to %0d not exact",
                    pairs, hresetn_cycles, inexact, ROWS - 1);
-        end else if (rx_active && rx_serial == second && rx_row <= 2 && rx_column == 0) begin
-          // the short frame's border rows, taken as the second frame's first rows, and the second frame ignored
-          ignored++;
-          for (int row = 0; row < rx_row; row++)
-            if (!row_blank[second % SERIALS][row])
-              complain($sformatf("border row %0d of a frame of %0d pairs has valid words", row, pairs));
-          $display("note: %0d pairs, hresetn %0.1f cycles after pix_sof: the second frame was ignored after %0d border rows",
-                   pairs, hresetn_cycles, rx_row);
-        end else if (!rx_active && expected_frames.size() != 0 && expected_frames[0].serial == second) begin
-          ignored++;
-          void'(expected_frames.pop_front());
-          $display("note: %0d pairs, hresetn %0.1f cycles after pix_sof: the second frame was ignored", pairs, hresetn_cycles);
         end else begin
-          complain($sformatf("after %0d pairs and hresetn %0.1f cycles after pix_sof, frame %0d is at row %0d column %0d",
-                             pairs, hresetn_cycles, rx_serial, rx_row, rx_column));
+          // the second frame is ignored
+          ignored++;
+          pixel_abort = 1'b1;
+          wait_pixels_done();
+          pixel_abort = 1'b0;
+          wait_core(200);
+          if (rx_active && rx_serial == second) begin
+            if (restart_serial != second || rx_row > 2 || rx_column != 0)
+              complain($sformatf("FRAME_ACTIVE low after %0d pairs, but the second frame sent words to row %0d column %0d",
+                                 pairs, rx_row, rx_column));
+            for (int row = 0; row < rx_row; row++)
+              if (!row_blank[second % SERIALS][row])
+                complain($sformatf("border row %0d of a frame of %0d pairs has valid words", row, pairs));
+          end else if (!rx_active && expected_frames.size() != 0 && expected_frames[0].serial == second) begin
+            void'(expected_frames.pop_front());
+          end else begin
+            complain($sformatf("after %0d pairs and hresetn %0.1f cycles after pix_sof, frame %0d is at row %0d column %0d",
+                               pairs, hresetn_cycles, rx_serial, rx_row, rx_column));
+          end
+          $display("note: %0d pairs, hresetn %0.1f cycles after pix_sof: the second frame was ignored, %0d border rows before",
+                   pairs, hresetn_cycles, rx_active && rx_serial == second ? rx_row : 0);
         end
         rx_active = 1'b0;
         expected_frames.delete();
