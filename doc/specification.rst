@@ -117,7 +117,9 @@ of one core period together with ``set_false_path -hold``. The crossings are:
   and passed on through a second synchronizer that only the core reset clears, so
   that every core register sees it on the same edge. The core uses it to reject a
   snapshot captured while ``hresetn`` was asserted, since the reset changes the
-  snapshot asynchronously (interface note, Configuration of a frame).
+  snapshot asynchronously, and to give the reset values to a frame taken within 48
+  core cycles after the end of a capture when ``hresetn`` came in between (interface
+  note, Configuration of a frame).
 
 ``rst_core_n`` and ``rst_pix_n`` are released through synchronizers in their own
 domains. The AHB-Lite slave uses ``hresetn`` directly, because AMBA releases it in step
@@ -174,9 +176,15 @@ rows), so the census units take at most one pixel every two cycles and the pixel
 absorbs the rest. The core takes nothing from the FIFO while a frame's ``pix_sof``
 waits at its head for the configuration capture, 10 to 12 core cycles. Two captures
 back to back, after a frame of a few pairs, would hold it long enough to fill it. A
-frame taken within 48 core cycles after a capture that ended without ``hresetn``
-therefore keeps that capture's values. They are younger than the 1 us that the
-interface note gives a write before a frame (Configuration of a frame).
+frame taken within 48 core cycles after the end of a capture therefore reads nothing
+from the ``hclk`` side: it keeps that capture's values, or takes the reset values if
+the core has seen ``hresetn`` since. A capture that reads the ``hclk`` side thus begins
+at least 48 core cycles after the end of the one before. About four pairs arrive
+during a capture of 12 cycles, and the census units, which take one every two cycles
+while one arrives every 3.18, take them back within about 22 cycles. The values kept
+are younger than the 1 us that the interface note gives a write before a frame, and a
+write that the reset values leave out came after the ``hresetn``, less than 1 us before
+the frame (Configuration of a frame).
 
 Row scheduling
 ~~~~~~~~~~~~~~
@@ -899,7 +907,7 @@ slot, valid and chain control.
      - 20
    * - ``dse_top``
      - 3
-     - 83
+     - 88
 
 Placement. The groups are placed by query from the floorplan and the global placement,
 and not by coordinates. The floorplan cuts the rows under every macro and its halo,
@@ -911,14 +919,14 @@ spread of a legalized group and the later moves of the logic. The ECO blocks the
 their places, and a grid point goes again where every 10 um bin of logic cells that it
 reaches is reached by another group too. In the slice the band is the whole core, and
 the grid is 5 x 5 at 134.5 um pitch, of which the ECO block at the centre makes five
-points redundant. At the top the bands give 83 clusters beside the three ECO blocks in
-the release runs of releases 2.0 and 2.0.1 (``signoff-10``, ``signoff-12``): 74 on
-``clk_core``, 6 on ``clk_pix`` and 3 on ``hclk`` in ``signoff-10``. The count follows the global placement, which decides where logic lies and
-starts from the slices' views, so a placement change can move it by a cluster or two:
-82 in runs ``signoff-8`` and ``signoff-9``, with the slice before its repair margin,
-83 in runs ``rel2-d2`` to ``rel2-d4``, with the slice of the flow before
-those, and 84 in an earlier placement of the same netlist. The table is restated from
-the release run. The flow writes every group's name,
+points redundant. At the top the bands give 88 clusters beside the three ECO blocks in
+the run of release 2.0.2 (``signoff-13``): 80 on ``clk_core``, 3 on ``clk_pix`` and 5 on
+``hclk``. The count follows the global placement, which decides where logic lies and
+starts from the slices' views, so a placement change can move it by a few clusters: 83
+in the release runs of releases 2.0 and 2.0.1 (``signoff-10``, ``signoff-12``), 82 in
+runs ``signoff-8`` and ``signoff-9``, with the slice before its repair margin, 83 in
+runs ``rel2-d2`` to ``rel2-d4``, with the slice of the flow before those, and 84 in an
+earlier placement of the same netlist. The table is restated from the release run. The flow writes every group's name,
 kind, place and clock to ``reports/spares.txt`` of each level.
 
 Rules:
