@@ -152,6 +152,15 @@ Second review
        later rows are not sent, and the next word carries ``disp_sof``.
      - bench run ``pixel_reset``
 
+The fix of R2-3 reads the registers once a frame through a request and its answer,
+about ten core cycles in which the pixel FIFO is not read. From release 2.0.2 a frame
+taken within 48 core cycles after the end of a capture reads nothing and keeps that
+capture's values, or takes the reset values if ``hresetn`` came in between, so that no
+two reads of the registers follow each other that closely (specification, Top
+units). Bench run ``capture`` also asserts ``hresetn`` 8 to 21 core
+cycles after the ``pix_sof`` of a frame of two to four pairs that another frame
+follows at once, and checks the second frame's first rows.
+
 Top clock distribution review
 -----------------------------
 

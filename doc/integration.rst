@@ -7,8 +7,9 @@ macros. What is seen at its ports and registers is specified in the interface no
 ("Saskatoon-DSE interface"), and its structure in the specification
 ("Saskatoon-DSE specification").
 
-Release 2.0.1 mends five defects of release 2.0 and lays the top out again (section
-Release 2.0.1). Release 2.0 rebuilds both levels and gives its figures in the section
+Release 2.0.2 mends one more defect of the configuration capture and lays the top out
+again (section Release 2.0.2). Release 2.0.1 mends five defects of release 2.0 and lays
+the top out again (section Release 2.0.1). Release 2.0 rebuilds both levels and gives its figures in the section
 Release 2.0 below. Release 1.2 is release 1.1's top with one engineering change, ECO 1, and the
 same slices (see Release 1.2 below). The figures of the later sections come from run
 ``signoff-5`` (release 1.0): ``make signoff`` at commit 47572c4 from an empty ``build/``, which built both
@@ -18,6 +19,63 @@ same databases (``make slice-model-check``, ``make reserved-gds-dse_slice``, ``m
 reserved-gds-dse_top``, ``make handoff``), except where a table or paragraph names a
 later run. Each table names the report that a figure comes from. ``signoff`` is the
 sign-off run of a level, and the other sources are the project's scripts.
+
+Release 2.0.2
+-------------
+
+Release 2.0.2 changes the top's RTL and layout and keeps the slice, the outline, the
+pins, the floorplan, the clock plan and the constraints of release 2.0 (run
+``signoff-14``, the run records, Release 2.0.2). The slice's views are release 2.0's.
+The top's LEF keeps its outline and 174 pins, and its Liberty views, netlist, SPEF and
+hand-off SDC (``make handoff``) are new.
+
+For chip software and the chip's pixel source, the interface note now states that a
+frame taken within 48 core cycles after the end of the previous capture takes the
+reset values of every register if the core has seen ``hresetn`` since that capture, and
+so is ignored; before, it read the registers again, and with a frame of a few pairs
+ahead of it the two reads could cost it a pair of line 0 (Configuration of a frame).
+A write that follows such an ``hresetn`` reaches the next frame taken 48 core cycles or
+more after the end of a capture. Nothing else at the ports or registers changes.
+
+What a chip integrated with release 2.0.1 must take again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 2.0.2 (``signoff-14``)
+     - release 2.0.1 (``signoff-12``)
+   * - top setup at slow / hold at fast (sign-off)
+     - +0.598 / +0.116 ns
+     - +0.648 / +0.110 ns
+   * - flat timing, func: setup at slow / hold at fast
+     - +0.436 / +0.094 ns
+     - +0.487 / +0.074 ns
+   * - ``hclk`` setup; AHB-Lite input and output margins (``make ahb-margins``)
+     - 4.655 ns; 4.655 ns and 5.190 ns
+     - 4.454 ns; 4.454 ns and 5.167 ns
+   * - power on the workload, typical, top
+     - 135.71 mW
+     - 135.05 mW
+   * - mean clock arrival at slow / fast, ``clk_core`` at the top
+     - 1.962 / 0.867 ns
+     - 2.083 / 0.952 ns
+   * - the same, ``clk_pix``
+     - 0.580 / 0.245 ns
+     - 0.590 / 0.249 ns
+   * - the same, ``hclk``
+     - 0.677 / 0.274 ns
+     - 0.653 / 0.265 ns
+   * - least SRAM clock lead, slow / fast
+     - 0.163 / 0.055 ns
+     - 0.163 / 0.063 ns
+
+The port budgets count from these means, so a chip timed to release 2.0.1's arrivals
+times its ports again with the hand-off SDC of this release. The spare groups keep
+their plan, on the new placement at the top: one ECO block and 20 clusters in each
+slice, three ECO blocks and 88 clusters at the top (83 in release 2.0.1; the count
+follows the global placement, specification, Spare cells).
 
 Release 2.0.1
 -------------

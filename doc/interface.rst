@@ -344,18 +344,24 @@ The register values are captured by the core once a frame. The core takes the fr
 ``pix_sof`` from the pixel FIFO 5 to 6 core cycles after the ``clk_pix`` edge that
 samples it when no earlier pair waits in the FIFO, and later when pairs do. The
 capture ends 10 to 12 core cycles after the take, and within 1 us of that ``clk_pix``
-edge. A frame taken within 48 core cycles after the end of the previous capture keeps
-that capture's values, and its own capture ends at the take, unless the core has seen
-``hresetn`` since, which it does from three core cycles after the assertion. A value
-that was written at least 1 us before the frame's ``pix_sof`` is used for the whole
-frame, and writes after the capture wait for the next frame. A frame captured with ``ENABLE`` = 0 is ignored: it gives no output and
+edge. A frame taken within 48 core cycles after the end of the previous capture reads
+no register: its capture ends at the take, and it keeps that capture's values, or takes
+the reset values of every register if the core has seen ``hresetn`` since the end of
+that capture, which it does from three core cycles after the assertion. Such a take
+does not count as the end of a capture for the next frame. A value that was written at
+least 1 us before the frame's ``pix_sof`` is used for the whole frame, and writes after
+the capture wait for the next frame. A frame captured with ``ENABLE`` = 0 is ignored: it gives no output and
 does not raise ``FRAME_ACTIVE``.
 
 If ``hresetn`` is asserted at any time from the take of the frame's ``pix_sof`` to three
 core cycles before the end of the capture, the frame uses the reset values of every
-register. An ``hresetn`` released at least six core cycles before the take leaves the
+register. For a frame taken 48 core cycles or more after the end of the previous
+capture, an ``hresetn`` released at least six core cycles before the take leaves the
 frame with the registers as they stand at its capture, and one released later may
-count as asserted at the take. The core never uses a mixture of two configurations.
+count as asserted at the take. A frame taken sooner after an ``hresetn`` gets the reset
+values, so a write that follows the ``hresetn`` waits for a later frame; such a write
+comes less than 1 us before the frame's ``pix_sof``, or after it. The core never uses a mixture of
+two configurations.
 
 Row time and dropped rows
 -------------------------

@@ -920,7 +920,7 @@ their places, and a grid point goes again where every 10 um bin of logic cells t
 reaches is reached by another group too. In the slice the band is the whole core, and
 the grid is 5 x 5 at 134.5 um pitch, of which the ECO block at the centre makes five
 points redundant. At the top the bands give 88 clusters beside the three ECO blocks in
-the run of release 2.0.2 (``signoff-13``): 80 on ``clk_core``, 3 on ``clk_pix`` and 5 on
+the run of release 2.0.2 (``signoff-14``): 80 on ``clk_core``, 3 on ``clk_pix`` and 5 on
 ``hclk``. The count follows the global placement, which decides where logic lies and
 starts from the slices' views, so a placement change can move it by a few clusters: 83
 in the release runs of releases 2.0 and 2.0.1 (``signoff-10``, ``signoff-12``), 82 in
@@ -1106,6 +1106,12 @@ metal and via layers of release 1.2's top, is taken into the source, as every la
 build of the base layers must carry it. ``rtl/dse_ahb_regs.sv`` holds the saturating
 ``DROP_COUNT`` that an accepted read clears, written from the interface note's Drop
 count section. No other module changes.
+
+Releases 2.0.1 and 2.0.2 change the top's RTL for tests that fail at the ports: release
+2.0.1 for the five defects that its bench steps and ``make reset-split`` show (run
+records, Release 2.0.1), and release 2.0.2 in ``dse_pass_sequencer`` for the pixel pair
+that two captures after ``hresetn`` lost (bench run ``capture``; run records, Release
+2.0.2). The slice's RTL does not change.
 
 Release 1.0
 -----------

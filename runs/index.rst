@@ -612,6 +612,26 @@ commit named. An empty cell means the run does not give the figure.
      - 0
      - 0
      - 303,751; 407,413
+   * - signoff-13
+     - 4a68ea1
+     - release 2.0.2, the top laid out anew
+     - make signoff, --record: slice PASS; top figures FAIL (88 coverage clusters against the specification's 83), ahb-margins FAIL (inputs 3.410 ns); top run stopped
+     - +2.973
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 303,751
+   * - signoff-14
+     - 4855b73
+     - release 2.0.2 with the AHB-Lite inputs held in the ECO stage
+     - make signoff, --record: slice PASS, top PASS, every project script passing; release runs at 4f77dc7
+     - +2.973; +0.598
+     - 0
+     - +0.113; +0.116 (fast)
+     - 0
+     - 0
+     - 303,751; 410,918
    * - bench-m4
      - 2e3fdb5
      - RTL at 26
@@ -706,3 +726,4 @@ Records
 - ``signoff-9``: Release 2.0 run: the top with its spare gates hung after the port taps
 - ``signoff-10``: Release 2.0: both levels signed off from a clean checkout
 - ``signoff-11`` and ``signoff-12``: Release 2.0.1: the five defects of release 2.0 mended and both levels signed off
+- ``signoff-13`` and ``signoff-14``: Release 2.0.2: two captures after hresetn no longer fill the pixel FIFO
