@@ -53,6 +53,11 @@ bench-check:
 early-top-synth: build/dse_top/synth.v
 	signoff run signoff/dse_top.toml --early build/dse_top/synth.v
 
+# The GDS antenna check on three small layouts, two of which must fail.
+.PHONY: antenna-gds-selftest
+antenna-gds-selftest:
+	bash scripts/antenna_gds/selftest.sh build/antenna_gds_selftest
+
 # Four-state check that no control output is unknown after reset.
 .PHONY: xcheck xcheck-synth
 xcheck:
@@ -71,7 +76,7 @@ xcheck-final: build/dse_top/final.v build/dse_slice/final.v
 scanshift-dse_slice: build/dse_slice/final.v build/dse_slice/scan_chains.txt
 	bash scripts/scanshift/run.sh dse_slice $^
 
-ci: model-check xcheck bench-check reset-split
+ci: model-check xcheck bench-check reset-split antenna-gds-selftest
 	$(MAKE) place-dse_slice
 	$(MAKE) check-floorplan-dse_slice
 	$(MAKE) early-dse_slice

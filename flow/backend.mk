@@ -77,7 +77,7 @@ $$($(2))/5_repair.odb: $$($(2))/repair.key $$($(2))/4_cts.odb
 
 $$($(2)_ROUTED) &: $$($(2))/route.key $$($(2))/5_repair.odb
 	$$(call run_stage,route,$(2))
-	@grep -E 'GRT-0018|FLW-00(30|41|64)' $$($(2))/logs/route.log
+	@grep -E 'GRT-0018|FLW-00(30|41|64)|FLW-0152' $$($(2))/logs/route.log
 
 $$($(2)_FINAL) &: $$($(2))/finish.key $$($(2)_ROUTED)
 	$$(call run_stage,finish,$(2))
@@ -132,6 +132,13 @@ figures-$(1): $$($(2)_FINAL)
 .PHONY: reserved-gds-$(1)
 reserved-gds-$(1): $$($(2))/final.gds
 	$$(PYTHON_KLAYOUT) scripts/reserved_gds/check.py $$< $(1)
+
+# Antenna ratios in the final GDS with every macro's own wires, by a strict
+# form of the kit's deck (scripts/antenna_gds/run.sh).
+.PHONY: antenna-gds-$(1)
+antenna-gds-$(1): $$($(2))/final.gds
+	@mkdir -p $$($(2))/reports
+	bash scripts/antenna_gds/run.sh $(1) $$< $$($(2))/antenna_gds $$(BACKEND_THREADS) | tee $$($(2))/reports/antenna_gds.txt
 endef
 
 $(eval $(call backend_rules,dse_slice,SLICE))
@@ -207,7 +214,8 @@ flat-timing: $(TOP)/final.v $(SLICE)/final.v $(TOP)/final_slow.spef $(TOP)/final
 # run of each, and the project's own scripts: the four-state reset check
 # on the RTL and the netlists, the scan shift simulations, flat timing
 # across the hierarchy, the layout figures, the clock trunk share, the
-# reserved tracks in the top's GDS and the hold bench of DROP_COUNT. The
+# reserved tracks and the antenna ratios in the top's GDS, the AHB-Lite
+# port margins and the hold bench of DROP_COUNT. The
 # slice's sign-off run and scripts go beside the top's back end. Every
 # part runs, and the target fails at the end if any part failed. Each
 # sign-off run writes its figures to runs/signoff.csv (--record), to be
@@ -222,7 +230,7 @@ signoff-run-dse_slice signoff-run-dse_top: signoff-run-%:
 signoff-run-dse_slice: backend-dse_slice
 signoff-run-dse_top: backend-dse_top
 signoff-scripts-dse_slice: xcheck xcheck-synth scanshift-dse_slice figures-dse_slice trunk-dse_slice
-signoff-scripts-dse_top: xcheck-final scanshift-dse_top flat-timing figures-dse_top trunk-dse_top reserved-gds-dse_top drop-hold ahb-margins
+signoff-scripts-dse_top: xcheck-final scanshift-dse_top flat-timing figures-dse_top trunk-dse_top reserved-gds-dse_top antenna-gds-dse_top drop-hold ahb-margins
 
 signoff:
 	$(MAKE) -j 2 backend-dse_slice synth-dse_top
