@@ -1585,5 +1585,40 @@ proc before_global_route {} {
     }
   }
   utl::info FLW 64 "Placed $count diodes at the slices' pins and the gates that they drive."
+  add_sram_diodes
   check_sram_clock_order
+}
+
+# ANTENNA DIODES AT THE SRAMS
+# The router's antenna check knows an SRAM's own wires behind an input pin
+# only from the macro's LEF, while the GDS check (make antenna-gds-dse_top)
+# counts them as drawn. Each signal input, clock and tied pins included,
+# therefore gets a diode beside its pin, whatever the pin's route, so that
+# a later route cannot move a fault to another pin. The legalization puts
+# the diode in the nearest row outside the macro's halo. The SRAM clock
+# order is checked after, with the diodes on the clock pins.
+proc add_sram_diodes {} {
+  global sram_masters
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  set macros 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+      continue
+    }
+    incr macros
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set cell [odb::dbInst_create $block $diode sram_diode_[incr count]]
+      [$cell findITerm A] connect $net
+      $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $cell setPlacementStatus PLACED
+    }
+  }
+  utl::info FLW 152 "Placed $count diodes at the input pins of $macros SRAMs."
 }
