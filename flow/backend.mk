@@ -229,7 +229,7 @@ signoff-run-dse_slice signoff-run-dse_top: signoff-run-%:
 
 signoff-run-dse_slice: backend-dse_slice
 signoff-run-dse_top: backend-dse_top
-signoff-scripts-dse_slice: xcheck xcheck-synth scanshift-dse_slice figures-dse_slice trunk-dse_slice
+signoff-scripts-dse_slice: xcheck xcheck-synth scanshift-dse_slice figures-dse_slice trunk-dse_slice antenna-gds-dse_slice
 signoff-scripts-dse_top: xcheck-final scanshift-dse_top flat-timing figures-dse_top trunk-dse_top reserved-gds-dse_top antenna-gds-dse_top drop-hold ahb-margins
 
 signoff:

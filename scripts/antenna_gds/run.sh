@@ -18,6 +18,8 @@ cell=$1 gds=$2 out=$3 threads=$4
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 mkdir -p "$out"
 [ -f "$gds" ] || { echo "antenna-gds: no GDS $gds"; exit 2; }
+# KLayout takes a relative report path from the layout's folder.
+gds=$(realpath "$gds") out=$(realpath "$out")
 [ -f "$deck_dir/antenna.drc" ] || { echo "antenna-gds: no deck $deck_dir/antenna.drc"; exit 2; }
 
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
