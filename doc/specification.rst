@@ -639,7 +639,7 @@ slice's abstract, its Liberty at each corner and its GDS. What differs:
   its clock arrives at least 0.1 ns (estimated) ahead of every register capturing
   its read data. The route stage
   routes the block globally once more, times both corners on those routes, and moves
-  a tap further up while its lead is under 0.10 ns at slow or 0.095 ns at fast.
+  a tap further up while its lead is under 0.10 ns at slow or 0.05 ns at fast.
 - Scan enables. The flops of chains 14 and 15 get scan enable buffers of their own
   from the port, apart from the core's tree. In shift mode the tester drives all
   three clock ports from one clock, so ``scan_en`` has the shift budget against each

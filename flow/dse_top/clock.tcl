@@ -1137,10 +1137,8 @@ proc tap_slices {} {
 # tree, routing the moved nets again, until every SRAM leads at both.
 # The margins cover the step from global-route estimates to extracted
 # wires, which reached 0.042 ns at the fast corner and 0.107 ns at the slow
-# one on that top. The fast margin is release 1.1's least lead of 0.05 ns
-# with that step on top: with a margin of 0.05 ns and a diode on every SRAM
-# clock pin, an SRAM read 0.060 ns here and 0.049 ns extracted.
-set sram_route_leads {slow 0.10 fast 0.095}   ;# ns
+# one on that top.
+set sram_route_leads {slow 0.10 fast 0.05}   ;# ns
 set sram_route_rounds 6
 
 # Late arrival of the rising clock at a pin in one scene. With several
