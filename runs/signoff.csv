@@ -13,16 +13,16 @@ dse_slice,synth_cells,14630
 dse_slice,timed_endpoints,14016
 dse_slice,wire_length_um,562648
 dse_top,bench_row_cycles,4616
-dse_top,cell_area_um2,410918
+dse_top,cell_area_um2,428777
 dse_top,core_area_um2,6.65263e+06
 dse_top,die_area_um2,6.69429e+06
 dse_top,excepted_endpoints,280
 dse_top,exceptions,24
-dse_top,hold_slack_ns,0.115979
+dse_top,hold_slack_ns,0.116419
 dse_top,max_delays_ns,8.474
 dse_top,period_ns,8.474
-dse_top,power_mw,135.706
-dse_top,setup_slack_ns,0.59759
+dse_top,power_mw,135.794
+dse_top,setup_slack_ns,0.587514
 dse_top,synth_cells,14815
 dse_top,timed_endpoints,18288
-dse_top,wire_length_um,2.13051e+06
+dse_top,wire_length_um,2.18054e+06
