@@ -7,8 +7,9 @@ macros. What is seen at its ports and registers is specified in the interface no
 ("Saskatoon-DSE interface"), and its structure in the specification
 ("Saskatoon-DSE specification").
 
-Release 2.0.2 mends one more defect of the configuration capture and lays the top out
-again (section Release 2.0.2). Release 2.0.1 mends five defects of release 2.0 and lays
+Release 2.0.3 lays the top out again with an antenna diode beside every SRAM input
+(section Release 2.0.3). Release 2.0.2 mends one more defect of the configuration
+capture and lays the top out again (section Release 2.0.2). Release 2.0.1 mends five defects of release 2.0 and lays
 the top out again (section Release 2.0.1). Release 2.0 rebuilds both levels and gives its figures in the section
 Release 2.0 below. Release 1.2 is release 1.1's top with one engineering change, ECO 1, and the
 same slices (see Release 1.2 below). The figures of the later sections come from run
@@ -19,6 +20,65 @@ same databases (``make slice-model-check``, ``make reserved-gds-dse_slice``, ``m
 reserved-gds-dse_top``, ``make handoff``), except where a table or paragraph names a
 later run. Each table names the report that a figure comes from. ``signoff`` is the
 sign-off run of a level, and the other sources are the project's scripts.
+
+Release 2.0.3
+-------------
+
+Release 2.0.3 changes the top's layout alone and keeps the RTL, the slice, the
+outline, the pins, the floorplan, the clock plan and the constraints of release 2.0.2
+(run ``signoff-16``, the run records, Release 2.0.3). Every signal input of the 16
+SRAMs has an ``sg13g2_antennanp`` beside it, 3,120 in all, and the SRAMs' clock taps
+keep a larger margin at the fast corner. The top's LEF keeps its outline and 174
+pins; its GDS, Liberty views, netlist, SPEF and hand-off SDC (``make handoff``) are
+new, and the slice's views are release 2.0's. Nothing at the ports or registers
+changes.
+
+The merged GDS of each level passes the GDS antenna check (``make antenna-gds-dse_top``,
+``make antenna-gds-dse_slice``), which reads the macros' own wires that sign-off's
+antenna check does not see. Each signal input port of the top has a diode of its own
+beside the first cell that it reaches, inside the block. Whether a chip wire into a
+port stays within the ratio depends on the metal on which that diode joins the port
+net, which the block's own route decides: the same check, run on the chip's merged
+GDS, shows it.
+
+What a chip integrated with release 2.0.2 must take again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 2.0.3 (``signoff-15``)
+     - release 2.0.2 (``signoff-14``)
+   * - top setup at slow / hold at fast (sign-off)
+     - +0.588 / +0.116 ns
+     - +0.598 / +0.116 ns
+   * - flat timing, func: setup at slow / hold at fast
+     - +0.415 / +0.094 ns
+     - +0.436 / +0.094 ns
+   * - ``hclk`` setup; AHB-Lite input and output margins (``make ahb-margins``)
+     - 4.672 ns; 4.672 ns and 5.219 ns
+     - 4.655 ns; 4.655 ns and 5.190 ns
+   * - power on the workload, typical, top
+     - 135.79 mW
+     - 135.71 mW
+   * - mean clock arrival at slow / fast, ``clk_core`` at the top
+     - 1.986 / 0.881 ns
+     - 1.962 / 0.867 ns
+   * - the same, ``clk_pix``
+     - 0.583 / 0.247 ns
+     - 0.580 / 0.245 ns
+   * - the same, ``hclk``
+     - 0.680 / 0.275 ns
+     - 0.677 / 0.274 ns
+   * - least SRAM clock lead, slow / fast
+     - 0.157 / 0.049 ns
+     - 0.163 / 0.055 ns
+
+The port budgets count from these means, so a chip timed to release 2.0.2's arrivals
+times its ports again with the hand-off SDC of this release. The least SRAM clock lead
+at fast is 0.001 ns under release 1.1's 0.05 ns (``signoff/pending``); sign-off's
+timing, which times the SRAMs' clock and data pins as they are, passes.
 
 Release 2.0.2
 -------------

@@ -655,7 +655,16 @@ slice's abstract, its Liberty at each corner and its GDS. What differs:
   registers through ``scan_in`` and ``scan_out``.
 - Antennas. An antenna diode stands beside each slice input and beside each gate that
   a slice output drives, because the slice's abstract carries no gate area. The chain
-  wires between slices cross the 20.40 um channel straight and get none.
+  wires between slices cross the 20.40 um channel straight and get none. From release
+  2.0.3 every signal input of each SRAM, clock and tied pins included, has a diode
+  beside its pin as well, 3,120 in all, legalized in the nearest row outside the
+  macro's halo, because the router's antenna check knows an SRAM's own wires behind
+  a pin only from its LEF. The GDS antenna check (``make antenna-gds-dse_top``, and
+  ``make antenna-gds-dse_slice`` for the slice) runs a strict form of the kit's
+  antenna deck on the merged GDS, with every macro's own wires: a diode or driver
+  counts at a layer only once the metal up to that layer joins it to the gate, and
+  the diode's higher limit never applies. The strict deck is made from the kit's deck
+  at each run.
 - Slew. The top's constraints limit slew to 1.0 ns at every pin, under the library's
   2.5 ns, so that no slow edge reaches an SRAM's control or address logic: a
   ``nand3_1`` driving a 358 um wire at 1.38 ns once left an SRAM's ``A_MEN`` pin

@@ -632,6 +632,36 @@ commit named. An empty cell means the run does not give the figure.
      - 0
      - 0
      - 303,751; 410,918
+   * - ant-base
+     - 3b94405
+     - release 2.0.2's flow, both levels rebuilt, and the GDS antenna check
+     - make gds-dse_top; antenna-gds: slice 0 gates, top 8 gates in four SRAMs over the ratio (232.7 against 200 on Metal3 at most)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - signoff-15
+     - 11d67a7
+     - release 2.0.3: a diode beside every SRAM input
+     - make signoff, --record: slice PASS, top PASS, every project script passing but antenna-gds-dse_top (report path), which passed at c6206a3 (0 gates); least SRAM lead at fast 0.049 ns; release runs at 4a039b1
+     - +2.973; +0.588
+     - 0
+     - +0.113; +0.116 (fast)
+     - 0
+     - 0
+     - 303,751; 428,777
+   * - signoff-16
+     - 48c30bf
+     - release 2.0.3 with an SRAM clock tap margin of 0.095 ns at fast
+     - make signoff, --record: slice PASS, top FAIL (a clock buffer with fanout 9 against 8); least SRAM lead at fast 0.112 ns; reverted
+     - +2.973; +0.579
+     - 0
+     - +0.113; +0.117 (fast)
+     - 
+     - 0
+     - 303,751; 428,741
    * - bench-m4
      - 2e3fdb5
      - RTL at 26
@@ -727,3 +757,4 @@ Records
 - ``signoff-10``: Release 2.0: both levels signed off from a clean checkout
 - ``signoff-11`` and ``signoff-12``: Release 2.0.1: the five defects of release 2.0 mended and both levels signed off
 - ``signoff-13`` and ``signoff-14``: Release 2.0.2: two captures after hresetn no longer fill the pixel FIFO
+- ``ant-base``, ``signoff-15`` and ``signoff-16``: Release 2.0.3: a diode at every SRAM input, and the GDS antenna check
