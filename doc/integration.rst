@@ -26,12 +26,12 @@ Release 2.0.3
 
 Release 2.0.3 changes the top's layout alone and keeps the RTL, the slice, the
 outline, the pins, the floorplan, the clock plan and the constraints of release 2.0.2
-(run ``signoff-16``, the run records, Release 2.0.3). Every signal input of the 16
+(run ``signoff-15``, the run records, Release 2.0.3). Every signal input of the 16
 SRAMs has an ``sg13g2_antennanp`` beside it, 3,120 in all, and the SRAMs' clock taps
-keep a larger margin at the fast corner. The top's LEF keeps its outline and 174
-pins; its GDS, Liberty views, netlist, SPEF and hand-off SDC (``make handoff``) are
-new, and the slice's views are release 2.0's. Nothing at the ports or registers
-changes.
+are moved with release 2.0.2's margins, 0.10 ns at slow and 0.05 ns at fast. The
+top's LEF keeps its outline and 174 pins; its GDS, Liberty views, netlist, SPEF and
+hand-off SDC (``make handoff``) are new, and the slice's views are release 2.0's.
+Nothing at the ports or registers changes.
 
 The merged GDS of each level passes the GDS antenna check (``make antenna-gds-dse_top``,
 ``make antenna-gds-dse_slice``), which reads the macros' own wires that sign-off's
